@@ -1,0 +1,262 @@
+.. =====================================================================
+.. interface.rst : bsd_slice ports, registers and resets
+.. =====================================================================
+
+==============================
+bsd_slice interface
+==============================
+
+1 Ports
+=======
+
+The slice has the ports below. Budgets are in mode ``func`` and count from
+the mean clock arrival at the registers.
+
+=================== ===== ===== ========= ===== ==================================
+Port                Dir   Width Clock     Edge  Budget
+=================== ===== ===== ========= ===== ==================================
+clk                 in    1               south 1.25 ns (func), 10 ns (shift)
+rst_n               in    1     async     south core reset, active low
+s_axis_tvalid       in    1     clk       north input delay 500 ps
+s_axis_tready       out   1     clk       north output delay 625 ps
+s_axis_tdata        in    320   clk       north input delay 500 ps
+s_axis_tuser        in    24    clk       north input delay 500 ps
+s_axis_tlast        in    1     clk       north input delay 500 ps
+m_axis_tvalid       out   1     clk       north output delay 625 ps
+m_axis_tready       in    1     clk       north input delay 500 ps
+m_axis_tdata        out   64    clk       north output delay 625 ps
+m_axis_tuser        out   30    clk       north output delay 625 ps
+m_axis_tlast        out   1     clk       north output delay 625 ps
+ring_clk            in    1               west  10 ns, asynchronous to clk
+ring_rst_n          in    1     async     west  ring reset, active low
+ring_in_data        in    8     ring_clk  west  input delay 4.5 ns
+ring_in_frame       in    1     ring_clk  west  input delay 4.5 ns
+ring_out_data       out   8     ring_clk  west  output delay 4.5 ns
+ring_out_frame      out   1     ring_clk  west  output delay 4.5 ns
+scan_en             in    1     clk       south 0 in func, 1 in shift
+test_mode           in    1     static    south 0 in func, 1 in shift
+scan_in             in    8     see 5     south chains 0 to 6 on clk, 7 on ring_clk
+scan_out            out   8     see 5     south chains 0 to 6 on clk, 7 on ring_clk
+=================== ===== ===== ========= ===== ==================================
+
+Every stream output leaves a flop. Every stream input is captured in a
+flop, except ``m_axis_tready``, which drives the load enable of the
+two-entry output buffer directly.
+
+2 Streams
+=========
+
+Both streams follow AXI4-Stream. A beat transfers on a rising edge of
+``clk`` where ``tvalid`` and ``tready`` are both high. Both streams stall
+and never drop a beat.
+
+2.1 Posterior stream
+--------------------
+
+One beat is one timestep. Its fields are given in the following table.
+
+====================== ==================================================
+Field                  Content
+====================== ==================================================
+s_axis_tdata[8k+7:8k]  transition score ``k``, ``k`` = 0 to 39, in the
+                       destination-major order of the specification (2.2)
+s_axis_tuser[23:0]     channel and chunk markers, taken from a chunk's
+                       first beat and returned with its bases
+s_axis_tlast           the beat is the chunk's last timestep
+====================== ==================================================
+
+``s_axis_tready`` is low while the posterior queue is full, in each cycle
+in which the queue's macros are read, and while ``core_reset`` or the port
+reset is asserted.
+
+2.2 Base-call stream
+--------------------
+
+A beat carries up to 32 bases. Its fields are given in the following table.
+
+====================== ==================================================
+Field                  Content
+====================== ==================================================
+m_axis_tdata[2i+1:2i]  base ``i`` of the beat (A = 0, C = 1, G = 2, T = 3),
+                       zero beyond the base count
+m_axis_tuser[29:24]    base count, 0 to 32
+m_axis_tuser[23:0]     ``s_axis_tuser`` of the chunk's first beat
+m_axis_tlast           the chunk's last beat
+====================== ==================================================
+
+Every chunk gives at least one beat. A beat is not presented until its
+``tlast`` is known, and its contents never change while it waits.
+
+3 Register ring
+===============
+
+3.1 Frames
+----------
+
+The ring passes bytes from ``ring_in_*`` to ``ring_out_*`` through one
+register stage. A frame is four consecutive bytes with ``ring_in_frame``
+high, given in the following table.
+
+====== ===================== ==============================================
+Byte   In                    Out from the addressed node
+====== ===================== ==============================================
+0      hop count H           H - 1 modulo 256
+1      op[7:6], reg[5:0]     response[7:6], reg[5:0]
+2      write data [7:0]      read data [7:0] or byte 2 unchanged
+3      write data [15:8]     read data [15:8] or byte 3 unchanged
+====== ===================== ==============================================
+
+A node addresses the frame whose byte 0 is 0 on arrival. Every node
+forwards byte 0 decremented, so the frame is taken by the node H hops
+downstream. Other nodes forward bytes 1 to 3 unchanged. Bytes outside a
+frame are forwarded unchanged. A frame that ends before its fourth byte
+is forwarded and has no effect, and bytes after the fourth are forwarded
+unchanged.
+
+The operations are given in the following table.
+
+==== ========= ===============================================================
+op   Name      Effect at the addressed node
+==== ========= ===============================================================
+00   status    response 11, bytes 2 and 3 carry STATUS
+01   write     core register: a transfer starts (response 01) or, while one
+               is in progress, nothing happens (response 00); other
+               registers: response 10
+10   read      ring register: response 11, bytes 2 and 3 carry it; core
+               register: a transfer starts (01) or is refused (00), and its
+               result is later found in READBACK
+11   (none)    response 10
+==== ========= ===============================================================
+
+The responses are 00 refused (busy), 01 accepted, 10 error (no such
+register or operation) and 11 data.
+
+3.2 Registers
+-------------
+
+The registers are given in the following table. Ring registers answer
+within the frame. Core registers exist only in the core domain and are
+reached by a four-phase transfer.
+
+===== ========= ====== ======= ===============================================
+Reg   Name      Domain Reset   Content
+===== ========= ====== ======= ===============================================
+0x00  STATUS    ring   see 3.3 read only
+0x01  READBACK  ring   0       data of the last completed core read
+0x02  IDENT     ring   const   [15:8] BEAM_WIDTH, [7:0] D_MAX
+0x10  DEPTH     core   D_MAX   [6:0] traceback depth D; a write is clamped
+                               to 1 to D_MAX; read returns the value held
+0x11  EVENTS    core   1       [0] reset_seen, set by every core reset,
+                               cleared by writing 1
+===== ========= ====== ======= ===============================================
+
+Other addresses are errors. Unused bits read 0.
+
+3.3 STATUS
+----------
+
+STATUS bits are given in the following table. Bits 2 to 5 come from the
+core domain as levels through two-flop synchronizers.
+
+===== =============== =========================================================
+Bit   Name            Meaning
+===== =============== =========================================================
+0     busy            a core transfer is in progress (request or acknowledge
+                      still high)
+1     readback_valid  a core read has completed since the last transfer began
+2     core_ready      core out of reset and its start-up sweep finished
+3     core_idle       no timestep in flight, posterior queue empty, no base
+                      waiting
+4     queue_full      posterior queue full
+5     reset_seen      copy of EVENTS[0]
+===== =============== =========================================================
+
+3.4 Core transfer
+-----------------
+
+The ring node holds the register address, the write data and the
+direction, raises a request, and keeps all of them until the acknowledge
+is seen. The core performs the access when it sees the request, holds the
+read data and raises the acknowledge. The ring captures the read data into
+READBACK, drops the request, and the core drops the acknowledge. Request
+and acknowledge each cross through ``bsd_sync_2ff``. A transfer takes
+about 3 ring cycles and 3 core cycles.
+
+4 Resets
+========
+
+4.1 Reset of each domain
+------------------------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each passes through
+``bsd_reset_sync``, which synchronizes both its assertion and its release
+with two flops. The port flops of the domain are reset from the second
+flop, one cycle before the rest of the domain, which is reset from a third
+flop. Both resets must be held low for their minimum length with their
+clocks running, as given in the following table.
+
+============ ======================= =====================================
+Reset        Minimum length          Reason
+============ ======================= =====================================
+rst_n        8 clk cycles            3 synchronizer flops, clock-gate
+                                     latch, one cycle of reset, margin
+ring_rst_n   6 ring_clk cycles       3 synchronizer flops, one cycle of
+                                     reset, margin
+============ ======================= =====================================
+
+In ``test_mode`` both synchronizers are bypassed and the pins drive the
+resets directly.
+
+A core reset alone empties the posterior queue, the timestep in flight,
+the traceback history, the reversal buffer and the output buffer, returns
+DEPTH to D_MAX and sets EVENTS.reset_seen. Beats in the queue and bases
+not yet sent are lost. After release the start-up sweep runs for 128
+cycles. ``s_axis_tready`` may rise before the sweep ends.
+
+A ring reset alone clears the frame logic, READBACK, STATUS.readback_valid
+and the request. The core keeps decoding and keeps its registers.
+
+4.2 Requests that meet a reset
+------------------------------
+
+The outcome of a core transfer that meets a reset in each phase is given
+in the following table.
+
+======================= ====================================================
+Phase                   Outcome
+======================= ====================================================
+ring reset, request     the core may or may not have seen the request. If
+high, no acknowledge    it saw it, the access completes with the held
+                        address and data, which a ring reset does not clear,
+                        and the ring forgets it. The register holds the old
+                        or the new value, never another.
+ring reset, acknowledge the access has happened. The core sees the request
+high                    fall and drops the acknowledge. STATUS.busy stays
+                        1 until it has.
+core reset, before the  the register returns to its reset value. After
+core saw the request    release, a request that is already high is
+                        acknowledged without being performed (read data 0),
+                        so EVENTS.reset_seen stays 1.
+core reset, after the   the same: the access is lost with the reset, and
+access                  the pending request is acknowledged without being
+                        performed.
+both resets             every register takes its reset value.
+======================= ====================================================
+
+4.3 Ports in reset
+------------------
+
+``s_axis_tready`` and ``m_axis_tvalid`` fall within three ``clk`` cycles
+of ``rst_n`` falling and stay low until the cycle after the rest of the
+domain leaves reset. ``ring_out_frame`` behaves likewise for a ring reset. Every port changes only on its own clock.
+
+5 Test
+======
+
+In mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run
+at 100 MHz. Scan inputs have an input delay of 2.0 ns and scan outputs an
+output delay of 2.0 ns, on ``clk`` for chains 0 to 6 and on ``ring_clk``
+for chain 7. In mode ``func`` both are 0. Each chain ends on a flop that
+is not a synchronizer's first stage. Clock gates take ``scan_en`` on their
+test enable. In the RTL the scan outputs are 0; chains are stitched in the
+layout.

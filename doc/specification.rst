@@ -1,0 +1,402 @@
+.. =====================================================================
+.. specification.rst : bsd_slice specification
+.. =====================================================================
+
+=====================================
+bsd_slice beam-search decoder slice
+=====================================
+
+1 Design
+========
+
+``bsd_slice`` decodes one stream of flip-flop transition scores into base
+calls by beam search. One timestep arrives as one 320-bit beat of 40 scores
+on the posterior stream. For every timestep the slice extends each beam of
+the previous list, merges extensions with equal prefixes, keeps the best
+``W`` of them as the new list, and stores each timestep's choices so that
+bases on which every surviving beam agrees can be emitted on the 64-bit
+base-call stream.
+
+The beam width ``W`` is the parameter ``BEAM_WIDTH``. It is legal from 24
+to 40 and the timestep budget is ``2.5 W`` clock cycles, which is 80 cycles
+at ``W = 32`` and 10 M timesteps/s at 800 MHz. Configuration and status
+pass over the chip's 8-bit register ring on ``ring_clk``. Ports, registers,
+resets and the outcome of colliding requests are given in the interface
+specification (doc/interface.rst). This document gives the function, which
+the reference model implements untimed and bit-exact, and the
+micro-architecture.
+
+All scores are base-2 log-likelihoods in units of 1/16 bit. A larger score
+is more likely.
+
+2 Scores and states
+===================
+
+2.1 States
+----------
+
+The flip-flop model has eight states. State ``s`` in 0 to 3 is *flip* of
+base ``s`` and state ``4 + b`` is *flop* of base ``b``. Bases are coded
+A = 0, C = 1, G = 2 and T = 3.
+
+Each state has five transitions, numbered ``j``: the stay (``j = 0``)
+and four moves (``j = 1 + c``), where a move emits base ``c``. The
+transitions are given in the following table.
+
+============== ===================== =====================================
+From           Stay (j = 0)          Move emitting base c (j = 1 + c)
+============== ===================== =====================================
+flip b         flip b                flip c if c is not b, flop b if c = b
+flop b         flop b                flip c
+============== ===================== =====================================
+
+The state after a prefix follows from the prefix alone. It is flip of the
+last base when the last homopolymer run has odd length and flop when it
+has even length. The empty prefix is in state flop A (4), so that its four
+moves reach the four flip states.
+
+2.2 Transition scores
+---------------------
+
+A timestep carries 40 unsigned 8-bit transition scores. The *lane* index
+of transition ``j`` out of state ``s`` is ``L = 5 s + j`` (source-state
+major), which is the order in which the expander uses them.
+
+The stream carries them in the network engine's order, which is
+destination-state major. Score ``k`` occupies ``s_axis_tdata[8k+7:8k]``.
+For a destination flip state ``c`` (0 to 3), ``k = 8 c + s`` for source
+states ``s`` = 0 to 7, which is the stay when ``s = c`` and the move to
+base ``c`` otherwise. For a destination flop state ``4 + b``,
+``k = 32 + 2 b`` is the move to base ``b`` from flip ``b`` and
+``k = 33 + 2 b`` is the stay in flop ``b``. Every one of the 40
+transitions appears exactly once.
+
+3 One timestep
+==============
+
+3.1 Lists
+---------
+
+A list holds ``n`` entries, 1 <= ``n`` <= ``W``, in rank order from rank
+0, the best. An entry holds a 16-bit two's-complement score, a 24-bit
+prefix hash, a 3-bit state, and for the traceback a parent rank and a
+3-bit move code. The move code is 0 for a stay and ``4 + c`` for a move
+emitting base ``c``.
+
+The first timestep of a chunk extends the root list: one entry with score
+0, hash 0 and state flop A.
+
+3.2 Candidates
+--------------
+
+Every entry of the previous list, in rank order, gives five candidates in
+the order stay, move A, move C, move G, move T. With ``best`` the score
+of rank 0 of the previous list, a candidate made from entry ``e`` by
+transition ``(s, j)`` gets
+
+* score ``max(-32768, e.score - best + t[5 s + j])``, computed without
+  overflow,
+* hash ``e.hash`` for the stay and ``next_hash(e.hash, c)`` for a move,
+* the state from the table in 2.1,
+* parent rank ``e``'s rank and the move code of the transition.
+
+3.3 Prefix hash
+---------------
+
+The hash of a prefix extended by base ``c`` is, in 24-bit arithmetic,
+
+``next_hash(h, c) = (rotate_left(h, 6) XOR K[c]) + (h >> 3)  mod 2^24``
+
+with the constants below. The two low bits of ``K[c]`` equal ``c``. The two
+low bits of a sum depend only on the two low bits of its operands, so the
+bank bits of the four moves of one beam are ``(x XOR c) + y mod 4`` for
+fixed ``x`` and ``y``, and the four moves land in four different banks.
+
+=========== ============
+Base c      K[c]
+=========== ============
+A (0)       0x5A3C90
+C (1)       0xC3A5E1
+G (2)       0x369D72
+T (3)       0xA1F04B
+=========== ============
+
+3.4 Buckets
+-----------
+
+A bucket is one 64-bit word of a bank. A candidate with hash ``h`` goes to
+bank ``h[1:0]`` at address ``h[8:2]``, and its bucket id is ``h[8:0]``.
+The word is laid out as follows.
+
+========== ====== =========================================
+Bits       Width  Field
+========== ====== =========================================
+0          1      valid
+8:1        8      epoch
+32:9       24     hash
+48:33      16     score
+54:49      6      parent rank (bit 54 is 0 when W <= 32)
+57:55      3      move code
+60:58      3      state
+63:61      3      zero
+========== ====== =========================================
+
+A word is *live* if it is valid and its epoch equals the current epoch of
+its bank set. A bucket whose word is not live is empty.
+
+3.5 Bank rule
+-------------
+
+Each bank takes its candidates in arrival order, which is the order of
+3.2. A candidate ``x`` meeting bucket ``b`` gives:
+
+* ``b`` empty: ``b`` takes ``x`` (score, hash, state, parent, move).
+* same hash: the score becomes ``logadd(b.score, x.score)``. Parent, move
+  and state become those of ``x`` if ``x.score > b.score``, and stay
+  otherwise.
+* different hash, ``x.score > b.score``: ``b`` takes ``x`` and the old
+  contents are dropped (a collision).
+* different hash, ``x.score <= b.score``: ``x`` is dropped.
+
+``logadd(a, b) = min(32767, max(a, b) + LOGADD[d >> 2])`` for
+``d = |a - b| < 128``, and ``max(a, b)`` for ``d >= 128``. ``LOGADD[k]`` is
+``round(16 log2(1 + 2^(-k/4)))`` and is given below for ``k`` = 0 to 31.
+
+============ =================================================
+k            LOGADD[k]
+============ =================================================
+0 to 7       16, 14, 12, 11, 9, 8, 7, 6
+8 to 15      5, 4, 4, 3, 3, 2, 2, 2
+16 to 23     1, 1, 1, 1, 1, 1, 1, 0
+24 to 31     0, 0, 0, 0, 0, 0, 0, 0
+============ =================================================
+
+Every change of a bucket raises its score strictly, because a log-add
+with a lower candidate either adds a positive table value or leaves the
+word unchanged, and a collision needs a higher score. A candidate that
+leaves a bucket unchanged sends nothing to the sorter.
+
+3.6 List order and the new list
+-------------------------------
+
+Entries are ordered by score, higher first, and then by bucket id, lower
+first. This is a total order because the list holds at most one entry for
+each bucket id. Each bucket change is sent to the sorter, which replaces
+the entry of the same bucket id or inserts a new one, and keeps the best
+``W``. Because a bucket's score only rises, the final list is the best
+``W`` of the final contents of all non-empty buckets under this order,
+whatever order the changes arrive in. The model computes it that way.
+
+When all candidates of a timestep have been processed the new list
+becomes the previous list of the next timestep, and its parent ranks and
+move codes become the timestep's traceback row.
+
+4 Traceback and output
+======================
+
+4.1 Rows
+--------
+
+Row ``t`` of a chunk (``t = 0`` for its first timestep) holds, for each
+rank ``r`` of list ``t``, the parent rank into list ``t - 1`` and the move
+code. List ``-1`` is the root list. Entry ``r`` takes ``RB + 3`` bits at
+``[(RB + 3) r +: RB + 3]``, with the move code in the low 3 bits, where
+``RB = clog2(W)``.
+
+4.2 The walk
+------------
+
+Row ``F`` is the last final row, ``-1`` at the start of a chunk. Rows
+``F + 1`` to ``T`` are unfinished, and ``U = T - F``. After row ``T`` is
+written one walk reads rows ``T`` down to ``F + 1`` and never past them.
+It carries:
+
+* the set of live ranks: ``S_T`` holds every rank of list ``T``, and
+  ``S_(t-1)`` is the set of parents, in row ``t``, of the ranks in ``S_t``;
+* the best path: ``b_T = 0`` and ``b_(t-1)`` is the parent of ``b_t``.
+
+Convergence: let ``c`` be the highest ``t`` from ``F + 1`` to ``T`` with
+exactly one rank ``p_c`` in ``S_t``. Rows ``F + 1`` to ``c`` are then final
+on the path ``p_(t-1)`` = parent of ``p_t``, and their move codes are
+emitted in increasing ``t``. ``F`` becomes ``c``.
+
+Forced traceback: if no such ``t`` exists and ``U >= D``, exactly one row,
+``F + 1``, is made final with the move code of rank ``b_(F+1)``, and ``F``
+becomes ``F + 1``. A later converged path can leave that row from another
+rank. The output then joins the two paths, as the model does.
+
+Chunk end: after the last row of a chunk is written its walk makes rows
+``F + 1`` to ``T`` final on the best path. Every converged path contains
+the best path's ranks, so this agrees with convergence.
+
+A move code ``4 + c`` emits base ``c`` and a stay emits nothing.
+
+4.3 Depth
+---------
+
+``D`` is the register DEPTH, sampled at each chunk's first timestep and
+held until the chunk ends, so ``U <= D`` holds throughout a chunk. A
+write of DEPTH is clamped to 1 to ``D_MAX``, where
+
+``D_MAX = floor((5 W / 2 - 8) / R)``, with ``R = 1`` row read a row for
+``W <= 32`` and ``R = 2`` above.
+
+========= ======= ===== =========================================
+W         D_MAX   R     walk + row write + latency (cycles)
+========= ======= ===== =========================================
+24        52      1     at most 60
+32        72      1     at most 80
+36        41      2     at most 90
+40        46      2     at most 100
+========= ======= ===== =========================================
+
+One walk and the row write then fit the timestep budget of ``2.5 W``
+cycles, so the history never holds more than ``D + 1`` rows of a chunk.
+
+4.4 Output beats
+----------------
+
+Emitted bases are packed in order, 32 to a beat, base ``i`` of a beat in
+``m_axis_tdata[2i+1:2i]``, unused bits zero. A beat is sent only when the
+next base of the chunk exists or the chunk has ended, so that ``tlast``
+is known when ``m_axis_tvalid`` rises. The last beat of a chunk carries
+``m_axis_tlast``. A chunk with no bases gives one beat with a base count
+of zero. ``m_axis_tuser[29:24]`` is the number of bases in the beat (0 to
+32) and ``m_axis_tuser[23:0]`` the ``s_axis_tuser`` of the chunk's first
+beat.
+
+5 Chunks
+========
+
+A chunk is the run of timesteps up to and including a beat with
+``s_axis_tlast``. Its first timestep extends the root list, samples ``D``
+and starts a new history with ``F = -1``. Its last timestep ends with the
+chunk-end walk of 4.2. The ``s_axis_tuser`` of later beats of a chunk is
+not used.
+
+6 Micro-architecture
+====================
+
+6.1 Units
+---------
+
+The slice is one clock domain ``clk`` for the decoder and one, ``ring_clk``,
+for the ring node's frame logic. The units are listed below in data-flow
+order.
+
+=================== ========================================================
+Module              Function
+=================== ========================================================
+bsd_ingress         capture flops, posterior queue of 256 rows in three
+                    256x128 macros, row read
+bsd_sequencer       timestep and chunk control, handover, DEPTH sampling
+bsd_expander        score register, previous list, one beam a cycle, five
+                    candidates with hashes
+bsd_merge           four bank queues, steering, start-up and epoch sweep
+bsd_merge_lane      one bank pair (set A and set B), read, log-add and
+                    write-back loop with forwarding
+bsd_sorter          presort of four updates, one-cycle merge into the list
+bsd_traceback       row write, walk, reversal buffer, packer, two-entry
+                    output buffer
+bsd_ring_node       ring frames, ring registers, four-phase transfer to the
+                    core registers DEPTH and EVENTS
+bsd_sram_sp_256x128 wrapper of fakeram_256x128
+bsd_sram_2p_128x64  wrapper of fakeregfile_128x64
+bsd_clock_gate      wrapper of the kit's integrated clock gate
+bsd_sync_2ff        two-flop synchronizer
+bsd_reset_sync      reset synchronizer with early port reset
+=================== ========================================================
+
+Inside the slice every flop resets synchronously on the active-high
+``core_reset`` or ``ring_reset`` of its domain. ``RB`` is ``clog2(W)``.
+Arrays of lanes or entries are packed arrays, index 0 first.
+
+6.2 Internal interfaces
+-----------------------
+
+The update bundle, sent by a bank lane to the sorter, and the list entry
+have the same fields: ``score[15:0]``, ``hash[23:0]``, ``state[2:0]``,
+``parent[RB-1:0]`` and ``move[2:0]``. The bucket id is ``hash[8:0]``.
+
+The sorter's ports are given in the following table.
+
+======================= ===== ==============================================
+Port                    Dir   Meaning
+======================= ===== ==============================================
+update_valid[3:0]       in    lane ``k`` sends an update this cycle
+update_score[3:0][15:0] in    and likewise hash, state, parent, move
+clear                   in    empty the list (at handover)
+busy                    out   an update is in the presort stage
+list_valid[W-1:0]       out   registered list, valid entries from rank 0
+list_score[W-1:0][15:0] out   and likewise hash, state, parent, move
+======================= ===== ==============================================
+
+The merge unit's ports are given in the following table. Candidate 0 is
+the stay and candidates 1 to 4 are the moves A to T, so their move codes
+follow from their position.
+
+========================== ===== ===========================================
+Port                       Dir   Meaning
+========================== ===== ===========================================
+candidate_valid            in    five candidates of one beam
+candidate_ready            out   they are taken this cycle
+candidate_score[4:0][15:0] in    and likewise hash, state
+candidate_parent[RB-1:0]   in    the beam's rank
+fill_start                 in    one cycle before a timestep's first
+                                 candidate: the other set fills next and its
+                                 epoch advances
+startup_done               out   the start-up sweep has cleared all banks
+idle                       out   no candidate in a queue or a lane
+update_*                   out   to the sorter
+========================== ===== ===========================================
+
+The expander loads the previous list from the sorter's list outputs
+(``list_load``) or the root list (``root_load``), loads the score register
+from the row that the ingress returns (``scores_load``), issues candidates
+on ``start`` and raises ``done`` after the last beam has been issued.
+
+The traceback takes at handover the row (``row_write``, the sorter's
+``list_parent``, ``list_move`` and ``list_valid``), the chunk flags
+``chunk_first`` and ``chunk_last``, the chunk's ``depth`` and
+``chunk_user``. Its output ``ready`` means that the last walk has finished
+and the reversal buffer has room for ``depth`` rows.
+
+The ingress returns a row (``row_valid``, ``row_data[344:0]`` as
+``{last, user[23:0], tdata[319:0]}``) some cycles after a ``row_request``.
+It takes the macro port for the read in the cycle after the request, and
+``s_axis_tready`` is low in that cycle.
+
+6.3 Handover
+------------
+
+A handover takes place in one cycle when the expander is done, the merge
+unit is idle, the sorter is not busy and the traceback is ready. The
+sorter's list becomes the previous list (or the root list loads if the
+timestep ended a chunk), the row is written, and the sorter clears.
+
+6.4 Bank sets and sweep
+-----------------------
+
+The eight banks form set A (banks 0 to 3) and set B (banks 4 to 7). Each
+``fill_start`` selects the other set and advances that set's 8-bit epoch.
+The set that is not filling is swept: each cycle, one address of all four
+of its banks is written with a word whose valid bit is 0. Each set has its
+own sweep pointer, which advances only while that set is swept and
+continues across idle time. A fill lasts at least 8 cycles, so every
+address of a set is swept within 16 fills of the other set, long before
+an epoch value returns 256 fills later. No read therefore hits a word
+written in an earlier fill. After ``core_reset`` the start-up sweep writes
+every address of all eight banks (128 cycles) before ``startup_done``
+rises, because macro contents are unknown at power-up.
+
+6.5 Bank loop
+-------------
+
+A lane's loop has four stages: address (the read address is presented),
+read (the read data is registered), compare (log-add and collision rule),
+and write (the write port writes the word and the update goes to the
+sorter). A later candidate for the same address takes the newest result
+by forwarding from the compare stage, the write stage and the cycle after
+the write, so candidates to one bucket issue back to back. The macro model
+returns unknown data for a read that meets a write to the same address,
+so a design that depended on it would fail in simulation.
