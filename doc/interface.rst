@@ -144,8 +144,9 @@ Reg   Name      Domain Reset   Content
 0x00  STATUS    ring   see 3.3 read only
 0x01  READBACK  ring   0       data of the last completed core read
 0x02  IDENT     ring   const   [15:8] BEAM_WIDTH, [7:0] D_MAX
-0x10  DEPTH     core   D_MAX   [6:0] traceback depth D; a write is clamped
-                               to 1 to D_MAX; read returns the value held
+0x10  DEPTH     core   D_MAX   [6:0] traceback depth D; the 16-bit written
+                               value is clamped to 1 to D_MAX; read
+                               returns the value held
 0x11  EVENTS    core   1       [0] reset_seen, set by every core reset,
                                cleared by writing 1
 ===== ========= ====== ======= ===============================================
@@ -179,7 +180,9 @@ direction, raises a request, and keeps all of them until the acknowledge
 is seen. The core performs the access when it sees the request, holds the
 read data and raises the acknowledge. The ring captures the read data into
 READBACK, drops the request, and the core drops the acknowledge. Request
-and acknowledge each cross through ``bsd_sync_2ff``. A transfer takes
+and acknowledge each cross through ``bsd_sync_2ff``. The core loads its read
+data register in the cycle in which it raises the acknowledge and never
+clears it on reset, so the ring never samples it while it changes. A transfer takes
 about 3 ring cycles and 3 core cycles.
 
 4 Resets
@@ -236,7 +239,10 @@ high                    fall and drops the acknowledge. STATUS.busy stays
 core reset, before the  the register returns to its reset value. After
 core saw the request    release, a request that is already high is
                         acknowledged without being performed (read data 0),
-                        so EVENTS.reset_seen stays 1.
+                        so EVENTS.reset_seen stays 1. A request raised within
+                        the synchronizer delay of the release can be taken
+                        either way: performed, or acknowledged without
+                        being performed.
 core reset, after the   the same: the access is lost with the reset, and
 access                  the pending request is acknowledged without being
                         performed.
@@ -248,7 +254,8 @@ both resets             every register takes its reset value.
 
 ``s_axis_tready`` and ``m_axis_tvalid`` fall within three ``clk`` cycles
 of ``rst_n`` falling and stay low until the cycle after the rest of the
-domain leaves reset. ``ring_out_frame`` behaves likewise for a ring reset. Every port changes only on its own clock.
+domain leaves reset. ``ring_out_frame`` behaves likewise for a ring reset.
+Every port changes only on its own clock.
 
 5 Test
 ======

@@ -22,7 +22,7 @@ to 40 and the timestep budget is ``2.5 W`` clock cycles, which is 80 cycles
 at ``W = 32`` and 10 M timesteps/s at 800 MHz. Configuration and status
 pass over the chip's 8-bit register ring on ``ring_clk``. Ports, registers,
 resets and the outcome of colliding requests are given in the interface
-specification (doc/interface.rst). This document gives the function, which
+specification. This document gives the function, which
 the reference model implements untimed and bit-exact, and the
 micro-architecture.
 
@@ -307,8 +307,11 @@ bsd_sync_2ff        two-flop synchronizer
 bsd_reset_sync      reset synchronizer with early port reset
 =================== ========================================================
 
-Inside the slice every flop resets synchronously on the active-high
-``core_reset`` or ``ring_reset`` of its domain. ``RB`` is ``clog2(W)``.
+Inside the slice every control flop resets synchronously on the
+active-high ``core_reset`` or ``ring_reset`` of its domain. The exceptions
+are the reset synchronizer stages, and the registers that hold a core
+transfer's address, data and read result, which keep their value through a
+reset so that the other domain never samples them while they change. ``RB`` is ``clog2(W)``.
 Arrays of lanes or entries are packed arrays, index 0 first.
 
 6.2 Internal interfaces
@@ -400,3 +403,435 @@ by forwarding from the compare stage, the write stage and the cycle after
 the write, so candidates to one bucket issue back to back. The macro model
 returns unknown data for a read that meets a write to the same address,
 so a design that depended on it would fail in simulation.
+
+7 Memories
+==========
+
+7.1 Macros
+----------
+
+The slice contains 13 macros of two types from the PDK, given in the
+following table. The logic reaches them only through the wrappers
+``bsd_sram_sp_256x128`` and ``bsd_sram_2p_128x64``.
+
+==================== =================== ====== ================ ==================================
+Use                  Macro               Count  Ports            Word in use
+==================== =================== ====== ================ ==================================
+posterior queue      fakeram_256x128     3      one, read or     posterior row, 345 of 384 bits
+                                                write            across the three (7.2)
+
+bucket banks         fakeregfile_128x64  8      one read, one    bucket word of 3.4, bits 60:0
+                                                write            (7.3)
+
+traceback history    fakeram_256x128     2      one, read or     256 bits of a row across the two
+                                                write            (7.4)
+==================== =================== ====== ================ ==================================
+
+Every write covers the whole word, and bits that carry no data are written
+as zero.
+
+7.2 Posterior row
+-----------------
+
+A posterior row holds one accepted beat, which is 320 score bits, 24 user
+bits and the last flag. Its 345 bits are stored in the order of the
+north-edge pins rather than in lane order, so that each of the three
+macros takes the bits whose pins lie nearest to it. The row is put into
+lane order after the read, behind a register. The queue holds 256 rows, one
+address each.
+
+The macros have a single port, which serves one write for each accepted
+beat and one read for each timestep. The read has priority, and
+``s_axis_tready`` is low in the cycle that it takes (6.2).
+
+7.3 Bucket banks
+----------------
+
+Each bank holds 128 bucket words in the layout of 3.4, at address
+``h[8:2]`` of the candidate hash. The read port serves the read stage of
+the bank loop (6.5). The write port serves its write stage while the set
+fills and the sweep while the set is swept (6.4).
+
+7.4 Traceback history
+---------------------
+
+A row holds W entries of ``RB + 3`` bits (4.1), and one address of the two
+macros holds 256 bits. The row width and the history depth that follow
+from it are given in the following table.
+
+====== ==== ========= ============== =============
+W      RB   Row bits  Addresses/row  History rows
+====== ==== ========= ============== =============
+24     5    192       1              256
+32     5    256       1              256
+36     6    324       2              128
+40     6    360       2              128
+====== ==== ========= ============== =============
+
+Above W = 32 a row takes two addresses. The walk then reads each row
+twice, and the row write takes two cycles (4.3). At every W the history is
+far deeper than the ``D_MAX + 1`` rows that it must hold.
+
+7.5 Timing views
+----------------
+
+Both macro types have a typical view only. Paths through a macro are
+therefore timed with a derate of 10% on the macro instead of the 5% on
+cells and nets, and every figure that rests on a macro is an estimate. The
+figures that the design is built to are given in the following table.
+
+============================ ============== ================================
+Figure                       Typical view   Used in design
+============================ ============== ================================
+read data after the clock    218 ps         about 240 ps with the derate
+setup at each input          50 ps          50 ps
+hold at each input           50 ps          about 50 ps at every corner
+============================ ============== ================================
+
+Read data is registered before any logic. The typical hold figure applies
+at the fast corner too, and each macro input needs three to five hold
+buffers, which are counted in 11.5.
+
+7.6 Models
+----------
+
+The testbench uses the project's own behavioural models of both macros.
+They return unknown data for a read that meets a write to the same address,
+so that a design that depends on read-during-write fails in simulation.
+
+8 Clocks and modes
+==================
+
+8.1 Clocks
+----------
+
+The slice has two clocks, given in the following table. Their periods and
+the port budgets are given in the interface specification, sections 1
+and 5, and the resets in its section 4.
+
+========= =========== ==================== ==================================================
+Clock     Pin         Source               Registers
+========= =========== ==================== ==================================================
+clk       south edge  chip core clock      decoder, posterior queue, banks, traceback, core
+                                           registers, scan chains 0 to 6
+
+ring_clk  west edge   chip ring clock      ring frame logic, ring registers, scan chain 7
+========= =========== ==================== ==================================================
+
+The two clocks are asynchronous to each other. Each has a setup uncertainty
+of 38 ps and a hold uncertainty of 8 ps in both modes.
+
+8.2 Crossings
+-------------
+
+Signals cross between the two clocks, or enter without a clock, only in
+the ways given in the following table.
+
+======================================== ========== ==========================================
+Signal                                   Direction  Scheme
+======================================== ========== ==========================================
+transfer request                         to clk     ``bsd_sync_2ff``, four-phase
+transfer acknowledge                     to ring    ``bsd_sync_2ff``, four-phase
+transfer address, write data, direction  to clk     held from the request until the
+                                                    acknowledge is seen
+core read data                           to ring    held while the acknowledge is high
+STATUS bits 2 to 5                       to ring    levels through ``bsd_sync_2ff``
+``rst_n``, ``ring_rst_n``                inward     ``bsd_reset_sync`` of the receiving domain
+======================================== ========== ==========================================
+
+No crossing is timed as a synchronous path. The delay of every crossing
+path is bounded to one ``clk`` period in both directions and has no hold
+check. Held data therefore settles well before the synchronized control
+that qualifies it. A core reset can change the core read data while the
+acknowledge is high, which is an open case (design review, case DR-14).
+
+8.3 Clock structure
+-------------------
+
+The clock gates are the integrated clock-gate cell of the PDK behind
+``bsd_clock_gate``. They sit on four register groups of the ``clk``
+domain: the score register, the previous list, the reversal buffer and
+the sorter list. Every gate enable includes ``core_reset``, so that the
+synchronous reset reaches the gated registers while the logic that would
+enable them is held idle. The minimum reset length counts the latch cycle
+of the gate (interface specification, section 4.1). The test enable of
+every gate is ``scan_en``.
+
+The macro clock pins are connected to the register tree after the tree has
+been built. Their clock can then arrive ahead of the registers that drive
+the macro inputs, which reduces hold repair at those inputs at a small cost
+in setup margin into the macros. Delay cells are allowed for hold repair
+for the same reason.
+
+8.4 Modes
+---------
+
+The two modes are given in the following table.
+
+======= ======== ========== ============================================================
+Mode    scan_en  test_mode  Use
+======= ======== ========== ============================================================
+func    0        0          decoding, with every functional path and port budget timed
+shift   1        1          scan load and unload, resets driven from the pins
+======= ======== ========== ============================================================
+
+8.5 Scan
+--------
+
+Every flop of the slice is a scan flop except the stages of the two reset
+synchronizers, which are non-scan cells bypassed in ``test_mode``. Seven
+chains run on ``clk`` and one on ``ring_clk``, so that no chain crosses
+between clocks. The chains are stitched by location after the first global
+placement. The first stage of a synchronizer never ends a chain, because
+a metastable value there would reach ``scan_out`` with no further stage to
+settle it.
+
+9 Cycle budget
+==============
+
+9.1 Timestep
+------------
+
+A timestep passes through the steps of the following table, with cycle
+counts estimated at W = 32.
+
+==================================================== ==========================
+Step                                                 Cycles at W = 32
+==================================================== ==========================
+posterior row read into the score register           2
+expander issue, one beam a cycle                     32, overlapping the merge
+merge, most loaded bank                              40 to 46
+lane, presort and sorter after the last bank issue   6
+handover and row write                               2
+timestep, row read to handover                       50 to 56
+budget, 2.5 W                                        80
+==================================================== ==========================
+
+The expander issue and the merge overlap, and a timestep lasts as long as
+the most loaded bank plus a fixed latency of 10 cycles for the row read,
+the lane and sorter, and the handover. The most loaded bank takes one move
+of every beam, because the four moves of a beam land in four different
+banks (3.3), and about a quarter of the stays, with some spread. The row
+read can often start during the previous timestep, which makes these counts
+an upper estimate. They remain estimates until ``test=workload`` measures
+the cycles per timestep.
+
+9.2 Worst bank load
+-------------------
+
+The worst case puts every stay into the bank that also takes one move of
+every beam, a load of 2W candidates. The resulting timestep is compared
+with the budget in the following table.
+
+==== ============ ==================== ============== ========
+W    Bank load    Timestep, 2W + 10    Budget         Margin
+==== ============ ==================== ============== ========
+24   48           58                   60             2
+32   64           74                   80             6
+40   80           90                   100            10
+==== ============ ==================== ============== ========
+
+The margin is smallest at the low end of the range, and the fixed latency
+must not grow there.
+
+9.3 Walk
+--------
+
+The walk of a row runs while the next timestep is expanded and merged, and
+the next handover waits for it to finish (6.3). It reads at most D rows at
+R reads a row (4.3). With the row write, the read latency and the handover
+it takes at most ``R D + 8`` cycles, which equals 2.5 W at ``D = D_MAX``
+(11.4). The walk therefore never pushes a timestep past the budget. In a
+stretch without convergence at ``D = D_MAX`` it uses the whole budget, and
+the slice then runs at exactly 2.5 W cycles per timestep.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The core is a rectangle with an aspect ratio of 1.4:1 and its long edges
+to the north and south. It is sized for 52% utilization at RTL freeze, and
+its size is derived in 11.2.
+
+10.2 Placement
+--------------
+
+Macros and pins are placed along the data flow, as given in the following
+table. The macros stand upright, in R0 or MY, and their signal pins, which
+lie on the left edge in M4, face the logic that they serve.
+
+========================== ================================================== ==========================
+Region                     Contents                                           Macro orientation
+========================== ================================================== ==========================
+north edge                 stream pins, with the capture and output flops in
+                           a strip below them
+
+north-west                 the three posterior macros, top-aligned under the  MY, pins facing east
+                           strip
+
+north-east                 the two traceback macros, beside the traceback     R0, pins facing west
+                           logic and the output flops
+
+centre                     the sorter, with the expander and previous list
+                           north of it and the merge queues between the
+                           expander and the lanes
+
+south, middle              four lane groups, each a set A bank and a set B    set A MY, set B R0, pins
+                           bank on either side of a channel that holds the    facing the channel
+                           lane's pipeline
+
+west                       the ring node and the ring pins, below the
+                           posterior macros
+
+south, between lane groups ``clk``, ``rst_n`` and the test pins
+========================== ================================================== ==========================
+
+The channels beside each macro group are left wide enough for the hold
+buffers at the macro inputs (11.5).
+
+10.3 Layers and power grid
+--------------------------
+
+Signals are routed on M2 to M7. M8 and M9 carry the power mesh, which
+reaches the M1 and M2 rails of the cell rows and the M4 supply pins of the
+macros through via stacks. The supply pins of the block are its M9 straps.
+The pins on the north and south edges are on M5, and those on the west
+edge on M4.
+
+10.4 IR drop
+------------
+
+The static IR drop must stay within 3% of the supply on each rail, at the
+power of the sustained workload (``test=workload``). The macros are counted
+at 3.0 mW for each 256x128 macro and 2.0 mW for each two-port macro, 31 mW
+for all 13. The limit covers the drop inside the block alone, and a chip
+top budgets the drop up to the block's supply pins separately.
+
+10.5 Threshold voltages
+-----------------------
+
+LVT is the main threshold voltage. SLVT cells are limited to 28% of the
+cells, and RVT cells can be used without limit.
+
+11 Sizes and margins
+====================
+
+11.1 Macro area
+---------------
+
+The macro sizes in the LEF files of the PDK give the macro area in the
+following table.
+
+==================== ================== ======= ========================
+Macro                LEF size (um)      Count   Area (um2)
+==================== ================== ======= ========================
+fakeram_256x128      16.720 x 84.000    5       5 x 1,404.48 = 7,022.4
+fakeregfile_128x64   8.360 x 33.600     8       8 x 280.90 = 2,247.2
+all macros                              13      9,269.6
+==================== ================== ======= ========================
+
+11.2 Core area
+--------------
+
+The first cell estimate of each unit at W = 32 is given in the following
+table. It is an estimate from the architecture, not a synthesis result.
+
+============ ================================== ============
+Unit         Module                             Logic cells
+============ ================================== ============
+ingress      ``bsd_ingress``                    2,500
+expander     ``bsd_expander``                   4,500
+merge        ``bsd_merge``, ``bsd_merge_lane``  10,000
+sorter       ``bsd_sorter``                     20,000
+traceback    ``bsd_traceback``                  4,500
+sequencer    ``bsd_sequencer``                  800
+ring node    ``bsd_ring_node``                  1,500
+total                                           43,800
+============ ================================== ============
+
+These logic cells are estimated at about 7,000 um2. With the macros, a
+core at 52% utilization needs (7,000 + 9,270) / 0.52 = 31,300 um2. A 1.4:1
+rectangle of that area is 209 um by 150 um, which is rounded to about
+210 um by 150 um (31,500 um2). The macros take 29% of this core and the
+cells 22%. The outline is fixed at RTL freeze from the synthesized cell
+area, which then replaces the estimate.
+
+11.3 North-edge pins
+--------------------
+
+The pins of the two streams on the north edge are counted in the following
+table.
+
+============================== =========== ===========
+Group                          Posterior   Base-call
+============================== =========== ===========
+tdata                          320         64
+tuser                          24          30
+tvalid, tready, tlast          3           3
+total                          347         97
+============================== =========== ===========
+
+The 444 pins along the 210 um edge have an average pitch of 0.47 um,
+nearly ten M5 tracks, which leaves ample room. The difficulty of the edge
+is the order of the pins, which the network engine sets (7.2).
+
+11.4 Timestep budget and depth
+------------------------------
+
+The timestep budget is 2.5 W cycles. The depth limit ``D_MAX`` of 4.3
+leaves 8 cycles of the budget for the row write, the read latency and the
+handover, and gives the walk the rest at R reads a row. Both are derived at
+four beam widths in the following table.
+
+==== ============ ================ ==== ====================== ================
+W    Budget       Rate at 800 MHz  R    D_MAX                  Walk at D_MAX
+==== ============ ================ ==== ====================== ================
+24   60 cycles    13.3 M/s         1    (60 - 8) / 1 = 52      52 + 8 = 60
+32   80 cycles    10.0 M/s         1    (80 - 8) / 1 = 72      72 + 8 = 80
+36   90 cycles    8.9 M/s          2    (90 - 8) / 2 = 41      82 + 8 = 90
+40   100 cycles   8.0 M/s          2    (100 - 8) / 2 = 46     92 + 8 = 100
+==== ============ ================ ==== ====================== ================
+
+At each of these widths the walk at ``D_MAX`` fills the budget exactly
+(9.3).
+
+11.5 Placed instances
+---------------------
+
+Placed instances are the standard cells of the routed database, without
+fill, decap and tap cells, plus the 13 macros. Hold buffers are the
+largest addition to the logic cells. The macro inputs that logic drives at
+W = 32 are counted in the following table. The write masks of the banks and
+the bits that carry no data are tied off and need no hold buffer.
+
+==================== ====== ==================== ========== ========
+Macros               Count  Address and enables  Data bits  Inputs
+==================== ====== ==================== ========== ========
+posterior queue      3      3 x 10               345        375
+traceback history    2      2 x 10               256        276
+bucket banks         8      8 x 16               8 x 60     608
+total                13                                     1,259
+==================== ====== ==================== ========== ========
+
+Each of these inputs needs three to five hold buffers (7.5), and scan
+paths need about 0.3 hold buffers per flop. The resulting estimate of
+placed instances is given in the following table.
+
+================================================================ ==================
+Part                                                             Instances
+================================================================ ==================
+logic cells of the unit estimates (11.2)                         43,800
+hold buffers at macro inputs, 1,259 inputs at 3 to 5 each        3,800 to 6,300
+hold buffers on scan paths, 0.3 per flop for about 7,000 flops   2,100
+clock tree and timing repair                                     2,000 to 4,000
+macros                                                           13
+total                                                            51,700 to 56,200
+================================================================ ==================
+
+The flop count and the allowance for the tree and repair are estimates.
+The total lies well within the specification's ceiling of 100,000 cells. ``BEAM_WIDTH`` is confirmed at
+32 from the first synthesis count plus these allowances, and corrected
+after the first full layout pass if that count is far off. The count of
+every layout run is recorded in runs/.
