@@ -1,0 +1,66 @@
+# =====================================================================
+# config.mk : flow settings of the slice
+# =====================================================================
+# PROJECT_DIR and FLOW_BUILD come from the top Makefile.
+
+export DESIGN_NAME               = bsd_slice
+export DESIGN_NICKNAME           = bsd_slice
+export PLATFORM                  = asap7
+export PLATFORM_DIR              = $(FLOW_BUILD)/platform/asap7
+
+export VERILOG_FILES             = $(FLOW_BUILD)/synth/bsd_slice.v
+export SYNTH_NETLIST_FILES       = $(FLOW_BUILD)/synth/bsd_slice.v
+export SDC_FILE                  = $(PROJECT_DIR)/constraints/bsd_slice_func.sdc
+
+export NUM_CORES                 = 8
+export OR_SEED                   = 1
+
+# =====================================================================
+# Libraries and corners
+# =====================================================================
+
+KIT_DIR                          = $(FLOW_HOME)/platforms/asap7
+MACRO_LIBS                       = $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib \
+                                   $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ASAP7_USE_VT              = LVT SLVT RVT
+export CORNER                    = WC
+export CORNERS                   = slow fast
+export SLOW_LIB_FILES            = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES            = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS           = $(MACRO_LIBS)
+export ADDITIONAL_LEFS           = $(KIT_DIR)/lef/fakeram_256x128.lef \
+                                   $(KIT_DIR)/lef/fakeregfile_128x64.lef
+export GDS_ALLOW_EMPTY           = fake.*
+
+# =====================================================================
+# Floorplan
+# =====================================================================
+
+# Height over width, so that the north edge is 1.4 times the west edge.
+export CORE_UTILIZATION          = 52
+export CORE_ASPECT_RATIO         = 0.714
+export CORE_MARGIN               = 2
+
+export FOOTPRINT_TCL             = $(PROJECT_DIR)/flow/floorplan.tcl
+export NORTH_PINS                = $(PROJECT_DIR)/flow/north_pins.txt
+export POST_FLOORPLAN_TCL        = $(PROJECT_DIR)/flow/scan_replace.tcl
+export PDN_TCL                   = $(PROJECT_DIR)/flow/pdn.tcl
+
+# The reset synchronizers keep plain flops. First stages of the other
+# synchronizers are scanned but stitched right before their second stage.
+export SCAN_EXCLUDE              = *_reset_sync.*
+export SYNC_FIRST_STAGES         = *.sync_first_q*
+
+export MACRO_ROWS_HALO_X         = 1
+export MACRO_ROWS_HALO_Y         = 1
+
+# =====================================================================
+# Placement
+# =====================================================================
+
+# The smallest usable buffer is now a delay cell, which must not stand
+# at the ports.
+export BUFFER_PORTS_ARGS         = -buffer_cell BUFx2_ASAP7_75t_L
+export PLACE_DENSITY             = 0.60
+export POST_GLOBAL_PLACE_TCL     = $(PROJECT_DIR)/flow/scan_stitch.tcl

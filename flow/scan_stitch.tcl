@@ -1,0 +1,154 @@
+# =====================================================================
+# scan_stitch.tcl : scan chains stitched by location
+# =====================================================================
+
+set block [ord::get_db_block]
+
+# Seven chains on clk and one on ring_clk. Each chain takes a vertical
+# band of the die and runs north on the band's west half and back south
+# on its east half, so that it starts and ends near the south pins.
+set chains_of [dict create clk {0 1 2 3 4 5 6} ring_clk {7}]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# The port at the root of a clock pin, through buffers and clock gates.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach port [$net getBTerms] { return [$port getName] }
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$inst findITerm $input] getNet]
+    }
+    return ""
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_net {name} {
+    set port [[ord::get_db_block] findBTerm $name]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $port connect $net
+    }
+    return $net
+}
+
+# =====================================================================
+# Flops by clock
+# =====================================================================
+
+set flops [dict create clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set root [clock_root [$inst findITerm CLK]]
+    if {![dict exists $flops $root]} {
+        error "scan_stitch: [$inst getName] is clocked from '$root'"
+    }
+    dict lappend flops $root [list {*}[centre $inst] $inst]
+}
+
+# =====================================================================
+# Chains
+# =====================================================================
+
+set chains [dict create]
+dict for {clock numbers} $chains_of {
+    set ordered [lsort -integer -index 0 [dict get $flops $clock]]
+    set count   [llength $ordered]
+    set bands   [llength $numbers]
+    set band    0
+    foreach chain $numbers {
+        set members [lrange $ordered [expr {$band * $count / $bands}] [expr {($band + 1) * $count / $bands - 1}]]
+        set half [expr {[llength $members] / 2}]
+        set path [concat \
+            [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]] \
+            [lsort -integer -decreasing -index 1 [lrange $members $half end]]]
+        dict set chains $chain [lmap entry $path {lindex $entry 2}]
+        incr band
+    }
+}
+
+# =====================================================================
+# Synchronizers
+# =====================================================================
+
+# The flop that the first stage of a synchronizer feeds, through the
+# reset gate and at most two more gates.
+proc next_stage {flop} {
+    set nets [list [[$flop findITerm QN] getNet]]
+    for {set level 0} {$level < 3} {incr level} {
+        set outputs {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match SDFH* [[$inst getMaster] getName]]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} { return $inst }
+                    continue
+                }
+                foreach pin [$inst getITerms] {
+                    if {[$pin isOutputSignal]} { lappend outputs [$pin getNet] }
+                }
+            }
+        }
+        set nets $outputs
+    }
+    error "scan_stitch: no second stage after [$flop getName]"
+}
+
+# A first stage goes right before its second stage, so that it never ends
+# a chain and its output reaches no other flop.
+foreach chain [dict keys $chains] {
+    foreach flop [dict get $chains $chain] {
+        set first 0
+        foreach pattern $::env(SYNC_FIRST_STAGES) {
+            if {[string match $pattern [$flop getName]]} { set first 1 }
+        }
+        if {!$first} continue
+        set second [next_stage $flop]
+        dict for {other members} $chains {
+            set members [lsearch -all -inline -not -exact $members $flop]
+            set at [lsearch -exact $members $second]
+            if {$at >= 0} { set members [linsert $members $at $flop] }
+            dict set chains $other $members
+        }
+    }
+}
+
+# =====================================================================
+# Wiring
+# =====================================================================
+
+dict for {chain members} $chains {
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach flop $members {
+        set si [$flop findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+
+    # The RTL ties the scan output low. The tie cell goes once the port
+    # leaves its net.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    $port disconnect
+    $port connect $previous
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+        odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
+        odb::dbNet_destroy $tied
+    }
+    puts "scan_stitch: chain $chain, [llength $members] flops, ends on [[lindex $members end] getName]"
+}
