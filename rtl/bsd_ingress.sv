@@ -1,0 +1,206 @@
+// =====================================================================
+// bsd_ingress.sv : posterior capture, queue and row read
+// =====================================================================
+
+module bsd_ingress (
+  input  logic         clk,
+  input  logic         core_reset,
+  input  logic         port_reset,
+
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  input  logic [319:0] s_axis_tdata,
+  input  logic [23:0]  s_axis_tuser,
+  input  logic         s_axis_tlast,
+
+  input  logic         row_request,
+  output logic         row_valid,
+  output logic [344:0] row_data,
+  output logic         row_available,
+  output logic         queue_empty,
+  output logic         queue_full
+);
+
+  localparam int ROW_BITS   = 345;
+  localparam int MACRO_BITS = 128;
+  localparam int DEPTH      = 256;
+
+  // =====================================================================
+  // Capture stage
+  // =====================================================================
+
+  logic                capture_valid_q;
+  logic                capture_valid_next;
+  logic [ROW_BITS-1:0] capture_row_q;
+  logic                tready_q;
+  logic                read_now;
+  logic                write_now;
+
+  assign write_now = capture_valid_q & ~read_now;
+
+  // The stage reloads whenever tready is high, because a beat held there
+  // is always written in such a cycle. It holds only across a queue read.
+  always_comb begin
+    if (tready_q) begin
+      capture_valid_next = s_axis_tvalid;
+    end else begin
+      capture_valid_next = capture_valid_q & read_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      capture_valid_q <= 1'b0;
+    end else begin
+      capture_valid_q <= capture_valid_next;
+    end
+  end
+
+  // Capture flops under the pins
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      capture_row_q <= '0;
+    end else if (tready_q) begin
+      capture_row_q <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+    end
+  end
+
+  // =====================================================================
+  // Occupancy and ready
+  // =====================================================================
+
+  // Held counts rows in the macros not yet read, stored those not yet
+  // requested. The full test compares registers alone, so the late tvalid
+  // only selects between two results.
+  logic [8:0] held_q;
+  logic [8:0] held_next;
+  logic [8:0] stored_q;
+  logic [8:0] stored_next;
+  logic       full_next;
+  logic       full_q;
+  logic       empty_q;
+  logic       read_pending_q;
+  logic       available_q;
+
+  assign held_next   = held_q + {8'd0, write_now} - {8'd0, read_now};
+  assign stored_next = stored_q + {8'd0, write_now} - {8'd0, row_request};
+  assign full_next   = capture_valid_next ? (held_next == 9'(DEPTH - 1)) : (held_next == 9'(DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      held_q      <= '0;
+      stored_q    <= '0;
+      available_q <= 1'b0;
+      full_q      <= 1'b0;
+      empty_q     <= 1'b1;
+    end else begin
+      held_q      <= held_next;
+      stored_q    <= stored_next;
+      available_q <= (stored_next != 9'd0);
+      full_q      <= full_next;
+      empty_q     <= ~capture_valid_next & (held_next == 9'd0);
+    end
+  end
+
+  // Ready, low for a read
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      tready_q <= 1'b0;
+    end else begin
+      tready_q <= ~row_request & ~full_next;
+    end
+  end
+
+  assign s_axis_tready = tready_q;
+  assign row_available = available_q;
+  assign queue_empty   = empty_q;
+  assign queue_full    = full_q;
+
+  // =====================================================================
+  // Pointers
+  // =====================================================================
+
+  logic [7:0] write_pointer_q;
+  logic [7:0] read_pointer_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_pending_q <= 1'b0;
+    end else begin
+      read_pending_q <= row_request;
+    end
+  end
+
+  assign read_now = read_pending_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      write_pointer_q <= '0;
+    end else if (write_now) begin
+      write_pointer_q <= write_pointer_q + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_pointer_q <= '0;
+    end else if (read_now) begin
+      read_pointer_q <= read_pointer_q + 8'd1;
+    end
+  end
+
+  // =====================================================================
+  // Queue macros
+  // =====================================================================
+
+  logic [3*MACRO_BITS-1:0] macro_write_data;
+  logic [3*MACRO_BITS-1:0] macro_read_data;
+  logic [7:0]              macro_address;
+  logic                    macro_enable;
+
+  // Row in pin order, macro 0 lowest
+  assign macro_write_data = {{(3*MACRO_BITS-ROW_BITS){1'b0}}, capture_row_q};
+  assign macro_address    = read_now ? read_pointer_q : write_pointer_q;
+  assign macro_enable     = read_now | write_now;
+
+  for (genvar m = 0; m < 3; m++) begin : g_macro
+    bsd_sram_sp_256x128 u_posterior (
+      .clk          (clk),
+      .enable       (macro_enable),
+      .write_enable (write_now),
+      .address      (macro_address),
+      .write_data   (macro_write_data[m*MACRO_BITS +: MACRO_BITS]),
+      .read_data    (macro_read_data[m*MACRO_BITS +: MACRO_BITS])
+    );
+  end
+
+  // =====================================================================
+  // Row register
+  // =====================================================================
+
+  logic                read_data_valid_q;
+  logic                row_valid_q;
+  logic [ROW_BITS-1:0] row_data_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_data_valid_q <= 1'b0;
+      row_valid_q       <= 1'b0;
+    end else begin
+      read_data_valid_q <= read_now;
+      row_valid_q       <= read_data_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      row_data_q <= '0;
+    end else if (read_data_valid_q) begin
+      row_data_q <= macro_read_data[ROW_BITS-1:0];
+    end
+  end
+
+  assign row_valid = row_valid_q;
+  assign row_data  = row_data_q;
+
+endmodule

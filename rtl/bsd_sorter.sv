@@ -1,0 +1,258 @@
+// =====================================================================
+// bsd_sorter.sv : presort and one-cycle list merge
+// =====================================================================
+
+module bsd_sorter #(
+  parameter  int BEAM_WIDTH = 32,
+  localparam int RB         = $clog2(BEAM_WIDTH)
+) (
+  input  logic                          clk,
+  input  logic                          core_reset,
+  input  logic                          scan_en,
+  input  logic [3:0]                    update_valid,
+  input  logic [3:0][15:0]              update_score,
+  input  logic [3:0][23:0]              update_hash,
+  input  logic [3:0][2:0]               update_state,
+  input  logic [3:0][RB-1:0]            update_parent,
+  input  logic [3:0][2:0]               update_move,
+  input  logic                          clear,
+  output logic                          busy,
+  output logic [BEAM_WIDTH-1:0]         list_valid,
+  output logic [BEAM_WIDTH-1:0][15:0]   list_score,
+  output logic [BEAM_WIDTH-1:0][23:0]   list_hash,
+  output logic [BEAM_WIDTH-1:0][2:0]    list_state,
+  output logic [BEAM_WIDTH-1:0][RB-1:0] list_parent,
+  output logic [BEAM_WIDTH-1:0][2:0]    list_move
+);
+
+  localparam int W          = BEAM_WIDTH;
+  localparam int LEVELS     = $clog2(W);
+  localparam int KEY_BITS   = 25;
+  localparam int ENTRY_BITS = 46 + RB;
+  localparam int MOVE_LSB   = 0;
+  localparam int PARENT_LSB = 3;
+  localparam int STATE_LSB  = 3 + RB;
+  localparam int HASH_LSB   = 6 + RB;
+  localparam int SCORE_LSB  = 30 + RB;
+
+  // Entries are kept as {score, hash, state, parent, move}. The sort key
+  // is {score with its sign bit inverted, inverted bucket id}, so that an
+  // unsigned compare gives the list order directly.
+
+  // =====================================================================
+  // Presort
+  // =====================================================================
+
+  logic [3:0][ENTRY_BITS-1:0] update_entry;
+  logic [3:0][KEY_BITS-1:0]   update_key;
+  logic [3:0][3:0]            update_ahead;
+  logic [3:0][1:0]            update_rank;
+  logic [3:0]                 next_group_valid;
+  logic [3:0][ENTRY_BITS-1:0] next_group_entry;
+  logic [3:0]                 group_valid;
+  logic [3:0][ENTRY_BITS-1:0] group_entry;
+
+  for (genvar p = 0; p < 4; p++) begin : g_update
+    assign update_entry[p] = {update_score[p], update_hash[p], update_state[p], update_parent[p], update_move[p]};
+    assign update_key[p]   = {~update_score[p][15], update_score[p][14:0], ~update_hash[p][8:0]};
+  end
+
+  // pairwise order, valid updates first
+  for (genvar p = 0; p < 4; p++) begin : g_ahead_row
+    for (genvar q = 0; q < 4; q++) begin : g_ahead_column
+      if (p < q) begin : g_upper
+        assign update_ahead[p][q] = update_valid[p] & (~update_valid[q] | (update_key[p] > update_key[q]));
+      end
+      else if (p > q) begin : g_lower
+        assign update_ahead[p][q] = ~update_ahead[q][p];
+      end
+      else begin : g_diagonal
+        assign update_ahead[p][q] = 1'b0;
+      end
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_rank
+    assign update_rank[q] = 2'(update_ahead[0][q]) + 2'(update_ahead[1][q]) + 2'(update_ahead[2][q]) + 2'(update_ahead[3][q]);
+  end
+
+  // route each update to the slot of its rank
+  always_comb begin
+    next_group_valid = '0;
+    next_group_entry = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (update_rank[p] == 2'(slot)) begin
+          next_group_valid[slot] = next_group_valid[slot] | update_valid[p];
+          next_group_entry[slot] = next_group_entry[slot] | update_entry[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      group_valid <= '0;
+      group_entry <= '0;
+    end
+    else begin
+      group_valid <= next_group_valid;
+      group_entry <= next_group_entry;
+    end
+  end
+
+  assign busy = |group_valid;
+
+  // =====================================================================
+  // Merge into the list
+  // =====================================================================
+
+  logic [W-1:0][ENTRY_BITS-1:0] list_entry;
+  logic [W-1:0][KEY_BITS-1:0]   list_key;
+  logic [3:0][KEY_BITS-1:0]     group_key;
+  logic [3:0][W-1:0]            group_above;
+  logic [3:0][W-1:0]            group_match;
+
+  for (genvar k = 0; k < 4; k++) begin : g_group_key
+    assign group_key[k] = {~group_entry[k][SCORE_LSB+15], group_entry[k][SCORE_LSB +: 15], ~group_entry[k][HASH_LSB +: 9]};
+  end
+
+  for (genvar i = 0; i < W; i++) begin : g_list_key
+    assign list_key[i] = {~list_entry[i][SCORE_LSB+15], list_entry[i][SCORE_LSB +: 15], ~list_entry[i][HASH_LSB +: 9]};
+  end
+
+  // compare every candidate with every entry
+  for (genvar k = 0; k < 4; k++) begin : g_compare_group
+    for (genvar i = 0; i < W; i++) begin : g_compare_entry
+      assign group_above[k][i] = group_valid[k] & (group_key[k] > list_key[i]);
+      assign group_match[k][i] = group_valid[k] & list_valid[i] & (group_entry[k][HASH_LSB +: 9] == list_entry[i][HASH_LSB +: 9]);
+    end
+  end
+
+  // replaced entries above each rank, by a parallel prefix OR
+  logic [3:0][LEVELS:0][W-1:0] match_spread;
+  logic [3:0][W:0]             replaced_above;
+
+  for (genvar k = 0; k < 4; k++) begin : g_prefix
+    assign match_spread[k][0] = group_match[k];
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      assign match_spread[k][level+1] = match_spread[k][level] | (match_spread[k][level] << (1 << level));
+    end
+    assign replaced_above[k] = {match_spread[k][LEVELS], 1'b0};
+  end
+
+  // Entry i moves down by the candidates above it less the replaced
+  // entries above it. Each replaced entry above i has its candidate
+  // above i too, so the difference is a count of four single bits.
+  logic [W-1:0]      entry_keep;
+  logic [W-1:0][2:0] entry_shift;
+
+  for (genvar i = 0; i < W; i++) begin : g_shift
+    logic [3:0] pushed;
+    for (genvar k = 0; k < 4; k++) begin : g_pushed
+      assign pushed[k] = group_above[k][i] & ~replaced_above[k][i];
+    end
+    assign entry_shift[i] = 3'(pushed[0]) + 3'(pushed[1]) + 3'(pushed[2]) + 3'(pushed[3]);
+    assign entry_keep[i]  = list_valid[i] & ~(group_match[0][i] | group_match[1][i] | group_match[2][i] | group_match[3][i]);
+  end
+
+  // Candidate k lands at k plus the kept entries above it. Its boundary b
+  // is the number of entries above it, found where the run of entries
+  // above it ends. Only candidates 0 to k-1 can have replaced an entry
+  // above candidate k, so their count at b is all that is needed.
+  logic [3:0][W+1:0]      entry_ahead;
+  logic [3:0][W:0]        group_boundary;
+  logic [3:0][W:0][1:0]   replaced_count;
+
+  for (genvar k = 0; k < 4; k++) begin : g_boundary
+    assign entry_ahead[k]    = {1'b0, list_valid & ~group_above[k], 1'b1};
+    assign group_boundary[k] = entry_ahead[k][W:0] & ~entry_ahead[k][W+1:1];
+  end
+
+  for (genvar b = 0; b <= W; b++) begin : g_replaced_count
+    assign replaced_count[0][b] = 2'd0;
+    assign replaced_count[1][b] = 2'(replaced_above[0][b]);
+    assign replaced_count[2][b] = 2'(replaced_above[0][b]) + 2'(replaced_above[1][b]);
+    assign replaced_count[3][b] = 2'(replaced_above[0][b]) + 2'(replaced_above[1][b]) + 2'(replaced_above[2][b]);
+  end
+
+  // slot s takes one of entries s-4 to s or one of the candidates
+  logic [W-1:0]                 next_valid;
+  logic [W-1:0][ENTRY_BITS-1:0] next_entry;
+
+  for (genvar s = 0; s < W; s++) begin : g_slot
+    logic [4:0]                 take_entry;
+    logic [3:0]                 take_group;
+    logic [8:0][ENTRY_BITS-1:0] source;
+
+    for (genvar d = 0; d < 5; d++) begin : g_take_entry
+      if (s >= d) begin : g_in_range
+        assign take_entry[d] = entry_keep[s-d] & (entry_shift[s-d] == 3'(d));
+        assign source[d]     = {ENTRY_BITS{take_entry[d]}} & list_entry[s-d];
+      end
+      else begin : g_out_of_range
+        assign take_entry[d] = 1'b0;
+        assign source[d]     = '0;
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_take_group
+      logic [k:0] landed;
+      for (genvar r = 0; r <= k; r++) begin : g_replaced
+        if (s - k + r >= 0) begin : g_in_range
+          assign landed[r] = group_boundary[k][s-k+r] & (replaced_count[k][s-k+r] == 2'(r));
+        end
+        else begin : g_out_of_range
+          assign landed[r] = 1'b0;
+        end
+      end
+      assign take_group[k] = group_valid[k] & (|landed);
+      assign source[5+k]   = {ENTRY_BITS{take_group[k]}} & group_entry[k];
+    end
+
+    assign next_valid[s] = (|take_entry) | (|take_group);
+
+    always_comb begin
+      next_entry[s] = '0;
+      for (int m = 0; m < 9; m++) begin
+        next_entry[s] = next_entry[s] | source[m];
+      end
+    end
+  end
+
+  // =====================================================================
+  // List register
+  // =====================================================================
+
+  logic list_enable;
+  logic list_clock;
+
+  assign list_enable = core_reset | clear | busy;
+
+  bsd_clock_gate list_gate (
+    .clk         (clk),
+    .enable      (list_enable),
+    .test_enable (scan_en),
+    .gated_clock (list_clock)
+  );
+
+  always_ff @(posedge list_clock) begin
+    if (core_reset | clear) begin
+      list_valid <= '0;
+      list_entry <= '0;
+    end
+    else begin
+      list_valid <= next_valid;
+      list_entry <= next_entry;
+    end
+  end
+
+  for (genvar i = 0; i < W; i++) begin : g_list_out
+    assign list_score[i]  = list_entry[i][SCORE_LSB +: 16];
+    assign list_hash[i]   = list_entry[i][HASH_LSB +: 24];
+    assign list_state[i]  = list_entry[i][STATE_LSB +: 3];
+    assign list_parent[i] = list_entry[i][PARENT_LSB +: RB];
+    assign list_move[i]   = list_entry[i][MOVE_LSB +: 3];
+  end
+
+endmodule
