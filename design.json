@@ -47,15 +47,27 @@
       "model/fakeram_256x128.sv",
       "model/fakeregfile_128x64.sv",
       "model/bsd_model.sv",
+      "tb/bsd_model_check.sv",
+      "tb/bsd_stimulus.sv",
       "tb/bsd_slice_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=short_chunks",
+      "+test=forced",
+      "+test=forced_stalls +seed=2",
+      "+test=queue_full",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=reset_transfer",
+      "+test=chunk_edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -246,7 +246,12 @@ core saw the request    release, a request that is already high is
 core reset, after the   the same: the access is lost with the reset, and
 access                  the pending request is acknowledged without being
                         performed.
-both resets             every register takes its reset value.
+both resets             the ring node acts on ring frames for up to three
+                        ring cycles after ``ring_rst_n`` falls, while a
+                        core reset of minimum length can already be over.
+                        A write taken in that window can therefore reach
+                        the core after its reset and be performed.
+                        Otherwise every register takes its reset value.
 ======================= ====================================================
 
 4.3 Ports in reset

@@ -345,9 +345,9 @@ candidate_valid            in    five candidates of one beam
 candidate_ready            out   they are taken this cycle
 candidate_score[4:0][15:0] in    and likewise hash, state
 candidate_parent[RB-1:0]   in    the beam's rank
-fill_start                 in    one cycle before a timestep's first
-                                 candidate: the other set fills next and its
-                                 epoch advances
+fill_start                 in    at least one cycle before a timestep's
+                                 first candidate: the other set fills next
+                                 and its epoch advances
 startup_done               out   the start-up sweep has cleared all banks
 idle                       out   no candidate in a queue or a lane
 update_*                   out   to the sorter
@@ -361,8 +361,10 @@ on ``start`` and raises ``done`` after the last beam has been issued.
 The traceback takes at handover the row (``row_write``, the sorter's
 ``list_parent``, ``list_move`` and ``list_valid``), the chunk flags
 ``chunk_first`` and ``chunk_last``, the chunk's ``depth`` and
-``chunk_user``. Its output ``ready`` means that the last walk has finished
-and the reversal buffer has room for ``depth`` rows.
+``chunk_user``. Its output ``ready`` means that the last walk has finished,
+the reversal buffer has room for every row that the next walk can make
+final (``U + 1``, never more than ``D``), and a slot is free for the next
+chunk's user field.
 
 The ingress returns a row (``row_valid``, ``row_data[344:0]`` as
 ``{last, user[23:0], tdata[319:0]}``) some cycles after a ``row_request``.

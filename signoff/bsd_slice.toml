@@ -6,7 +6,7 @@ include = "signoff/bsd_slice.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/bsd_slice/base/1_2_yosys.v"
+synth = "build/flow/synth/bsd_slice.v"
 def   = "build/flow/results/asap7/bsd_slice/base/6_final.def"
 gds   = "build/flow/results/asap7/bsd_slice/base/6_final.gds"
 
@@ -29,3 +29,57 @@ model = ["model/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
+
+# ---------------------------------------------------------------- ports
+
+# The stream handshakes run against the other stream's direction, so the
+# locked prefixes give them no budget; these follow the interface
+# specification's port table.
+[[timing.port]]
+name      = "s_axis_tready"
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name     = "m_axis_tready"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# The stream and ring budgets hold in shift as well.
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# ---------------------------------------------------------------- scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in the layout"

@@ -1,0 +1,1500 @@
+// =====================================================================
+// bsd_slice_tb.sv : self-checking top-level testbench
+// =====================================================================
+
+`timescale 1ns / 1ps
+
+module bsd_slice_tb;
+
+  import bsd_model_pkg::*;
+  import bsd_stimulus_pkg::*;
+
+  // =====================================================================
+  // Constants
+  // =====================================================================
+
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int RING_RESET_CYCLES = 6;
+  localparam int WATCHDOG_CYCLES   = 400000;
+
+  localparam bit [5:0] REG_STATUS   = 6'h00;
+  localparam bit [5:0] REG_READBACK = 6'h01;
+  localparam bit [5:0] REG_IDENT    = 6'h02;
+  localparam bit [5:0] REG_DEPTH    = 6'h10;
+  localparam bit [5:0] REG_EVENTS   = 6'h11;
+
+  localparam bit [1:0] OP_STATUS = 2'b00;
+  localparam bit [1:0] OP_WRITE  = 2'b01;
+  localparam bit [1:0] OP_READ   = 2'b10;
+  localparam bit [1:0] OP_NONE   = 2'b11;
+
+  localparam bit [1:0] REFUSED  = 2'b00;
+  localparam bit [1:0] ACCEPTED = 2'b01;
+  localparam bit [1:0] ERROR    = 2'b10;
+  localparam bit [1:0] DATA     = 2'b11;
+
+  localparam int BUSY           = 0;
+  localparam int READBACK_VALID = 1;
+  localparam int CORE_READY     = 2;
+  localparam int CORE_IDLE      = 3;
+  localparam int QUEUE_FULL     = 4;
+  localparam int RESET_SEEN     = 5;
+
+  // =====================================================================
+  // Design
+  // =====================================================================
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic [319:0] s_axis_tdata = '0;
+  logic [23:0]  s_axis_tuser = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic [63:0]  m_axis_tdata;
+  logic [29:0]  m_axis_tuser;
+  logic         m_axis_tlast;
+  logic         ring_clk = 1'b0;
+  logic         ring_rst_n = 1'b1;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_in_frame = 1'b0;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_frame;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  bsd_slice dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tlast   (m_axis_tlast),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // =====================================================================
+  // Run settings and shared state
+  // =====================================================================
+
+  string     test_name = "workload";
+  int        seed = 1;
+  real       period_ns = 1.25;
+  int        errors = 0;
+  longint    cycle = 0;
+
+  bsd_model  model;
+  bsd_random stall_random;
+  bsd_random data_random;
+  bsd_random idle_random;
+  int        beam_width = 0;
+  int        depth_max = 0;
+
+  // =====================================================================
+  // Clocks
+  // =====================================================================
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The ring clock runs at 10 ns with an odd phase, so that its edges
+  // never meet those of clk.
+  initial begin
+    #3.3;
+    forever begin
+      #5.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // =====================================================================
+  // Errors and verdict
+  // =====================================================================
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR t=%0t cycle %0d: %s", $time, cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    repeat (WATCHDOG_CYCLES)
+      @(posedge clk);
+    fail($sformatf("watchdog: test %s did not finish in %0d cycles", test_name, WATCHDOG_CYCLES));
+    finish_run();
+  end
+
+  always @(posedge clk)
+    if (errors >= 20) begin
+      $display("stopping after %0d errors", errors);
+      finish_run();
+    end
+
+  // =====================================================================
+  // Posterior stream driver
+  // =====================================================================
+
+  // All bench signals of the clk domain change at the falling edge and
+  // are sampled there, so that nothing depends on the order of events at
+  // the rising edge. A beat presented at a falling edge transfers at the
+  // next rising edge if s_axis_tready is high at the falling edge.
+  input_beat_t send_queue[$];
+  input_beat_t current_beat;
+  bit          presenting = 0;
+  int          valid_percent = 100;
+  int          beats_sent = 0;
+  longint      sent_cycle[$];
+  int          stalled_cycles = 0;
+  int          input_gaps = 0;
+  bit          streams_on = 0;
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1 || !streams_on) begin
+      presenting    = 0;
+      s_axis_tvalid = 1'b0;
+    end else begin
+      if (!presenting && send_queue.size() > 0
+          && (valid_percent >= 100 || stall_random.chance(valid_percent))) begin
+        current_beat = send_queue.pop_front();
+        presenting   = 1;
+      end
+      if (presenting) begin
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata  = current_beat.data;
+        s_axis_tuser  = current_beat.user;
+        s_axis_tlast  = current_beat.last;
+      end else begin
+        if (send_queue.size() > 0)
+          input_gaps++;
+        s_axis_tvalid = 1'b0;
+        s_axis_tdata  = {10{idle_random.next()}};
+        s_axis_tuser  = 24'(idle_random.next());
+        s_axis_tlast  = idle_random.chance(50);
+      end
+      if (presenting && s_axis_tready === 1'b1) begin
+        model.push(current_beat.data, current_beat.user, current_beat.last);
+        sent_cycle.push_back(cycle);
+        beats_sent++;
+        presenting     = 0;
+        stalled_cycles = 0;
+      end else if (presenting) begin
+        stalled_cycles++;
+      end
+    end
+  end
+
+  // =====================================================================
+  // Base-call stream scoreboard
+  // =====================================================================
+
+  int        ready_percent = 100;
+  bit        ready_held_low = 0;
+  int        beats_taken = 0;
+  int        chunks_taken = 0;
+  bit        waiting = 0;
+  bit [63:0] waiting_data;
+  bit [29:0] waiting_user;
+  bit        waiting_last;
+  int        valid_cycles = 0;
+  int        output_stalls = 0;
+  bit [31:0] signature = 32'h0;
+
+  always @(negedge clk) begin
+    bit ready;
+    if (!streams_on) begin
+      m_axis_tready = 1'b0;
+      waiting       = 0;
+    end else begin
+      ready = !ready_held_low && (ready_percent >= 100 || stall_random.chance(ready_percent));
+      m_axis_tready = ready;
+      if (m_axis_tvalid === 1'b1) begin
+        valid_cycles++;
+        if (waiting && (m_axis_tdata !== waiting_data || m_axis_tuser !== waiting_user
+                        || m_axis_tlast !== waiting_last))
+          fail("base-call beat changed while it waited");
+        if (model.beats.size() == 0) begin
+          fail($sformatf("unexpected base-call beat: tdata %h tuser %h tlast %b",
+                         m_axis_tdata, m_axis_tuser, m_axis_tlast));
+        end else if (m_axis_tdata !== model.beats[0].data || m_axis_tuser !== model.beats[0].user
+                     || m_axis_tlast !== model.beats[0].last) begin
+          fail($sformatf("base-call beat %0d: seen tdata %h tuser %h tlast %b, expected tdata %h tuser %h tlast %b",
+                         beats_taken, m_axis_tdata, m_axis_tuser, m_axis_tlast,
+                         model.beats[0].data, model.beats[0].user, model.beats[0].last));
+        end
+        if (ready) begin
+          if (model.beats.size() > 0)
+            void'(model.beats.pop_front());
+          signature = {signature[30:0], signature[31]} ^ m_axis_tdata[31:0] ^ m_axis_tdata[63:32]
+                    ^ {2'b0, m_axis_tuser} ^ {31'b0, m_axis_tlast};
+          beats_taken++;
+          if (m_axis_tlast === 1'b1)
+            chunks_taken++;
+          waiting = 0;
+        end else begin
+          output_stalls++;
+          waiting      = 1;
+          waiting_data = m_axis_tdata;
+          waiting_user = m_axis_tuser;
+          waiting_last = m_axis_tlast;
+        end
+      end else begin
+        if (m_axis_tvalid !== 1'b0)
+          fail("m_axis_tvalid is unknown");
+        if (waiting && rst_n === 1'b1)
+          fail("m_axis_tvalid fell while a beat waited");
+        waiting = 0;
+      end
+    end
+  end
+
+  // =====================================================================
+  // Ports in reset
+  // =====================================================================
+
+  int core_reset_edges = 0;
+  int core_release_edges = 0;
+  int ring_reset_edges = 0;
+  int ring_release_edges = 0;
+  bit core_reset_applied = 0;
+  bit ring_reset_applied = 0;
+
+  always @(posedge clk) begin
+    core_reset_applied = core_reset_applied || rst_n === 1'b0;
+    core_reset_edges   = (rst_n === 1'b0) ? core_reset_edges + 1 : 0;
+    core_release_edges = (rst_n === 1'b0) ? 0 : core_release_edges + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_reset_applied = ring_reset_applied || ring_rst_n === 1'b0;
+    ring_reset_edges   = (ring_rst_n === 1'b0) ? ring_reset_edges + 1 : 0;
+    ring_release_edges = (ring_rst_n === 1'b0) ? 0 : ring_release_edges + 1;
+  end
+
+  // The ports are low from the third edge after the pin falls until the
+  // rest of the domain has left reset, three edges after the pin rises.
+  always @(negedge clk)
+    if (rst_n === 1'b0 && core_reset_edges >= 3
+        || core_reset_applied && rst_n === 1'b1 && core_release_edges <= 3) begin
+      if (s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready is %b around a core reset", s_axis_tready));
+      if (m_axis_tvalid !== 1'b0)
+        fail($sformatf("m_axis_tvalid is %b around a core reset", m_axis_tvalid));
+    end
+
+  always @(negedge ring_clk)
+    if ((ring_rst_n === 1'b0 && ring_reset_edges >= 3
+         || ring_reset_applied && ring_rst_n === 1'b1 && ring_release_edges <= 3) && ring_out_frame !== 1'b0)
+      fail($sformatf("ring_out_frame is %b around a ring reset", ring_out_frame));
+
+  // =====================================================================
+  // Ring driver and pass-through monitor
+  // =====================================================================
+
+  typedef struct {
+    bit [7:0] data;
+    bit       frame;
+    bit       tracked;
+  } ring_byte_t;
+
+  ring_byte_t ring_send[$];
+  bit [7:0]   ring_reply[$];
+  bit         reply_pending = 0;
+  int         frame_starts = 0;
+  real        frame_start_time = 0.0;
+  bit         previous_frame = 0;
+
+  always @(negedge ring_clk) begin
+    ring_byte_t next_byte;
+    if (reply_pending)
+      ring_reply.push_back(ring_out_data);
+    if (ring_send.size() > 0) begin
+      next_byte = ring_send.pop_front();
+    end else begin
+      next_byte.data    = 8'(idle_random.next());
+      next_byte.frame   = 0;
+      next_byte.tracked = 0;
+    end
+    if (next_byte.frame && !previous_frame) begin
+      frame_starts++;
+      frame_start_time = $realtime;
+    end
+    previous_frame = next_byte.frame;
+    ring_in_data   = next_byte.data;
+    ring_in_frame  = next_byte.frame;
+    reply_pending  = next_byte.tracked;
+  end
+
+  // Every byte leaves one ring cycle after it arrives: byte 0 of a frame
+  // decremented, bytes 1 to 3 unchanged unless the frame is addressed
+  // here, and all others unchanged.
+  bit [7:0] captured_data;
+  bit       captured_frame;
+  bit       monitor_synced = 0;
+  bit       last_captured_frame = 0;
+  int       frame_position = 0;
+  bit       frame_addressed = 0;
+
+  always @(posedge ring_clk) begin
+    captured_data  = ring_in_data;
+    captured_frame = ring_in_frame;
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_rst_n !== 1'b1 || ring_release_edges < 4) begin
+      monitor_synced = 0;
+    end else if (!monitor_synced) begin
+      monitor_synced = !captured_frame;
+    end else begin
+      if (captured_frame) begin
+        frame_position  = last_captured_frame ? frame_position + 1 : 0;
+        if (frame_position == 0)
+          frame_addressed = (captured_data == 8'h00);
+      end
+      if (ring_out_frame !== captured_frame)
+        fail($sformatf("ring_out_frame %b after ring_in_frame %b", ring_out_frame, captured_frame));
+      else if (captured_frame && frame_position == 0) begin
+        if (ring_out_data !== captured_data - 8'd1)
+          fail($sformatf("hop count %h left as %h", captured_data, ring_out_data));
+      end else if (!captured_frame || frame_position > 3 || !frame_addressed) begin
+        if (ring_out_data !== captured_data)
+          fail($sformatf("forwarded byte %h left as %h (frame %b, position %0d)",
+                         captured_data, ring_out_data, captured_frame, frame_position));
+      end
+    end
+    last_captured_frame = captured_frame;
+  end
+
+  // Stall settings change after a random number of cycles, so that
+  // long stalls, long bursts and sparse beats all occur. A long hold of
+  // m_axis_tready fills the output buffer and stops the traceback.
+  bit shaping = 0;
+
+  initial begin
+    forever begin
+      repeat (shaping ? stall_random.range(200, 5000) : 300)
+        @(negedge clk);
+      if (shaping) begin
+        case (stall_random.below(4))
+          0:       valid_percent = 100;
+          1:       valid_percent = stall_random.range(50, 90);
+          2:       valid_percent = stall_random.range(5, 20);
+          default: valid_percent = 1;
+        endcase
+        case (stall_random.below(4))
+          0:       ready_percent = 100;
+          1:       ready_percent = stall_random.range(30, 90);
+          2:       ready_percent = stall_random.range(5, 20);
+          default: ready_percent = 0;
+        endcase
+      end
+    end
+  end
+
+  real core_release_time = 0.0;
+
+  // =====================================================================
+  // Tests
+  // =====================================================================
+
+  // The tests are methods of a class, which keeps the simulator from
+  // copying every helper into each place that calls it.
+  class bench_tests;
+
+    // =====================================================================
+    // Ring frames and registers
+    // =====================================================================
+
+    // Bytes go out in order, and the reply holds what left the node one
+    // cycle after each tracked byte.
+    task automatic ring_sequence(input ring_byte_t bytes[$], output bit [7:0] reply[$]);
+      int count;
+      ring_byte_t gap;
+      count = 0;
+      ring_reply.delete();
+      foreach (bytes[index]) begin
+        ring_send.push_back(bytes[index]);
+        count += bytes[index].tracked;
+      end
+      gap.data    = 8'(idle_random.next());
+      gap.frame   = 0;
+      gap.tracked = 0;
+      ring_send.push_back(gap);
+      while (ring_reply.size() < count)
+        @(negedge ring_clk);
+      reply = ring_reply;
+    endtask
+
+    function automatic ring_byte_t frame_byte(bit [7:0] data, bit frame = 1, bit tracked = 1);
+      ring_byte_t result;
+      result.data    = data;
+      result.frame   = frame;
+      result.tracked = tracked;
+      return result;
+    endfunction
+
+    task automatic ring_exchange(input bit [7:0] bytes[$], output bit [7:0] reply[$]);
+      ring_byte_t sequence_bytes[$];
+      foreach (bytes[index])
+        sequence_bytes.push_back(frame_byte(bytes[index]));
+      ring_sequence(sequence_bytes, reply);
+    endtask
+
+    task automatic ring_access(input bit [7:0] hop, input bit [1:0] op, input bit [5:0] register,
+                               input bit [15:0] data, output bit [1:0] response, output bit [15:0] read_data);
+      bit [7:0] reply[$];
+      ring_exchange('{hop, {op, register}, data[7:0], data[15:8]}, reply);
+      response  = reply[1][7:6];
+      read_data = {reply[3], reply[2]};
+      if (hop == 8'h00) begin
+        if (reply[1][5:0] !== register)
+          fail($sformatf("register %h answered as %h", register, reply[1][5:0]));
+        if (response != DATA && read_data !== data)
+          fail($sformatf("response %b to op %b on %h changed bytes 2 and 3 to %h", response, op, register, read_data));
+      end
+    endtask
+
+    task automatic expect_access(input bit [1:0] op, input bit [5:0] register, input bit [15:0] data,
+                                 input bit [1:0] expected, output bit [15:0] read_data);
+      bit [1:0] response;
+      ring_access(8'h00, op, register, data, response, read_data);
+      if (response !== expected)
+        fail($sformatf("op %b on register %h: response %b, expected %b", op, register, response, expected));
+    endtask
+
+    task automatic read_status(output bit [15:0] status);
+      expect_access(OP_STATUS, REG_STATUS, 16'(idle_random.next()), DATA, status);
+      if (status[15:6] !== '0)
+        fail($sformatf("STATUS unused bits are %h", status[15:6]));
+    endtask
+
+    task automatic read_ring_register(input bit [5:0] register, output bit [15:0] value);
+      expect_access(OP_READ, register, 16'(idle_random.next()), DATA, value);
+    endtask
+
+    task automatic wait_not_busy(output bit [15:0] status);
+      int polls;
+      polls = 0;
+      read_status(status);
+      while (status[BUSY] && polls < 40) begin
+        read_status(status);
+        polls++;
+      end
+      if (status[BUSY])
+        fail("STATUS.busy stayed high");
+    endtask
+
+    task automatic core_write(input bit [5:0] register, input bit [15:0] value);
+      bit [15:0] status;
+      bit [15:0] unused;
+      wait_not_busy(status);
+      expect_access(OP_WRITE, register, value, ACCEPTED, unused);
+      wait_not_busy(status);
+    endtask
+
+    task automatic core_read(input bit [5:0] register, output bit [15:0] value);
+      bit [15:0] status;
+      bit [15:0] unused;
+      wait_not_busy(status);
+      expect_access(OP_READ, register, 16'(idle_random.next()), ACCEPTED, unused);
+      wait_not_busy(status);
+      if (!status[READBACK_VALID])
+        fail("STATUS.readback_valid is low after a core read");
+      read_ring_register(REG_READBACK, value);
+    endtask
+
+    task automatic expect_core_register(input bit [5:0] register, input bit [15:0] expected, input string what);
+      bit [15:0] value;
+      core_read(register, value);
+      if (value !== expected)
+        fail($sformatf("%s: register %h reads %h, expected %h", what, register, value, expected));
+    endtask
+
+    task automatic expect_status_bit(input int bit_index, input bit expected, input string what);
+      bit [15:0] status;
+      int        polls;
+      polls = 0;
+      read_status(status);
+      while (status[bit_index] !== expected && polls < 20) begin
+        read_status(status);
+        polls++;
+      end
+      if (status[bit_index] !== expected)
+        fail($sformatf("%s: STATUS bit %0d is %b, expected %b (STATUS %h)", what, bit_index,
+                       status[bit_index], expected, status));
+    endtask
+
+    task automatic write_depth(input int value);
+      core_write(REG_DEPTH, 16'(value));
+      model.write_depth(value);
+    endtask
+
+    // =====================================================================
+    // Resets
+    // =====================================================================
+
+    task automatic core_reset_assert();
+      rst_n = 1'b0;
+      model.reset_core();
+      send_queue.delete();
+    endtask
+
+    // Beats of the old stream may still transfer in the cycles before
+    // m_axis_tvalid falls, and are compared. Whatever is left is lost.
+    task automatic core_reset_release();
+      rst_n = 1'b1;
+      core_release_time = $realtime;
+      model.beats.delete();
+    endtask
+
+    task automatic core_reset(input int cycles);
+      core_reset_assert();
+      repeat (cycles)
+        @(posedge clk);
+      @(negedge clk);
+      #0.1;
+      core_reset_release();
+    endtask
+
+    task automatic ring_reset(input int cycles);
+      ring_rst_n = 1'b0;
+      repeat (cycles)
+        @(posedge ring_clk);
+      @(negedge ring_clk);
+      #0.1;
+      ring_rst_n = 1'b1;
+    endtask
+
+    // The ring domain leaves reset three edges after the pin rises, so the
+    // first byte that it can take arrives at the fourth.
+    task automatic wait_ring_out_of_reset();
+      while (ring_release_edges < 3)
+        @(posedge ring_clk);
+    endtask
+
+    task automatic power_on_reset();
+      #1.0;
+      fork
+        core_reset(CORE_RESET_CYCLES);
+        ring_reset(RING_RESET_CYCLES);
+      join
+      streams_on = 1;
+      wait_ring_out_of_reset();
+    endtask
+
+    // =====================================================================
+    // Stream helpers
+    // =====================================================================
+
+    task automatic send(input_beat_t beats[$]);
+      foreach (beats[index])
+        send_queue.push_back(beats[index]);
+    endtask
+
+    function automatic bit drained();
+      return send_queue.size() == 0 && !presenting && model.beats.size() == 0 && !model.chunk_open;
+    endfunction
+
+    task automatic wait_drained(input int limit, input string what);
+      int waited;
+      waited = 0;
+      while (!drained() && waited < limit) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!drained())
+        fail($sformatf("%s: not drained after %0d cycles (%0d beats to send, %0d expected)",
+                       what, limit, send_queue.size(), model.beats.size()));
+      repeat (200)
+        @(negedge clk);
+    endtask
+
+    task automatic wait_cycles(input int count);
+      repeat (count)
+        @(negedge clk);
+    endtask
+
+    task automatic wait_sent(input int count, input int limit);
+      int waited;
+      waited = 0;
+      while (beats_sent < count && waited < limit) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (beats_sent < count)
+        fail($sformatf("only %0d of %0d beats were taken in %0d cycles", beats_sent, count, limit));
+    endtask
+
+    task automatic wait_taken(input int count, input int limit);
+      int waited;
+      waited = 0;
+      while (beats_taken < count && waited < limit) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (beats_taken < count)
+        fail($sformatf("only %0d of %0d base-call beats arrived in %0d cycles", beats_taken, count, limit));
+    endtask
+
+    task automatic expect_idle(input string what);
+      expect_status_bit(CORE_IDLE, 1'b1, what);
+      expect_status_bit(QUEUE_FULL, 1'b0, what);
+    endtask
+
+    function automatic int random_moves(bsd_random random, int count, ref int path[$]);
+      for (int step = 0; step < count; step++)
+        path.push_back(random.range(1, 4));
+      return count;
+    endfunction
+
+    function automatic void add_stays(int count, ref int path[$]);
+      repeat (count)
+        path.push_back(0);
+    endfunction
+
+    // A chunk's output must depend on D, or a test of D proves nothing
+    function automatic void expect_depth_matters(input_beat_t beats[$], int other_depth, string what);
+      bsd_model shadow;
+      bsd_model reference;
+      bit       differs;
+      shadow = new(beam_width);
+      shadow.copy_from(model);
+      shadow.beats.delete();
+      shadow.write_depth(other_depth);
+      reference = new(beam_width);
+      reference.copy_from(model);
+      reference.beats.delete();
+      foreach (beats[index]) begin
+        shadow.push(beats[index].data, beats[index].user, beats[index].last);
+        reference.push(beats[index].data, beats[index].user, beats[index].last);
+      end
+      differs = shadow.beats.size() != reference.beats.size();
+      foreach (reference.beats[index])
+        if (index < shadow.beats.size() && shadow.beats[index] != reference.beats[index])
+          differs = 1;
+      if (!differs)
+        fail($sformatf("%s: the test data gives the same output at D = %0d", what, other_depth));
+    endfunction
+
+    // =====================================================================
+    // Test: sustained workload
+    // =====================================================================
+
+    task automatic test_workload();
+      bsd_chunk_builder builder;
+      real              per_timestep;
+      int               first;
+      int               last;
+
+      builder = new(data_random, model);
+      repeat (4)
+        builder.workload(120, 1);
+      send(builder.beats);
+      wait_drained(80000, "workload");
+
+      first = 300;
+      last  = sent_cycle.size() - 1;
+      per_timestep = real'(sent_cycle[last] - sent_cycle[first]) / real'(last - first);
+      $display("FIGURE cycles_per_timestep %0.2f", per_timestep);
+      $display("FIGURE beam_width %0d", beam_width);
+      $display("workload: %0d timesteps, %0d bases, %0d rows converged, %0d forced",
+               model.steps_done, model.total_bases, model.total_converged_rows, model.total_forced_rows);
+      if (model.total_converged_rows == 0)
+        fail("workload data never converged");
+      expect_idle("after the workload");
+    endtask
+
+    // =====================================================================
+    // Test: random stalls on both streams
+    // =====================================================================
+
+    task automatic test_stalls();
+      bsd_chunk_builder builder;
+      int               total;
+
+      // Many short chunks, so that many beats meet the output stalls
+      builder = new(data_random, model);
+      total = 0;
+      while (total < 400) begin
+        int length;
+        length = data_random.chance(50) ? data_random.range(1, 3) : data_random.range(4, 60);
+        builder.workload(length, 1);
+        total += length;
+      end
+      shaping = 1;
+      send(builder.beats);
+      wait_drained(150000, "stalls");
+      shaping = 0;
+      valid_percent = 100;
+      ready_percent = 100;
+      $display("stalls: %0d beats in, %0d beats out", beats_sent, beats_taken);
+      expect_idle("after the stalls");
+    endtask
+
+    // =====================================================================
+    // Test: back-to-back short chunks
+    // =====================================================================
+
+    // More than 512 fills, so that both bank sets wrap their epochs
+    task automatic test_short_chunks();
+      bsd_chunk_builder builder;
+      int               total;
+
+      builder = new(data_random, model);
+      total = 0;
+      while (total < 600) begin
+        int length;
+        length = data_random.chance(70) ? 1 : data_random.chance(70) ? 2 : data_random.range(3, 6);
+        builder.workload(length, 1);
+        total += length;
+      end
+      send(builder.beats);
+      wait_drained(100000, "short chunks");
+      $display("short chunks: %0d timesteps in %0d chunks", model.steps_done, model.chunks_done);
+      if (chunks_taken != model.chunks_done)
+        fail($sformatf("%0d chunks ended on the output, %0d expected", chunks_taken, model.chunks_done));
+      expect_idle("after the short chunks");
+    endtask
+
+    // =====================================================================
+    // Test: forced traceback from two lineages
+    // =====================================================================
+
+    task automatic test_forced(input bit stalls);
+      bsd_chunk_builder builder;
+      int               path[$];
+      int               first;
+      int               last;
+      real              per_timestep;
+
+      // Both runs draw the same data, whatever their seed
+      data_random = new(4096 + beam_width);
+
+      // Long chunk at D_MAX. A few flat timesteps and a clean path at the
+      // end make the list converge.
+      builder = new(data_random, model);
+      builder.lineages(330, 1, 0);
+      builder.flat(4, 0);
+      builder.follow_best();
+      void'(random_moves(data_random, 36, path));
+      builder.clean_path(path, 1);
+      $display("forced chunk 1: %0d bases, %0d rows forced, %0d converged, %0d retries",
+               builder.trial.last_chunk_bases, builder.trial.last_forced_rows,
+               builder.trial.last_converged_rows, builder.lineage_retries);
+      if (builder.lineage_failures != 0 || builder.trial.last_forced_rows < 200
+          || builder.trial.last_converged_rows == 0)
+        fail("forced chunk 1 data does not force rows and then converge");
+      expect_depth_matters(builder.beats, depth_max - 1, "forced chunk 1");
+
+      // Sparse beats at first, so that the stalled run starts with an
+      // empty queue and takes other timing than the full queue of the
+      // first run
+      shaping = stalls;
+      if (stalls) begin
+        valid_percent = 2;
+        ready_percent = 50;
+      end
+      send(builder.beats);
+      if (!stalls) begin
+        wait_sent(360, 60000);
+        first = 280;
+        last  = 359;
+        per_timestep = real'(sent_cycle[last] - sent_cycle[first]) / real'(last - first);
+        $display("FIGURE forced_cycles_per_timestep %0.2f", per_timestep);
+        if (per_timestep > 2.5 * beam_width)
+          fail($sformatf("forced traceback at D = %0d takes %0.2f cycles a timestep, above 2.5 W",
+                         depth_max, per_timestep));
+      end
+      wait_drained(150000, "forced chunk 1");
+
+      // Short lags
+      write_depth(3);
+      builder = new(data_random, model);
+      builder.lineages(120, 1, 1);
+      if (builder.lineage_failures != 0 || builder.trial.last_forced_rows < 100)
+        fail("forced chunk 2 data does not force rows");
+      expect_depth_matters(builder.beats, 4, "forced chunk 2");
+      send(builder.beats);
+      wait_drained(60000, "forced chunk 2");
+
+      write_depth(1);
+      builder = new(data_random, model);
+      builder.lineages(60, 1, 1);
+      if (builder.lineage_failures != 0 || builder.trial.last_forced_rows < 50)
+        fail("forced chunk 3 data does not force rows");
+      send(builder.beats);
+      wait_drained(40000, "forced chunk 3");
+
+      shaping = 0;
+      valid_percent = 100;
+      ready_percent = 100;
+      $display("forced: output signature %h over %0d beats", signature, beats_taken);
+      expect_idle("after forced traceback");
+    endtask
+
+    // =====================================================================
+    // Test: full posterior queue
+    // =====================================================================
+
+    task automatic test_queue_full();
+      bsd_chunk_builder builder;
+      int               path[$];
+      bit [15:0]        status;
+      int               waited;
+
+      builder = new(data_random, model);
+      void'(random_moves(data_random, 520, path));
+      builder.clean_path(path, 1);
+      ready_held_low = 1;
+      send(builder.beats);
+
+      waited = 0;
+      while (stalled_cycles < 2000 && waited < 80000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (stalled_cycles < 2000)
+        fail("the posterior stream never stalled with m_axis_tready low");
+      if (beats_sent < 256)
+        fail($sformatf("the queue stalled after %0d beats", beats_sent));
+      read_status(status);
+      if (!status[QUEUE_FULL] || status[CORE_IDLE])
+        fail($sformatf("STATUS %h with the queue full", status));
+      if (m_axis_tvalid !== 1'b1)
+        fail("no base-call beat waits while the queue is full");
+      $display("queue full: %0d beats taken before the stall", beats_sent);
+
+      ready_held_low = 0;
+      wait_drained(80000, "queue full");
+      expect_idle("after the full queue");
+    endtask
+
+    // =====================================================================
+    // Test: ring configuration and status
+    // =====================================================================
+
+    task automatic test_ring();
+      bit [15:0]        status;
+      bit [15:0]        value;
+      bit [1:0]         response;
+      bit [7:0]         reply[$];
+      bit [7:0]         hops[4];
+      bsd_chunk_builder builder;
+
+      // Status after reset
+      expect_status_bit(CORE_READY, 1'b1, "after reset");
+      read_status(status);
+      if (status[BUSY] || status[READBACK_VALID] || !status[CORE_IDLE] || status[QUEUE_FULL] || !status[RESET_SEEN])
+        fail($sformatf("STATUS %h after reset", status));
+      read_ring_register(REG_READBACK, value);
+      if (value !== 16'h0)
+        fail($sformatf("READBACK %h after reset", value));
+
+      // Core registers at reset
+      expect_core_register(REG_DEPTH, 16'(depth_max), "DEPTH at reset");
+      expect_status_bit(READBACK_VALID, 1'b1, "after a core read");
+      expect_core_register(REG_EVENTS, 16'h1, "EVENTS at reset");
+
+      // Clear reset_seen
+      core_write(REG_EVENTS, 16'h1);
+      expect_status_bit(READBACK_VALID, 1'b0, "after a core write");
+      expect_core_register(REG_EVENTS, 16'h0, "EVENTS after clearing");
+      expect_status_bit(RESET_SEEN, 1'b0, "after clearing reset_seen");
+      core_write(REG_EVENTS, 16'h0);
+      expect_core_register(REG_EVENTS, 16'h0, "EVENTS after writing 0");
+
+      // DEPTH clamps to 1 to D_MAX
+      write_depth(0);
+      expect_core_register(REG_DEPTH, 16'h1, "DEPTH written 0");
+      write_depth(depth_max + 1);
+      expect_core_register(REG_DEPTH, 16'(depth_max), "DEPTH written D_MAX + 1");
+      write_depth(5);
+      expect_core_register(REG_DEPTH, 16'h5, "DEPTH written 5");
+      write_depth(127);
+      expect_core_register(REG_DEPTH, 16'(depth_max), "DEPTH written 127");
+      write_depth(1);
+      expect_core_register(REG_DEPTH, 16'h1, "DEPTH written 1");
+      write_depth(depth_max);
+      expect_core_register(REG_DEPTH, 16'(depth_max), "DEPTH written D_MAX");
+
+      // Errors
+      expect_access(OP_READ,  6'h03, 16'h1234, ERROR, value);
+      expect_access(OP_READ,  6'h12, 16'h5678, ERROR, value);
+      expect_access(OP_READ,  6'h3F, 16'h9ABC, ERROR, value);
+      expect_access(OP_WRITE, REG_STATUS,   16'h0001, ERROR, value);
+      expect_access(OP_WRITE, REG_READBACK, 16'h00FF, ERROR, value);
+      expect_access(OP_WRITE, REG_IDENT,    16'h0000, ERROR, value);
+      expect_access(OP_WRITE, 6'h20,        16'h0003, ERROR, value);
+      expect_access(OP_NONE,  REG_DEPTH,    16'h0004, ERROR, value);
+      expect_access(OP_NONE,  REG_IDENT,    16'h0005, ERROR, value);
+      expect_access(OP_STATUS, 6'h15, 16'hFFFF, DATA, value);
+      if (value[15:6] !== '0 || value[BUSY])
+        fail($sformatf("STATUS %h through register 15", value));
+      expect_core_register(REG_DEPTH, 16'(depth_max), "DEPTH after the error frames");
+
+      // A second core access while one is in progress is refused
+      ring_sequence('{frame_byte(8'h00), frame_byte({OP_WRITE, REG_DEPTH}), frame_byte(8'd7), frame_byte(8'd0),
+                      frame_byte(8'h5A, 0),
+                      frame_byte(8'h00), frame_byte({OP_WRITE, REG_DEPTH}), frame_byte(8'd9), frame_byte(8'd0)},
+                    reply);
+      if (reply[1][7:6] !== ACCEPTED || reply[6][7:6] !== REFUSED)
+        fail($sformatf("back-to-back core writes answered %p", reply));
+      if (reply[4] !== 8'h5A)
+        fail("idle byte between frames changed");
+      model.write_depth(7);
+      expect_core_register(REG_DEPTH, 16'd7, "DEPTH after a refused write");
+      ring_sequence('{frame_byte(8'h00), frame_byte({OP_READ, REG_EVENTS}), frame_byte(8'h00), frame_byte(8'h00),
+                      frame_byte(8'h00, 0),
+                      frame_byte(8'h00), frame_byte({OP_READ, REG_DEPTH}), frame_byte(8'h00), frame_byte(8'h00)},
+                    reply);
+      if (reply[1][7:6] !== ACCEPTED || reply[6][7:6] !== REFUSED)
+        fail($sformatf("back-to-back core reads answered %p", reply));
+      wait_not_busy(status);
+      read_ring_register(REG_READBACK, value);
+      if (value !== 16'h0)
+        fail($sformatf("READBACK %h after reading EVENTS, expected 0", value));
+
+      // Frames for other nodes pass with the hop count decremented
+      hops = '{8'h01, 8'h02, 8'h80, 8'hFF};
+      foreach (hops[index]) begin
+        ring_access(hops[index], OP_WRITE, REG_DEPTH, 16'd2, response, value);
+        if (response !== OP_WRITE || value !== 16'd2)
+          fail($sformatf("frame for hop %h changed", hops[index]));
+      end
+      expect_core_register(REG_DEPTH, 16'd7, "DEPTH after frames for other nodes");
+
+      // A frame cut short has no effect; extra bytes pass unchanged
+      ring_exchange('{8'h00, {OP_WRITE, REG_DEPTH}, 8'd11}, reply);
+      expect_core_register(REG_DEPTH, 16'd7, "DEPTH after a frame of three bytes");
+      ring_exchange('{8'h00, {OP_READ, REG_IDENT}, 8'h00, 8'h00, 8'hC3, 8'h3C}, reply);
+      if (reply[1][7:6] !== DATA || {reply[3], reply[2]} !== {8'(beam_width), 8'(depth_max)})
+        fail($sformatf("IDENT read in a long frame answered %p", reply));
+
+      // Status while the core works and while a beat waits
+      builder = new(data_random, model);
+      builder.workload(60, 1);
+      ready_held_low = 1;
+      send(builder.beats);
+      wait_cycles(3000);
+      read_status(status);
+      if (status[CORE_IDLE])
+        fail($sformatf("STATUS %h with a chunk waiting on the output", status));
+      ready_held_low = 0;
+      wait_drained(20000, "ring chunk");
+      expect_idle("after the ring chunk");
+    endtask
+
+    // =====================================================================
+    // Test: core reset
+    // =====================================================================
+
+    task automatic test_reset_core();
+      bsd_chunk_builder builder;
+      bit [15:0]        status;
+      bit [15:0]        value;
+      int               waited;
+
+      write_depth(9);
+      core_write(REG_EVENTS, 16'h1);
+
+      // Mid-traffic, outputs stalling at random
+      builder = new(data_random, model);
+      repeat (3)
+        builder.workload(70, 1);
+      ready_percent = 70;
+      send(builder.beats);
+      wait_sent(100, 20000);
+      wait_taken(3, 20000);
+      wait_cycles(data_random.range(0, 40));
+      #(data_random.range(1, 9) * 0.1);
+      core_reset_assert();
+      builder = new(data_random, model);
+      builder.workload(60, 1);
+      builder.workload(1, 1);
+      builder.workload(40, 1);
+      send(builder.beats);
+      repeat (CORE_RESET_CYCLES)
+        @(posedge clk);
+      @(negedge clk);
+      #0.1;
+      core_reset_release();
+      wait_drained(40000, "after a core reset in mid-traffic");
+      ready_percent = 100;
+      expect_status_bit(RESET_SEEN, 1'b1, "after a core reset");
+      expect_core_register(REG_DEPTH, 16'(depth_max), "DEPTH after a core reset");
+      expect_core_register(REG_EVENTS, 16'h1, "EVENTS after a core reset");
+
+      // With a beat waiting on the output
+      builder = new(data_random, model);
+      builder.workload(50, 1);
+      ready_held_low = 1;
+      send(builder.beats);
+      waited = valid_cycles;
+      while (valid_cycles < waited + 50 && cycle < 400000)
+        @(negedge clk);
+      core_reset_assert();
+      ready_held_low = 0;
+      builder = new(data_random, model);
+      builder.workload(30, 1);
+      send(builder.beats);
+      repeat (CORE_RESET_CYCLES)
+        @(posedge clk);
+      @(negedge clk);
+      core_reset_release();
+      wait_drained(20000, "after a core reset with a beat waiting");
+
+      // A request pending through a long core reset is answered but not performed
+      core_write(REG_EVENTS, 16'h1);
+      write_depth(12);
+      core_read(REG_DEPTH, value);
+      core_reset_assert();
+      expect_access(OP_WRITE, REG_EVENTS, 16'h1, ACCEPTED, value);
+      wait_cycles(200);
+      core_reset_release();
+      expect_status_bit(RESET_SEEN, 1'b1, "EVENTS cleared across a core reset");
+      expect_core_register(REG_EVENTS, 16'h1, "EVENTS cleared across a core reset");
+
+      core_reset_assert();
+      expect_access(OP_WRITE, REG_DEPTH, 16'd5, ACCEPTED, value);
+      wait_cycles(200);
+      core_reset_release();
+      expect_core_register(REG_DEPTH, 16'(depth_max), "DEPTH written across a core reset");
+
+      core_reset_assert();
+      expect_access(OP_READ, REG_DEPTH, 16'h0, ACCEPTED, value);
+      wait_cycles(200);
+      core_reset_release();
+      wait_not_busy(status);
+      if (!status[READBACK_VALID])
+        fail("readback_valid low after a read across a core reset");
+      read_ring_register(REG_READBACK, value);
+      if (value !== 16'h0)
+        fail($sformatf("read across a core reset returned %h, expected 0", value));
+
+      // The stream restarts at once
+      builder = new(data_random, model);
+      builder.workload(40, 1);
+      send(builder.beats);
+      wait_drained(20000, "after the pending requests");
+      expect_idle("after the core resets");
+    endtask
+
+    // =====================================================================
+    // Test: ring reset
+    // =====================================================================
+
+    task automatic test_reset_ring();
+      bsd_chunk_builder builder;
+      bit [15:0]        status;
+      bit [15:0]        value;
+      bit [7:0]         reply[$];
+
+      write_depth(9);
+      core_write(REG_EVENTS, 16'h1);
+      core_read(REG_DEPTH, value);
+
+      builder = new(data_random, model);
+      repeat (4)
+        builder.workload(80, 1);
+      ready_percent = 80;
+      send(builder.beats);
+      wait_sent(100, 20000);
+
+      // Reset in the middle of a status frame
+      ring_send.push_back(frame_byte(8'h00, 1, 0));
+      ring_send.push_back(frame_byte({OP_STATUS, REG_STATUS}, 1, 0));
+      ring_send.push_back(frame_byte(8'h00, 1, 0));
+      ring_send.push_back(frame_byte(8'h00, 1, 0));
+      ring_send.push_back(frame_byte(8'h00, 0, 0));
+      repeat (2)
+        @(negedge ring_clk);
+      #1.7;
+      ring_reset(RING_RESET_CYCLES);
+      wait_ring_out_of_reset();
+      ring_exchange('{8'h00, {OP_READ, REG_IDENT}, 8'h00, 8'h00}, reply);
+      if (reply[1][7:6] !== DATA || {reply[3], reply[2]} !== {8'(beam_width), 8'(depth_max)})
+        fail($sformatf("first frame after a ring reset answered %p", reply));
+
+      read_status(status);
+      if (status[READBACK_VALID] || status[BUSY] || status[RESET_SEEN])
+        fail($sformatf("STATUS %h after a ring reset", status));
+      read_ring_register(REG_READBACK, value);
+      if (value !== 16'h0)
+        fail($sformatf("READBACK %h after a ring reset", value));
+      expect_core_register(REG_DEPTH, 16'd9, "DEPTH after a ring reset");
+
+      // A second reset with nothing in flight
+      wait_cycles(500);
+      ring_reset(RING_RESET_CYCLES);
+      wait_ring_out_of_reset();
+      expect_core_register(REG_EVENTS, 16'h0, "EVENTS after a ring reset");
+
+      wait_drained(60000, "ring reset in mid-traffic");
+      ready_percent = 100;
+      if (model.chunks_done != 4)
+        fail($sformatf("%0d chunks done across ring resets, expected 4", model.chunks_done));
+      expect_idle("after the ring resets");
+    endtask
+
+    // =====================================================================
+    // Test: both resets together
+    // =====================================================================
+
+    task automatic test_reset_both();
+      bsd_chunk_builder builder;
+      bit [15:0]        status;
+      bit [15:0]        value;
+      bit [7:0]         reply[$];
+
+      write_depth(9);
+      core_write(REG_EVENTS, 16'h1);
+      core_read(REG_DEPTH, value);
+
+      builder = new(data_random, model);
+      repeat (3)
+        builder.workload(70, 1);
+      ready_percent = 60;
+      send(builder.beats);
+      wait_sent(120, 20000);
+      wait_cycles(data_random.range(0, 30));
+
+      core_reset_assert();
+      builder = new(data_random, model);
+      builder.workload(50, 1);
+      builder.workload(50, 1);
+      send(builder.beats);
+      fork
+        begin
+          repeat (CORE_RESET_CYCLES)
+            @(posedge clk);
+          @(negedge clk);
+          #0.1;
+          core_reset_release();
+        end
+        ring_reset(RING_RESET_CYCLES);
+      join
+      wait_ring_out_of_reset();
+      ring_exchange('{8'h00, {OP_STATUS, REG_STATUS}, 8'h00, 8'h00}, reply);
+      status = {reply[3], reply[2]};
+      if (reply[1][7:6] !== DATA || status[READBACK_VALID] || status[BUSY])
+        fail($sformatf("first frame after both resets answered %p", reply));
+      read_ring_register(REG_READBACK, value);
+      if (value !== 16'h0)
+        fail($sformatf("READBACK %h after both resets", value));
+      expect_status_bit(RESET_SEEN, 1'b1, "after both resets");
+      expect_core_register(REG_DEPTH, 16'(depth_max), "DEPTH after both resets");
+
+      wait_drained(40000, "after both resets");
+      ready_percent = 100;
+      expect_idle("after both resets");
+    endtask
+
+    // =====================================================================
+    // Test: a reset in each cycle of a configuration transfer
+    // =====================================================================
+
+    // A write of DEPTH starts and a reset falls a given time after its
+    // first byte is driven. Bytes are taken 5 ns after they are driven,
+    // byte 3 at 35 ns. Both resets assert through their synchronizers, so
+    // the ring node runs on for up to three ring cycles after its pin
+    // falls, long after a core reset of minimum length has ended. A frame
+    // that completes in that time is performed if it reaches the core
+    // after the core has left reset.
+    task automatic transfer_with_reset(input int kind, input real offset_ns, input int new_depth,
+                                       input int old_depth);
+      bit [15:0] status;
+      bit [15:0] value;
+      int        starts;
+      real       start_time;
+      real       fall_time;
+      real       byte3_time;
+      bit        core_reset_done;
+      bit        core_done_first;
+
+      starts = frame_starts;
+      ring_send.push_back(frame_byte(8'h00, 1, 0));
+      ring_send.push_back(frame_byte({OP_WRITE, REG_DEPTH}, 1, 0));
+      ring_send.push_back(frame_byte(8'(new_depth), 1, 0));
+      ring_send.push_back(frame_byte(8'h00, 1, 0));
+      ring_send.push_back(frame_byte(8'h00, 0, 0));
+      #0.01;
+      while (frame_starts == starts) begin
+        @(negedge ring_clk);
+        #0.01;
+      end
+      start_time = frame_start_time;
+      #(start_time + offset_ns - $realtime);
+      byte3_time = start_time + 35.0;
+      fall_time = $realtime;
+
+      case (kind)
+        0: core_reset(CORE_RESET_CYCLES);
+        1: ring_reset(RING_RESET_CYCLES);
+        default:
+          fork
+            core_reset(CORE_RESET_CYCLES);
+            ring_reset(RING_RESET_CYCLES);
+          join
+      endcase
+      core_reset_done = core_release_time + 4 * period_ns < byte3_time;
+      core_done_first = core_release_time + 4 * period_ns < byte3_time + 10.0;
+      wait_ring_out_of_reset();
+      wait_cycles(20);
+
+      if (kind != 0) begin
+        read_status(status);
+        if (status[READBACK_VALID])
+          fail($sformatf("readback_valid after a ring reset %0.2f ns into a transfer", offset_ns));
+        read_ring_register(REG_READBACK, value);
+        if (value !== 16'h0)
+          fail($sformatf("READBACK %h after a ring reset %0.2f ns into a transfer", value, offset_ns));
+      end
+      wait_not_busy(status);
+      if (kind != 1 && !status[RESET_SEEN])
+        fail($sformatf("reset_seen low after a core reset %0.2f ns into a transfer", offset_ns));
+      core_read(REG_DEPTH, value);
+
+      case (kind)
+        0: begin
+          if (core_reset_done && value !== 16'(new_depth))
+            fail($sformatf("core reset %0.2f ns into a transfer, over before byte 3: DEPTH %0d, expected %0d",
+                           offset_ns, value, new_depth));
+          else if (fall_time > byte3_time && value !== 16'(depth_max))
+            fail($sformatf("core reset %0.2f ns into a transfer, after byte 3: DEPTH %0d, expected %0d",
+                           offset_ns, value, depth_max));
+          else if (value !== 16'(new_depth) && value !== 16'(depth_max))
+            fail($sformatf("core reset %0.2f ns into a transfer: DEPTH %0d", offset_ns, value));
+        end
+        1: begin
+          if (fall_time < start_time + 5.0 && value !== 16'(old_depth))
+            fail($sformatf("ring reset %0.2f ns into a transfer, before byte 0: DEPTH %0d, expected %0d",
+                           offset_ns, value, old_depth));
+          else if (fall_time > start_time + 80.0 && value !== 16'(new_depth))
+            fail($sformatf("ring reset %0.2f ns into a transfer, after it: DEPTH %0d, expected %0d",
+                           offset_ns, value, new_depth));
+          else if (value !== 16'(new_depth) && value !== 16'(old_depth))
+            fail($sformatf("ring reset %0.2f ns into a transfer: DEPTH %0d", offset_ns, value));
+        end
+        default:
+          if (value !== 16'(depth_max) && !(core_done_first && value === 16'(new_depth)))
+            fail($sformatf("both resets %0.2f ns into a transfer: DEPTH %0d, expected %0d",
+                           offset_ns, value, depth_max));
+      endcase
+      model.write_depth(int'(value));
+    endtask
+
+    task automatic test_reset_transfer();
+      bit [15:0] value;
+      int        old_depth;
+
+      // Core reset, each clk cycle from the first byte to past the end
+      for (int offset = 0; offset < 80; offset++) begin
+        transfer_with_reset(0, offset * period_ns + 0.2, 2 + offset % 20, depth_max);
+      end
+
+      // Ring reset and both, each ring cycle
+      core_write(REG_EVENTS, 16'h1);
+      for (int offset = 0; offset < 12; offset++) begin
+        old_depth = 30 + offset;
+        write_depth(old_depth);
+        core_read(REG_DEPTH, value);
+        transfer_with_reset(1, offset * 10.0 + 1.1, 3 + offset, old_depth);
+        expect_status_bit(RESET_SEEN, 1'b0, "after a ring reset");
+      end
+      for (int offset = 0; offset < 12; offset++) begin
+        write_depth(40 + offset);
+        core_read(REG_DEPTH, value);
+        transfer_with_reset(2, offset * 10.0 + 1.1, 4 + offset, 40 + offset);
+      end
+
+      // Traffic after all that
+      begin
+        bsd_chunk_builder builder;
+        builder = new(data_random, model);
+        builder.workload(40, 1);
+        send(builder.beats);
+        wait_drained(20000, "after the transfer resets");
+      end
+      expect_idle("after the transfer resets");
+    endtask
+
+    // =====================================================================
+    // Test: chunk edges and DEPTH changes
+    // =====================================================================
+
+    task automatic send_held_last(bsd_chunk_builder builder, string what);
+      input_beat_t beats[$];
+      input_beat_t last_beat;
+      beats = builder.beats;
+      last_beat = beats.pop_back();
+      send(beats);
+      while (send_queue.size() > 0 || presenting)
+        @(negedge clk);
+      wait_cycles(1500);
+      send_queue.push_back(last_beat);
+      wait_drained(20000, what);
+    endtask
+
+    task automatic clean_chunk(input int moves, input int stays, input int expected_bases, input string what);
+      bsd_chunk_builder builder;
+      int               path[$];
+      builder = new(data_random, model);
+      void'(random_moves(data_random, moves, path));
+      add_stays(stays, path);
+      builder.clean_path(path, 1);
+      if (builder.trial.last_chunk_bases != expected_bases || builder.trial.last_end_bases != 0)
+        fail($sformatf("%s data gives %0d bases, %0d of them at the end", what,
+                       builder.trial.last_chunk_bases, builder.trial.last_end_bases));
+      send_held_last(builder, what);
+    endtask
+
+    task automatic test_chunk_edges();
+      bsd_chunk_builder builder;
+      input_beat_t      beats[$];
+      int               path[$];
+      int               taken;
+
+      // Base counts at the beat boundaries, each with an empty final walk
+      write_depth(8);
+      clean_chunk(64, 20, 64, "64 bases");
+      clean_chunk(32, 20, 32, "32 bases");
+      clean_chunk(33, 20, 33, "33 bases");
+      clean_chunk(0, 20, 0, "no bases");
+      clean_chunk(96, 30, 96, "96 bases");
+
+      // DEPTH written in mid-chunk is used from the next chunk
+      write_depth(20);
+      builder = new(data_random, model);
+      void'(random_moves(data_random, 70, path));
+      builder.clean_path(path, 0);
+      beats = builder.beats;
+      builder.lineages(100, 1, 0);
+      builder.follow_best();
+      path.delete();
+      void'(random_moves(data_random, 10, path));
+      builder.clean_path(path, 1);
+      expect_depth_matters(builder.beats, 5, "chunk before the DEPTH write");
+      taken = beats_taken;
+      send(beats);
+      wait_taken(taken + 1, 20000);
+      core_write(REG_DEPTH, 16'd5);
+      for (int index = beats.size(); index < builder.beats.size(); index++)
+        send_queue.push_back(builder.beats[index]);
+      while (send_queue.size() > 0 || presenting || model.chunk_open)
+        @(negedge clk);
+      model.write_depth(5);
+      builder = new(data_random, model);
+      builder.lineages(100, 1, 1);
+      expect_depth_matters(builder.beats, 20, "chunk after the DEPTH write");
+      send(builder.beats);
+      wait_drained(40000, "DEPTH in mid-chunk");
+
+      // D = 1 and a chunk of workload at D_MAX
+      write_depth(1);
+      builder = new(data_random, model);
+      builder.workload(40, 1);
+      send(builder.beats);
+      wait_drained(20000, "D = 1");
+      write_depth(depth_max);
+      builder = new(data_random, model);
+      builder.workload(100, 1);
+      send(builder.beats);
+      wait_drained(20000, "D = D_MAX");
+      expect_idle("after the chunk edges");
+    endtask
+
+  endclass
+
+  // =====================================================================
+  // Main
+  // =====================================================================
+
+  initial begin
+    bench_tests tests;
+    bit [15:0]  ident;
+    int         model_failures;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    stall_random = new(seed);
+    data_random  = new(1000 + seed);
+    idle_random  = new(77 + seed);
+    model        = new(32);
+
+    model_failures = bsd_model_check_pkg::check_model();
+    if (model_failures != 0)
+      fail($sformatf("reference model fails %0d hand-computed cases", model_failures));
+
+    tests = new();
+    tests.power_on_reset();
+
+    // Beam width from IDENT
+    tests.read_ring_register(REG_IDENT, ident);
+    beam_width = int'(ident[15:8]);
+    depth_max  = int'(ident[7:0]);
+    if (beam_width < 24 || beam_width > 40)
+      fail($sformatf("IDENT gives beam width %0d", beam_width));
+    else if (depth_max != depth_limit(beam_width))
+      fail($sformatf("IDENT gives D_MAX %0d, expected %0d at W = %0d", depth_max, depth_limit(beam_width), beam_width));
+    model = new(beam_width);
+    $display("test %s, seed %0d, W = %0d, D_MAX = %0d", test_name, seed, beam_width, depth_max);
+
+    if (errors == 0) begin
+      case (test_name)
+        "workload":       tests.test_workload();
+        "stalls":         tests.test_stalls();
+        "short_chunks":   tests.test_short_chunks();
+        "forced":         tests.test_forced(0);
+        "forced_stalls":  tests.test_forced(1);
+        "queue_full":     tests.test_queue_full();
+        "ring":           tests.test_ring();
+        "reset_core":     tests.test_reset_core();
+        "reset_ring":     tests.test_reset_ring();
+        "reset_both":     tests.test_reset_both();
+        "reset_transfer": tests.test_reset_transfer();
+        "chunk_edges":    tests.test_chunk_edges();
+        default:          fail($sformatf("no test named %s", test_name));
+      endcase
+    end
+    $display("%s: %0d beats in, %0d beats out, %0d cycles, %0d input gaps, %0d output stalls",
+             test_name, beats_sent, beats_taken, cycle, input_gaps, output_stalls);
+    finish_run();
+  end
+
+endmodule
