@@ -207,6 +207,12 @@ ring_rst_n   6 ring_clk cycles       3 synchronizer flops, one cycle of
                                      reset, margin
 ============ ======================= =====================================
 
+At power-up the ring node's transfer request is random until its own
+reset has acted, and a core out of reset would take a request that rises
+then. ``rst_n`` must therefore be released no earlier than the end of the
+minimum length of ``ring_rst_n`` after power-up. A later reset of either
+domain alone has no such rule.
+
 In ``test_mode`` both synchronizers are bypassed and the pins drive the
 resets directly.
 

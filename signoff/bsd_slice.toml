@@ -83,3 +83,37 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added in the layout"
+
+# ---------------------------------------------------------------- crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.full_q", "u_sequencer.core_idle_q", "u_sequencer.ready_q", "u_ring_node.reset_seen_q",
+          "u_ring_node.request_q", "u_ring_node.acknowledge_q"]
+reason = "status levels and the transfer's request and acknowledge, each through bsd_sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.reset_sync_first_q"]
+modes  = ["func"]
+reason = "the core reset pin enters only its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.reset_sync_first_q"]
+modes  = ["func"]
+reason = "the ring reset pin enters only its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.transfer_data_q", "u_ring_node.transfer_write_q", "u_ring_node.transfer_events_q"]
+to     = ["u_ring_node.depth_q", "u_ring_node.reset_seen_q", "u_ring_node.core_read_data_q"]
+reason = "held by the ring until the acknowledge, read by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.core_read_data_q"]
+to     = ["u_ring_node.readback_q"]
+reason = "held by the core from the acknowledge, read by the ring only on the synchronized acknowledge"
