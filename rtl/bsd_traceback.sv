@@ -401,8 +401,12 @@ module bsd_traceback #(
         count <= '0;
         flush <= 1'b0;
       end else if (take) begin
-        if (head_base)
-          beat[2*count +: 2] <= head[1:0];
+        // One decoded slot per base, not beat[2*count +: 2]: the variable
+        // part-select reaches some simulators as a negative offset.
+        for (int slot = 0; slot < 32; slot++) begin
+          if (head_base && count == 6'(slot))
+            beat[2*slot +: 2] <= head[1:0];
+        end
         if (head_base)
           count <= count + 6'd1;
         if (head_last)
