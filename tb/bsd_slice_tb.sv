@@ -113,12 +113,17 @@ module bsd_slice_tb;
   // Clocks
   // =====================================================================
 
+  // core_clock_held stops clk low, so that a crossing can be caught in
+  // one phase while the ring runs on.
+  bit core_clock_held = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (clk || !core_clock_held)
+        clk = ~clk;
     end
   end
 
@@ -176,7 +181,7 @@ module bsd_slice_tb;
   // the rising edge. A beat presented at a falling edge transfers at the
   // next rising edge if s_axis_tready is high at the falling edge.
   input_beat_t send_queue[$];
-  input_beat_t current_beat;
+  input_beat_t current_beat = '{data: '0, user: '0, last: 1'b0};
   bit          presenting = 0;
   int          valid_percent = 100;
   int          beats_sent = 0;
@@ -229,9 +234,9 @@ module bsd_slice_tb;
   int        beats_taken = 0;
   int        chunks_taken = 0;
   bit        waiting = 0;
-  bit [63:0] waiting_data;
-  bit [29:0] waiting_user;
-  bit        waiting_last;
+  bit [63:0] waiting_data = '0;
+  bit [29:0] waiting_user = '0;
+  bit        waiting_last = 1'b0;
   int        valid_cycles = 0;
   int        output_stalls = 0;
   bit [31:0] signature = 32'h0;
@@ -364,8 +369,8 @@ module bsd_slice_tb;
   // Every byte leaves one ring cycle after it arrives: byte 0 of a frame
   // decremented, bytes 1 to 3 unchanged unless the frame is addressed
   // here, and all others unchanged.
-  bit [7:0] captured_data;
-  bit       captured_frame;
+  bit [7:0] captured_data = '0;
+  bit       captured_frame = 1'b0;
   bit       monitor_synced = 0;
   bit       last_captured_frame = 0;
   int       frame_position = 0;
@@ -608,11 +613,23 @@ module bsd_slice_tb;
         @(posedge ring_clk);
     endtask
 
+    // The ring node's request is random until the ring reset has acted,
+    // so rst_n rises only after ring_rst_n has been low for its minimum
+    // length.
     task automatic power_on_reset();
       #1.0;
       fork
-        core_reset(CORE_RESET_CYCLES);
         ring_reset(RING_RESET_CYCLES);
+        begin
+          core_reset_assert();
+          repeat (RING_RESET_CYCLES)
+            @(posedge ring_clk);
+          repeat (CORE_RESET_CYCLES)
+            @(posedge clk);
+          @(negedge clk);
+          #0.1;
+          core_reset_release();
+        end
       join
       streams_on = 1;
       wait_ring_out_of_reset();
@@ -724,7 +741,7 @@ module bsd_slice_tb;
 
       builder = new(data_random, model);
       repeat (4)
-        builder.workload(120, 1);
+        builder.basecaller(120, 1);
       send(builder.beats);
       wait_drained(80000, "workload");
 
@@ -733,10 +750,13 @@ module bsd_slice_tb;
       per_timestep = real'(sent_cycle[last] - sent_cycle[first]) / real'(last - first);
       $display("FIGURE cycles_per_timestep %0.2f", per_timestep);
       $display("FIGURE beam_width %0d", beam_width);
+      if (per_timestep > 2.5 * beam_width)
+        fail($sformatf("the workload takes %0.2f cycles a timestep, above 2.5 W", per_timestep));
       $display("workload: %0d timesteps, %0d bases, %0d rows converged, %0d forced",
                model.steps_done, model.total_bases, model.total_converged_rows, model.total_forced_rows);
-      if (model.total_converged_rows == 0)
-        fail("workload data never converged");
+      if (model.total_converged_rows <= model.total_forced_rows)
+        fail($sformatf("workload data converged on %0d rows and forced %0d", model.total_converged_rows,
+                       model.total_forced_rows));
       expect_idle("after the workload");
     endtask
 
@@ -799,6 +819,7 @@ module bsd_slice_tb;
     task automatic test_forced(input bit stalls);
       bsd_chunk_builder builder;
       int               path[$];
+      int               last_move;
       int               first;
       int               last;
       real              per_timestep;
@@ -813,6 +834,14 @@ module bsd_slice_tb;
       builder.flat(4, 0);
       builder.follow_best();
       void'(random_moves(data_random, 36, path));
+      last_move = path.pop_back();
+      builder.clean_path(path, 0);
+
+      // A wider list can keep a second lineage past the clean path, so
+      // basecaller timesteps follow until the list has converged.
+      for (int attempt = 0; attempt < 40 && builder.trial.converged_rows == 0; attempt++)
+        builder.basecaller(5, 0);
+      path = '{last_move};
       builder.clean_path(path, 1);
       $display("forced chunk 1: %0d bases, %0d rows forced, %0d converged, %0d retries",
                builder.trial.last_chunk_bases, builder.trial.last_forced_rows,
@@ -910,6 +939,9 @@ module bsd_slice_tb;
     // =====================================================================
 
     task automatic test_ring();
+      bit [15:0]        wide_depths[$] = '{16'h0080, 16'h0100, 16'h0105, 16'h8000, 16'hFF05, 16'hFFFF};
+      bit [7:0]         tail_frame[$] = '{8'h00, {OP_WRITE, REG_DEPTH}, 8'd21, 8'h00};
+      bit [7:0]         long_frame[$];
       bit [15:0]        status;
       bit [15:0]        value;
       bit [1:0]         response;
@@ -952,6 +984,16 @@ module bsd_slice_tb;
       expect_core_register(REG_DEPTH, 16'h1, "DEPTH written 1");
       write_depth(depth_max);
       expect_core_register(REG_DEPTH, 16'(depth_max), "DEPTH written D_MAX");
+
+      // The whole 16-bit value is clamped
+      foreach (wide_depths[index]) begin
+        write_depth(1);
+        write_depth(int'(wide_depths[index]));
+        expect_core_register(REG_DEPTH, 16'(depth_max), $sformatf("DEPTH written %h", wide_depths[index]));
+      end
+      write_depth(2);
+      expect_core_register(REG_DEPTH, 16'h2, "DEPTH written 2 after the wide values");
+      write_depth(depth_max);
 
       // Errors
       expect_access(OP_READ,  6'h03, 16'h1234, ERROR, value);
@@ -999,12 +1041,46 @@ module bsd_slice_tb;
       end
       expect_core_register(REG_DEPTH, 16'd7, "DEPTH after frames for other nodes");
 
-      // A frame cut short has no effect; extra bytes pass unchanged
+      // A frame cut short leaves the node as far as it got and has no
+      // effect. Extra bytes pass unchanged.
       ring_exchange('{8'h00, {OP_WRITE, REG_DEPTH}, 8'd11}, reply);
-      expect_core_register(REG_DEPTH, 16'd7, "DEPTH after a frame of three bytes");
+      if (reply[0] !== 8'hFF || reply[1] !== {ACCEPTED, REG_DEPTH} || reply[2] !== 8'd11)
+        fail($sformatf("write frame of three bytes left as %p", reply));
+      read_status(status);
+      if (status[BUSY])
+        fail($sformatf("STATUS %h after a write frame of three bytes", status));
+      ring_exchange('{8'h00, {OP_READ, REG_DEPTH}}, reply);
+      if (reply[0] !== 8'hFF || reply[1] !== {ACCEPTED, REG_DEPTH})
+        fail($sformatf("read frame of two bytes left as %p", reply));
+      ring_exchange('{8'h00, {OP_READ, REG_IDENT}, 8'h5C}, reply);
+      if (reply[0] !== 8'hFF || reply[1] !== {DATA, REG_IDENT} || reply[2] !== 8'(depth_max))
+        fail($sformatf("IDENT frame of three bytes left as %p", reply));
+      ring_exchange('{8'h00}, reply);
+      if (reply[0] !== 8'hFF)
+        fail($sformatf("frame of one byte left as %p", reply));
+      ring_sequence('{frame_byte(8'h00), frame_byte({OP_WRITE, REG_DEPTH}), frame_byte(8'd13), frame_byte(8'h00, 0),
+                      frame_byte(8'h00), frame_byte({OP_STATUS, REG_STATUS}), frame_byte(8'hA5), frame_byte(8'h5A)},
+                    reply);
+      if (reply[1] !== {ACCEPTED, REG_DEPTH} || reply[5] !== {DATA, REG_STATUS} || reply[6][BUSY] !== 1'b0)
+        fail($sformatf("write frame of three bytes and a status frame left as %p", reply));
+      read_status(status);
+      if (status[BUSY] || !status[READBACK_VALID])
+        fail($sformatf("STATUS %h after frames cut short", status));
+      expect_core_register(REG_DEPTH, 16'd7, "DEPTH after frames cut short");
       ring_exchange('{8'h00, {OP_READ, REG_IDENT}, 8'h00, 8'h00, 8'hC3, 8'h3C}, reply);
       if (reply[1][7:6] !== DATA || {reply[3], reply[2]} !== {8'(beam_width), 8'(depth_max)})
         fail($sformatf("IDENT read in a long frame answered %p", reply));
+
+      // Bytes after the fourth never start a frame, however many follow
+      long_frame = '{8'h00, {OP_STATUS, REG_STATUS}, 8'h00, 8'h00};
+      repeat (3)
+        foreach (tail_frame[index])
+          long_frame.push_back(tail_frame[index]);
+      ring_exchange(long_frame, reply);
+      for (int index = 4; index < long_frame.size(); index++)
+        if (reply[index] !== long_frame[index])
+          fail($sformatf("byte %0d of a long frame, %h, left as %h", index, long_frame[index], reply[index]));
+      expect_core_register(REG_DEPTH, 16'd7, "DEPTH after a long frame");
 
       // Status while the core works and while a beat waits
       builder = new(data_random, model);
@@ -1170,6 +1246,58 @@ module bsd_slice_tb;
       if (model.chunks_done != 4)
         fail($sformatf("%0d chunks done across ring resets, expected 4", model.chunks_done));
       expect_idle("after the ring resets");
+
+      // Byte 3 is taken 35 ns after byte 0 is driven, and the core
+      // acknowledges within a few clk cycles. Holding clk 13 to 25 ns
+      // later keeps the acknowledge high through the ring reset.
+      for (int index = 0; index < 3; index++)
+        ring_reset_meets_acknowledge(48.0 + 6.0 * index, 20 + index);
+      builder = new(data_random, model);
+      builder.workload(40, 1);
+      send(builder.beats);
+      wait_drained(20000, "after a ring reset with the acknowledge high");
+      expect_idle("after a ring reset with the acknowledge high");
+    endtask
+
+    task automatic ring_reset_meets_acknowledge(input real hold_ns, input int new_depth);
+      bit [15:0] status;
+      bit [15:0] value;
+      bit [7:0]  reply[$];
+      int        starts;
+
+      starts = frame_starts;
+      ring_send.push_back(frame_byte(8'h00, 1, 0));
+      ring_send.push_back(frame_byte({OP_WRITE, REG_DEPTH}, 1, 0));
+      ring_send.push_back(frame_byte(8'(new_depth), 1, 0));
+      ring_send.push_back(frame_byte(8'h00, 1, 0));
+      ring_send.push_back(frame_byte(8'h00, 0, 0));
+      #0.01;
+      while (frame_starts == starts) begin
+        @(negedge ring_clk);
+        #0.01;
+      end
+      #(frame_start_time + hold_ns - $realtime);
+      core_clock_held = 1;
+      ring_reset(RING_RESET_CYCLES);
+      wait_ring_out_of_reset();
+
+      // Busy from the first frame on, so a new access is refused
+      ring_exchange('{8'h00, {OP_STATUS, REG_STATUS}, 8'h00, 8'h00}, reply);
+      status = {reply[3], reply[2]};
+      if (reply[1][7:6] !== DATA || status[BUSY] !== 1'b1)
+        fail($sformatf("first frame after a ring reset with the acknowledge high answered %p", reply));
+      repeat (3) begin
+        read_status(status);
+        if (status[BUSY] !== 1'b1)
+          fail($sformatf("STATUS %h with the acknowledge still high after a ring reset", status));
+      end
+      expect_access(OP_WRITE, REG_DEPTH, 16'd3, REFUSED, value);
+
+      // The access took place, and the acknowledge falls once clk runs
+      core_clock_held = 0;
+      wait_not_busy(status);
+      model.write_depth(new_depth);
+      expect_core_register(REG_DEPTH, 16'(new_depth), "DEPTH written as a ring reset met the acknowledge");
     endtask
 
     // =====================================================================
@@ -1361,12 +1489,24 @@ module bsd_slice_tb;
     task automatic send_held_last(bsd_chunk_builder builder, string what);
       input_beat_t beats[$];
       input_beat_t last_beat;
+      int          waited;
       beats = builder.beats;
       last_beat = beats.pop_back();
       send(beats);
       while (send_queue.size() > 0 || presenting)
         @(negedge clk);
-      wait_cycles(1500);
+
+      // Every timestep takes at most 2.5 W cycles, so each beat that the
+      // model has made must leave before the last timestep is sent.
+      waited = 0;
+      while (model.beats.size() != 0 && waited < beats.size() * 5 * beam_width / 2 + 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (model.beats.size() != 0)
+        fail($sformatf("%s: %0d base-call beats were still missing while the last timestep waited",
+                       what, model.beats.size()));
+      wait_cycles(500);
       send_queue.push_back(last_beat);
       wait_drained(20000, what);
     endtask
@@ -1424,6 +1564,22 @@ module bsd_slice_tb;
       expect_depth_matters(builder.beats, 20, "chunk after the DEPTH write");
       send(builder.beats);
       wait_drained(40000, "DEPTH in mid-chunk");
+
+      // Converged bases leave at D_MAX. The chunk is shorter than D_MAX,
+      // so that no row of it is forced before its end.
+      write_depth(depth_max);
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        builder = new(data_random, model);
+        builder.basecaller(depth_max - 2, 1);
+        if (builder.trial.last_chunk_bases - builder.trial.last_end_bases > 32)
+          break;
+      end
+      $display("chunk at D_MAX: %0d bases, %0d at the end, %0d rows converged, %0d forced",
+               builder.trial.last_chunk_bases, builder.trial.last_end_bases,
+               builder.trial.last_converged_rows, builder.trial.last_forced_rows);
+      if (builder.trial.last_chunk_bases - builder.trial.last_end_bases <= 32 || builder.trial.last_forced_rows != 0)
+        fail("the chunk at D_MAX gives no full beat before its end");
+      send_held_last(builder, "chunk at D_MAX");
 
       // D = 1 and a chunk of workload at D_MAX
       write_depth(1);

@@ -146,6 +146,36 @@ package bsd_stimulus_pkg;
     endfunction
 
     // =================================================================
+    // Basecaller: scores by destination state
+    // =================================================================
+
+    // Every transition into the true next state scores high, from any
+    // source, as the network scores the base that it reads. The others
+    // score low, except that about a third of them stray close to the top.
+    // Without the strays, beams that share the true state keep their gaps
+    // for ever and only forced traceback finalizes rows. A base lasts
+    // about five timesteps, as at 4 kHz with a stride of two.
+    function void basecaller(int length, bit finish);
+      for (int step = 0; step < length; step++) begin
+        score_table_t score;
+        int           transition;
+        int           target;
+        transition = random.chance(80) ? 0 : random.range(1, 4);
+        target     = next_state(true_state, transition);
+        for (int source = 0; source < 8; source++)
+          for (int other = 0; other < 5; other++)
+            if (next_state(source, other) == target)
+              score[source][other] = random.range(230, 255);
+            else if (random.chance(30))
+              score[source][other] = random.range(210, 255);
+            else
+              score[source][other] = random.range(0, 60);
+        true_state = target;
+        add(pack_scores(score), finish && step == length - 1);
+      end
+    endfunction
+
+    // =================================================================
     // Clean path: given transitions, far above everything else
     // =================================================================
 
