@@ -1,5 +1,5 @@
 # =====================================================================
-# Makefile : synthesis, floorplan and placement of the slice
+# Makefile : build, layout, views and sign-off of the slice
 # =====================================================================
 
 PROJECT_DIR := $(CURDIR)
@@ -19,6 +19,12 @@ RESULTS     := $(FLOW_BUILD)/results/asap7/$(DESIGN)/base
 STAMPS      := $(FLOW_BUILD)/stamps
 PLACED_DEF  := $(FLOW_BUILD)/$(DESIGN)_placed.def
 PLACED_NET  := $(FLOW_BUILD)/$(DESIGN)_placed.v
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(DESIGN)/eco
+REPORTS     := $(FLOW_BUILD)/reports/stages
+VIEWS       := $(FLOW_BUILD)/views
+PICTURES    := $(FLOW_BUILD)/pictures
+SIGNOFF_TOML     := signoff/$(DESIGN).toml
+ROUTED_SIGNOFF   := build/signoff/routed
 MACRO_LIBS  := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeregfile_128x64.lib
 
 empty       :=
@@ -40,7 +46,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
          PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD=$(FLOW_BUILD) $(ORFS_TOOLS)
 
-.PHONY: all platform synth floorplan place picture equivalence clean FORCE
+# Runs one flow script in a session that has loaded the libraries.
+FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: all platform synth floorplan place cts grt route final reports eco views \
+        picture pictures equivalence signoff own-checks clean FORCE
 all: place
 
 # =====================================================================
@@ -68,6 +78,23 @@ $(STAMPS)/floorplan: $(NETLIST) FORCE
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,place,$(STAMPS)/floorplan flow/scan_stitch.tcl,)
+
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,cts,$(STAMPS)/place flow/clock_tree.tcl flow/clock_repair.tcl,)
+
+$(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,grt,$(STAMPS)/cts,)
+
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,route,$(STAMPS)/grt,)
+
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,final,$(STAMPS)/route flow/final_rc.tcl,)
+
+# The ECO also depends on the sign-off parasitics of the routed layout,
+# which follow from that layout alone.
+$(STAMPS)/eco: $(RESULTS)/6_final.gds FORCE
+	$(call stamp,eco,$(STAMPS)/final flow/eco.tcl,)
 
 # =====================================================================
 # Platform
@@ -122,12 +149,148 @@ $(FLOW_BUILD)/$(DESIGN)_placed.png: $(PLACED_DEF)
 	  openroad -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail $(FLOW_BUILD)/picture.log; exit 1; }
 
 # =====================================================================
+# Clock tree and routing
+# =====================================================================
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) do-4_1_cts do-4_cts
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final report writes the DEF for sign-off before it extracts.
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(ORFS) do-finish do-gds
+
+# =====================================================================
+# Stage reports
+# =====================================================================
+
+# Setup at the slow corner and hold at the fast corner, in func, with the
+# 1,000 worst endpoints of each in a table per stage. The ECO stage is
+# the final stage of its own flow variant.
+STAGES := place cts grt final eco
+
+reports: $(foreach stage,$(STAGES),$(REPORTS)/$(stage).rpt)
+
+$(REPORTS)/place.rpt: $(RESULTS)/3_place.odb
+$(REPORTS)/cts.rpt:   $(RESULTS)/4_cts.odb
+$(REPORTS)/grt.rpt:   $(RESULTS)/5_1_grt.odb
+$(REPORTS)/final.rpt: $(RESULTS)/6_final.gds
+$(REPORTS)/eco.rpt:   $(ECO_RESULTS)/6_final.gds
+
+$(REPORTS)/%.rpt: flow/stage_report.tcl
+	mkdir -p $(REPORTS)
+	REPORT_STAGE=$* REPORT_DIR=$(REPORTS) $(call FLOW_RUN,flow/stage_report.tcl,report_$*) \
+	  $(if $(filter eco,$*),FLOW_VARIANT=eco) > $(REPORTS)/$*.log 2>&1 || { tail -20 $(REPORTS)/$*.log; exit 1; }
+	@head -5 $@
+
+# =====================================================================
+# ECO
+# =====================================================================
+
+# A round of repair on the routed database, timed with the parasitics
+# that sign-off extracts from it. Its database stands as the fill stage
+# of its own flow variant, which the flow's final report and GDS steps
+# then finish.
+SIGNOFF_SPEF := $(ROUTED_SIGNOFF)/parasitics
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(SIGNOFF_SPEF)/.done: $(RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_TOML) -D layout=base --only parasitics --out $(ROUTED_SIGNOFF) \
+	  > $(ROUTED_SIGNOFF).log 2>&1 || { tail -20 $(ROUTED_SIGNOFF).log; exit 1; }
+	ls $(SIGNOFF_SPEF)/*.spef > /dev/null
+	touch $@
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco $(SIGNOFF_SPEF)/.done
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	ECO_SPEF_DIR=$(PROJECT_DIR)/$(SIGNOFF_SPEF) $(call FLOW_RUN,flow/eco.tcl,6_0_eco) FLOW_VARIANT=eco \
+	  > $(ECO_RESULTS)/eco.log 2>&1 || { tail -20 $(ECO_RESULTS)/eco.log; exit 1; }
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# =====================================================================
+# Hand-off views
+# =====================================================================
+
+# The timing views are written one corner a session, from constraints
+# without the driving cells, which a parent's own drivers replace.
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+
+$(VIEWS)/$(DESIGN).gds: $(ECO_RESULTS)/6_final.gds
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(ECO_RESULTS)/6_final.gds $@
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
+	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(VIEWS)/$(DESIGN)_views.sdc
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).gds flow/views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) $(call FLOW_RUN,flow/views.tcl,views_$*) FLOW_VARIANT=eco \
+	  > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
+
+# The slow session writes the abstract too.
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
+
+# =====================================================================
+# Pictures
+# =====================================================================
+
+pictures: $(PICTURES)/$(DESIGN).png $(PICTURES)/$(DESIGN)_congestion.png
+
+$(PICTURES)/$(DESIGN).png: $(ECO_RESULTS)/6_final.gds flow/picture.tcl
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PNG=$@ PICTURE_WIDTH=600 \
+	  openroad -exit flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(PICTURES)/$(DESIGN)_congestion.png: $(RESULTS)/6_final.gds flow/picture.tcl
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$@ PICTURE_WIDTH=600 \
+	  CONGESTION_REPORT=$(FLOW_BUILD)/reports/asap7/$(DESIGN)/base/congestion.rpt \
+	  openroad -exit flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+# =====================================================================
 # Equivalence
 # =====================================================================
 
 # The placed netlist against the RTL, in functional mode (scan_en at 0).
 equivalence: $(PLACED_NET)
 	$(call equivalence,$(realpath $(FLOW_BUILD))/equivalence,$(PLACED_NET))
+
+# =====================================================================
+# Sign-off
+# =====================================================================
+
+# The project's own checks fill OWN_CHECKS from checks.mk.
+OWN_CHECKS ?=
+include checks.mk
+include verif.mk
+include ci.mk
+
+signoff: eco views reports
+	signoff run $(SIGNOFF_TOML)
+	$(MAKE) --no-print-directory own-checks
+
+# An empty list would pass without checking anything.
+own-checks: $(OWN_CHECKS)
+	@test -n "$(strip $(OWN_CHECKS))" || { echo "own-checks: no checks listed in OWN_CHECKS"; exit 1; }
 
 clean:
 	rm -rf $(FLOW_BUILD)

@@ -29,8 +29,9 @@ set_output_delay {*}$ring_edge -min 0    $ring_scan_out
 # unselected, but the timer keeps the SI setup arcs because the scan
 # flops give them an unconditioned default. The equivalence check of the
 # placed netlist against the RTL, with scan_en held at 0, proves that the
-# scan inputs drive nothing in func.
-set_false_path -from [get_ports scan_in*]
+# scan inputs drive nothing in func. Their hold stays timed, because the
+# layout flow repairs hold in this mode alone and shift needs it there.
+set_false_path -setup -from [get_ports scan_in*]
 
 # The scan outputs carry the last flop of each chain, which nobody reads
 # in func. Their shift budget of 2 ns exceeds the 1.25 ns clock, so they

@@ -110,8 +110,11 @@ A node addresses the frame whose byte 0 is 0 on arrival. Every node
 forwards byte 0 decremented, so the frame is taken by the node H hops
 downstream. Other nodes forward bytes 1 to 3 unchanged. Bytes outside a
 frame are forwarded unchanged. A frame that ends before its fourth byte
-is forwarded and has no effect, and bytes after the fourth are forwarded
-unchanged.
+has no effect. Its bytes leave as those of a full frame would, because
+the node cannot know in advance that the frame is short: byte 0
+decremented, byte 1 with the response of a full frame, and byte 2 with
+the read data of a ring register or unchanged. Bytes after the fourth
+are forwarded unchanged.
 
 The operations are given in the following table.
 

@@ -64,3 +64,47 @@ export MACRO_ROWS_HALO_Y         = 1
 export BUFFER_PORTS_ARGS         = -buffer_cell BUFx2_ASAP7_75t_L
 export PLACE_DENSITY             = 0.60
 export POST_GLOBAL_PLACE_TCL     = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# =====================================================================
+# Clock tree
+# =====================================================================
+
+export PRE_CTS_TCL               = $(PROJECT_DIR)/flow/clock_tree.tcl
+export POST_CTS_TCL              = $(PROJECT_DIR)/flow/clock_repair.tcl
+export CLOCK_WIRE_LAYER          = M5
+
+# The flow unsets SDC_FILE before the tree step, which reads the
+# constraints again once the tree exists.
+export FLOW_SDC                  = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING    = 1
+
+# A clock-pin slew of 60 ps at the slow corner stays well under the
+# typical-corner limit, and 40 ps of skew keeps the port registers
+# near their mean arrival.
+export CTS_ARGS                  = -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx24_ASAP7_75t_L \
+                                   -max_slew 60 -max_skew 40 -balance_levels
+
+# =====================================================================
+# Timing repair
+# =====================================================================
+
+# Macro inputs hold for 50 ps at every corner, which their Liberty
+# already states. The margin covers the step from estimated to
+# extracted wires at the fast corner.
+export HOLD_SLACK_MARGIN         = 10
+export SETUP_SLACK_MARGIN        = 5
+
+# =====================================================================
+# Routing and finish
+# =====================================================================
+
+export PRE_FINAL_REPORT_TCL      = $(PROJECT_DIR)/flow/final_rc.tcl
+
+# =====================================================================
+# ECO
+# =====================================================================
+
+# Flow corners and the sign-off corners whose parasitics they take.
+export ECO_SPEF_CORNERS          = slow SS fast FF
+export ECO_SETUP_MARGIN          = 0
+export ECO_HOLD_MARGIN           = 2

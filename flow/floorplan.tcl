@@ -73,6 +73,22 @@ if {$east_start - $west_end < 40.0 || $ram_bottom - ($core_yl + $bank_height) < 
 # Macros
 # =====================================================================
 
+# A set A bank has its pins on its east edge, and each pin is a short M4
+# stub entered from the M3 tracks beside it. With a track 3 nm inside
+# that edge the banks routed clean on one netlist (runs 005 and 006) but
+# not on the next (run 007), so this placement is kept while the cause
+# of the pin faults is open. Each set A bank moves by under one pitch.
+set m3_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridX]
+set ::track_origin [um [lindex $m3_tracks 0]]
+set ::track_pitch  [um [expr {[lindex $m3_tracks 1] - [lindex $m3_tracks 0]}]]
+
+proc east_edge_on_track {x width} {
+    set phase [expr {fmod($x + $width - $::track_origin + 1e-6, $::track_pitch)}]
+    set shift [expr {0.003 - $phase}]
+    if {$shift < -1e-6} { set shift [expr {$shift + $::track_pitch}] }
+    return [expr {round(($x + $shift) * 1000) / 1000.0}]
+}
+
 # The posterior queue sits north-west under the strip. MY turns the pins
 # of each macro east, towards the channel beside it and the expander.
 foreach name $posterior index {0 1 2} {
@@ -90,7 +106,7 @@ foreach name $history index {0 1} {
 # south edge, pins facing the shared channel of the lane pipeline.
 foreach {set_a set_b} $banks lane {0 1 2 3} {
     set x [expr {$lane_start + $lane * ($lane_width + $lane_gap)}]
-    place_macro -macro_name $set_a -orientation MY -location [list $x $core_yl]
+    place_macro -macro_name $set_a -orientation MY -location [list [east_edge_on_track $x $bank_width] $core_yl]
     place_macro -macro_name $set_b -orientation R0 \
         -location [list [expr {$x + $bank_width + $lane_channel}] $core_yl]
 }

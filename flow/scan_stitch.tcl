@@ -152,3 +152,45 @@ dict for {chain members} $chains {
     }
     puts "scan_stitch: chain $chain, [llength $members] flops, ends on [[lindex $members end] getName]"
 }
+
+# =====================================================================
+# Scan port buffers
+# =====================================================================
+
+# The flow buffers the ports before the chains exist, so the scan ports
+# would meet the first and last flop of each chain directly. Each gets
+# a buffer of its own beside its pin, which placement then legalizes.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+proc pin_location {port} {
+    set box [$port getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    list $x $y
+}
+
+# The port keeps its own net, which a netlist writes under the port's
+# name, and the chain moves to a new net behind the buffer.
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+    set base [string map {[ _ ] {}} $name]
+
+    set port_net  [$port getNet]
+    set chain_net [odb::dbNet_create $block ${base}_chain]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $chain_net
+    }
+    set buffer [odb::dbInst_create $block $port_buffer ${base}_buffer]
+    if {[string match scan_in* $name]} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $chain_net
+    } else {
+        [$buffer findITerm A] connect $chain_net
+        [$buffer findITerm Y] connect $port_net
+    }
+    $buffer setLocation {*}[pin_location $port]
+    $buffer setPlacementStatus PLACED
+}

@@ -5,10 +5,15 @@
 include = "signoff/bsd_slice.limits.toml"
 design  = "design.json"
 
+# The final layout is the ECO stage's; the ECO reads the parasitics of
+# the routed layout with -D layout=base.
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/flow/synth/bsd_slice.v"
-def   = "build/flow/results/asap7/bsd_slice/base/6_final.def"
-gds   = "build/flow/results/asap7/bsd_slice/base/6_final.gds"
+def   = "build/flow/results/asap7/bsd_slice/$layout/6_final.def"
+gds   = "build/flow/results/asap7/bsd_slice/$layout/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 

@@ -1,0 +1,43 @@
+# =====================================================================
+# ci.mk : the checks of every landing
+# =====================================================================
+
+CI_DIR      := $(PROJECT_DIR)/build/ci
+SIGNOFF_CFG := signoff/bsd_slice.toml
+
+.PHONY: ci ci-function ci-layout check-placed check-placed-fault
+
+ci: ci-function ci-layout
+
+# Testbench, coverage and mutants on the RTL, with the lock.
+ci-function:
+	mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
+
+# The flow through global placement, its equivalence with the RTL, the
+# early sign-off of its constraints, and the floorplan and scan targets.
+ci-layout: place check-placed check-placed-fault equivalence check-floorplan check-scan check-xcheck check-faults
+	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(CI_DIR)/early
+	$(MAKE) --no-print-directory check-targets SIGNOFF_REPORT=$(CI_DIR)/function/report.json
+
+# =====================================================================
+# Placed database
+# =====================================================================
+
+# Macros legal and upright, every supply pin on a supply net, the grid
+# joined. The fault turns a macro and cuts one supply pin.
+check-placed: $(RESULTS)/3_3_place_gp.odb
+	mkdir -p $(CI_DIR)
+	$(call layout_script,flow/check_placed.tcl,PLACED_ODB=$<) > $(CI_DIR)/check_placed.log 2>&1 \
+	    || { grep -E "FAIL|Error" $(CI_DIR)/check_placed.log | head -20; exit 1; }
+	@grep "PLACED CHECK" $(CI_DIR)/check_placed.log
+
+check-placed-fault: $(RESULTS)/3_3_place_gp.odb
+	mkdir -p $(CI_DIR)
+	$(call layout_script,tests/faults/placed_macro_fault.tcl,PLACED_ODB=$< FAULT_ODB=$(CI_DIR)/fault.odb) \
+	    > $(CI_DIR)/placed_fault.log 2>&1
+	if $(call layout_script,flow/check_placed.tcl,PLACED_ODB=$(CI_DIR)/fault.odb) > $(CI_DIR)/check_placed_fault.log 2>&1; \
+	    then echo "check-placed passed a turned macro and a cut supply"; exit 1; fi
+	grep -q "orientation R90" $(CI_DIR)/check_placed_fault.log
+	grep -q "supply pins unconnected" $(CI_DIR)/check_placed_fault.log
+	@echo "check-placed fails on the planted fault, as it must"
