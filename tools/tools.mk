@@ -48,3 +48,12 @@ define equivalence
 	cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	    tail -5 eqcheck.log; exit $$status
 endef
+
+# =====================================================================
+# Layout scripts
+# =====================================================================
+
+# Runs layout script $(1) with the environment settings $(2).
+define layout_script
+	env $(2) $(LAYPNR) -exit $(1)
+endef
