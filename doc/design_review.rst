@@ -14,11 +14,13 @@ by reviewers who had no part in writing it. They worked concrete cases
 through the plan step by step, recomputed its budgets and reported only
 faults that they could show with a failing case. Findings DR-1 to DR-8
 come from that review. Findings DR-9 to DR-13 were found later, in a
-further reading of the plan, and were handled in the same way.
+further reading of the plan, and were handled in the same way. Findings
+DR-14 to DR-18 were found during design.
 
 Every fix is now part of the specification or the interface
-specification, which are cited by section. A cover marked planned has not
-been run yet, and the tables are updated as runs land. Severity is high
+specification, which are cited by section. A cover that passes was run on
+the RTL of this repository with the sign-off command's bench check or the
+project's own checks. Severity is high
 where the fault gives wrong bases, loses or repeats a beat, or stops the
 slice. It is medium where the fault breaks a budget or needs a rarer
 sequence of events, and low where a document leaves an outcome open.
@@ -31,14 +33,14 @@ The findings of the plan review are given in the following table.
 ====== ======== ======================================== ======================================== ==============================
 Case   Severity Failing case                             Fix                                      Cover
 ====== ======== ======================================== ======================================== ==============================
-DR-1   high     With ``m_axis_tready`` captured in a     ``m_axis_tready`` drives the load enable ``test=stalls`` (planned).
+DR-1   high     With ``m_axis_tready`` captured in a     ``m_axis_tready`` drives the load enable ``test=stalls`` (passes).
                 flop, a beat taken by an always-ready    of the two-entry output buffer directly, Constraint check of the placed
                 sink is sent again, or lost after a      and both ready ports have budgets        design in CI, record in runs/
-                one-cycle stall. Neither ready port had  (interface specification, section 1).    (planned).
+                one-cycle stall. Neither ready port had  (interface specification, section 1).    (passes).
                 a budget.
 
 DR-2   high     Two lineages at W = 32 survive past the  One walk per timestep, from the newest   ``test=forced`` against the
-                forced depth. After the oldest           row down to the last final row and never model (planned).
+                forced depth. After the oldest           row down to the last final row and never model (passes).
                 unfinished row is forced and its slot    past it. A forced step makes exactly one
                 reused, a walk that stops only where the row final (specification, section 4.2).
                 live set collapses reads the new row and
@@ -46,7 +48,7 @@ DR-2   high     Two lineages at W = 32 survive past the  One walk per timestep, 
 
 DR-3   high     The same scores, sent once at the budget Each decision uses the list of its own   ``test=forced`` and
                 rate and once from a full queue or       timestep, and the handover waits for the ``test=forced_stalls``, both
-                behind a low ``m_axis_tready``, gave     walk and for room in the reversal buffer against the model (planned).
+                behind a low ``m_axis_tready``, gave     walk and for room in the reversal buffer against the model (passes).
                 different bases, because a walk that     (specification, sections 6.2 and 6.3).
                 overran took its forced rank from a
                 later list.
@@ -55,13 +57,15 @@ DR-4   high     At W = 40 with a depth of 200 the        DEPTH is clamped to D_M
                 128-row history fills after 128          one walk and the row write into 2.5 W    out-of-range DEPTH,
                 unconverged timesteps, row writes stop   cycles, and the history never fills      ``test=forced`` at D_MAX with
                 and ``s_axis_tready`` stays low until    (specification, sections 4.3 and 9.3).   the cycle figure,
-                reset. A walk of 256 rows also exceeds                                            ``test=workload`` at W = 24
-                the budget several times over.                                                    and W = 40 (all planned).
+                reset. A walk of 256 rows also exceeds                                            ``test=workload`` and
+                the budget several times over.                                                    ``test=forced`` at W = 24 and
+                                                                                                  40 by ``make widths`` (all
+                                                                                                  pass).
 
 DR-5   medium   Back-to-back one-timestep chunks give    An 8-bit epoch with a continuous sweep   ``test=short_chunks`` with the
                 fills of about 11 cycles. A guard that   and fills of at least 8 cycles, so that  assertion that no read hits a
                 counted a sweep pass begun before the    every address is swept within 16 fills   word of an earlier fill
-                fill let an epoch value return while an  (specification, section 6.4).            (planned).
+                fill let an epoch value return while an  (specification, section 6.4).            (passes).
                 old word was still live, and a root move
                 was log-added onto it.
 
@@ -69,20 +73,20 @@ DR-6   medium   A ring write of DEPTH completes and      The configuration exist
                 ``rst_n`` then pulses alone. The core    core domain, ring reads return the core  ``test=reset_ring``,
                 copy returns to its default while a ring value, a core reset sets                 ``test=reset_both`` and
                 copy keeps the written value, and        EVENTS.reset_seen, and every phase of a  ``test=reset_transfer``
-                nothing sends it again.                  transfer that meets a reset has a stated (planned).
+                nothing sends it again.                  transfer that meets a reset has a stated (passes).
                                                          outcome (interface specification,
                                                          sections 3.2 and 4.2).
 
 DR-7   medium   At power-up with ``rst_n`` low, the      Every clock-gate enable includes the     Four-state simulation after
                 sorter's clock gate takes its enable     reset of its domain, and the minimum     reset, and the gate-level runs
                 from sequencer state that the reset      reset length counts the gate latch       of sign-off from random and
-                holds idle. The gated clock never runs,  (specification, section 8.3, and         all-ones starts (planned).
+                holds idle. The gated clock never runs,  (specification, section 8.3, and         all-ones starts (passes).
                 and random valid bits reach the first    interface specification, section 4.1).
                 timestep.
 
 DR-8   medium   Hold buffers at the macro inputs (three  The instance estimate counts these       Placed-instance count in every
                 to five each) and on scan paths exceeded buffers, the macro clock pins join the   layout record in runs/
-                the allowance of 6,000 buffers before    tree after it is built, delay cells may  (planned).
+                the allowance of 6,000 buffers before    tree after it is built, delay cells may  (passes).
                 any repair buffer, and would crowd the   fix hold, and the macro channels leave
                 macro channels.                          room (specification, sections 8.3, 10.2
                                                          and 11.5).
@@ -100,72 +104,76 @@ DR-9   high     ``rst_n`` and ``ring_rst_n`` reached the ``bsd_reset_sync`` sync
                 handshake port flops and the             assertion as well as release, and the    ``test=reset_ring`` and
                 synchronously reset logic without        port flops are reset one cycle before    ``test=reset_both``. Crossing
                 synchronization on assertion, so         the rest of the domain (interface        and constraint checks of
-                assertion was untimed and a port could   specification, sections 4.1 and 4.3).    sign-off (all planned).
+                assertion was untimed and a port could   specification, sections 4.1 and 4.3).    sign-off (all pass).
                 change between clock edges in
                 mid-transfer.
 
 DR-10  medium   The depth limits of the plan did not fit D_MAX counts the row reads, the reads    ``test=forced`` at D_MAX with
-                the budget. At W = 36 a depth of 48 with per row, the row write, the read latency the cycle figure, at W = 32
-                two reads a row and two row writes takes and the handover (specification, section and W = 36 (planned).
+                the budget. At W = 36 a depth of 48 with per row, the row write, the read latency the cycle figure, at W = 24,
+                two reads a row and two row writes takes and the handover (specification, section 32 and 40 (passes). W = 36
+                                                                                                  is not run.
                 98 cycles against 90, and at W = 32 a    4.3).
                 depth of 78 takes 81 against 80.
 
 DR-11  high     A DEPTH write that lowered D in          D is sampled at the first timestep of    ``test=chunk_edges`` with
                 mid-chunk left more unfinished rows than each chunk and held to its end, and a    DEPTH written in mid-chunk,
                 the new D, which broke the bound that    DEPTH write is clamped to at least 1     and ``test=ring`` with a DEPTH
-                the walk budget and the reversal buffer  (specification, section 4.3).            of 0 (planned).
+                the walk budget and the reversal buffer  (specification, section 4.3).            of 0 (passes).
                 rely on. A DEPTH of 0 broke it at every
                 timestep.
 
 DR-12  medium   A full beat of 32 bases could leave as   A full beat is held until the next base  ``test=chunk_edges`` with
                 soon as it filled. When it held the last of the chunk exists or the chunk ends    chunks whose base count is a
-                bases of a chunk, ``m_axis_tlast`` was   (specification, section 4.4).            multiple of 32 (planned).
+                bases of a chunk, ``m_axis_tlast`` was   (specification, section 4.4).            multiple of 32 (passes).
                 not yet known, and an extra beat with no
                 bases had to follow, which the model
                 does not emit.
 
 DR-13  medium   A ring write that cleared                A request pending at the release of a    ``test=reset_transfer``
-                EVENTS.reset_seen was still pending when core reset is acknowledged without being (planned).
+                EVENTS.reset_seen was still pending when core reset is acknowledged without being (passes).
                 a core reset arrived. The core carried   performed (interface specification,
                 it out after release and erased the      section 4.2).
                 notice of that reset.
 ====== ======== ======================================== ======================================== ==============================
 
-4 Open cases
-============
+4 Cases found during design
+===========================
 
-The cases in the following table were found by reasoning while the later
-sections of the specification and the integration notes were written.
-None of them is fixed yet, and each needs a decision in the document that
-it names.
+The cases in the following table were found while the specification,
+the RTL and the project's own checks were written. Each is fixed in the
+document or unit that it names.
 
 ====== ======== ======================================== ======================================== ==============================
 Case   Severity Failing case                             Fix                                      Cover
 ====== ======== ======================================== ======================================== ==============================
-DR-14  medium   A core reset while the acknowledge of a  None yet. The interface states no        Crossing check of sign-off
-                core read is high clears the core        outcome for READBACK in this phase.      (planned). Simulation cannot
-                read-data register while the ring may be Keeping that register out of the core    show the mixed value.
-                capturing it. READBACK can then take a   reset, as the ring keeps its held
-                mix of the read value and zero, with     transfer data, would remove the hazard.
-                readback_valid set.
+DR-14  medium   A core reset while the acknowledge of a  The core's read-data register is loaded  Crossing check of sign-off
+                core read is high cleared the core       when the acknowledge rises and is never  (passes). Simulation cannot
+                read-data register while the ring may be cleared by reset (interface              show a mixed value.
+                capturing it, so READBACK could take a   specification, section 3.4).
+                mix of the read value and zero.
 
-DR-15  low      The interface does not say whether the   None yet. The RTL clamps the whole       ``test=ring`` once the rule is
-                DEPTH clamp acts on the 16-bit write     16-bit value, and the interface should   stated (planned).
-                data or on bits [6:0], so a write of     say so.
-                0x0080 can give D_MAX or 1.
+DR-15  low      The interface did not say whether the    The whole 16-bit written value is        ``test=ring`` writes 0x0080,
+                DEPTH clamp acts on the 16-bit write     clamped (interface specification,        0x0100, 0x8000 and 0xFFFF
+                data or on bits [6:0], so a write of     section 3.2).                            (passes).
+                0x0080 could give D_MAX or 1.
 
-DR-16  low      A request that rises within the request  None yet. The interface should allow     ``test=reset_transfer``, which
-                synchronizer's delay of a core-reset     both outcomes for this window, and the   steps the reset through every
-                release can be taken as pending, and     testbench must accept both.              cycle of a transfer (planned).
-                dropped, or as new, and performed. The
-                interface gives only the first outcome.
+DR-16  low      A request that rises within the request  Both outcomes are allowed in that window ``test=reset_transfer``, which
+                synchronizer's delay of a core-reset     (interface specification, section 4.2).  steps the reset through every
+                release can be taken as pending and                                               cycle of a transfer and accepts
+                dropped, or as new and performed.                                                 either outcome (passes).
 
-DR-17  low      The specification says that every flop   None yet. The specification should list  Four-state simulation after
-                resets with its domain, while the        these flops as exceptions.               reset (planned).
-                interface relies on the ring's held
-                address and write data surviving a ring
-                reset, and the reset synchronizer stages
+DR-17  low      The specification said that every flop   The specification lists these flops as   Gate-level runs of sign-off
+                resets with its domain, while the ring's exceptions (section 6.1).                from random and all-ones starts
+                held transfer data must survive a ring                                            (pass).
+                reset and the reset synchronizer stages
                 have no reset.
+
+DR-18  medium   At power-up with both resets released    ``rst_n`` is released no earlier than    Four-state simulation of the
+                together, the core left reset about 25   the end of the minimum length of         synthesized netlist after each
+                ns before the ring's reset acted, so a   ``ring_rst_n`` (interface specification, reset, and the testbench's
+                random ring request could write DEPTH.   section 4.1).                            power-up sequence (pass).
+                The four-state netlist run showed DEPTH
+                unknown.
 ====== ======== ======================================== ======================================== ==============================
 
 5 Figures found sound

@@ -6,7 +6,6 @@
 import argparse
 import math
 import os
-import re
 import sys
 
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
@@ -333,18 +332,18 @@ def main():
     # Sample selection
     # Clock nets run on a wider rule, so only default-rule signal nets
     # enter the layer fit. Nets with wire on M1 or above M7 are left out,
-    # because the table sets no value there.
+    # because those layers are not fitted.
     signal = []
     clock = []
-    dropped = {"no extraction": 0, "wire on M1, M8, M9": 0, "no wire": 0}
+    dropped = {"no wire": 0, "no extraction": 0, "wire on M1, M8, M9": 0}
     for name, net in nets.items():
         if net.use not in ("SIGNAL", "CLOCK"):
             continue
-        if name not in extracted:
-            dropped["no extraction"] += 1
-            continue
         if not net.length:
             dropped["no wire"] += 1
+            continue
+        if name not in extracted:
+            dropped["no extraction"] += 1
             continue
         if net.rule or net.use == "CLOCK":
             clock.append(name)
@@ -398,7 +397,7 @@ def main():
     if unused_vias != ["V7"]:
         raise FitError(f"vias without a fitted value: {unused_vias}, where only V7 was expected")
 
-    # Sanity of the result
+    # Result check
     for label, value in list(zip(LAYERS, capacitance)) + list(zip(LAYERS, resistance)):
         if not value > 0 or math.isnan(value):
             raise FitError(f"{label} came out at {value}: the data do not fix it")

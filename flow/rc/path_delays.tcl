@@ -42,8 +42,8 @@ switch $mode {
 # =====================================================================
 
 # Delay runs from the launching clock pin, or from an input port, to the
-# endpoint, in ps. The clock tree stays out, because its own wires are
-# judged by the clock checks.
+# endpoint, in ps. The clock tree is left out of it, and its share shows
+# in the slack difference instead.
 proc path_delay {path_end} {
     set points [get_property $path_end points]
     set first  [lindex $points 0]
@@ -65,6 +65,14 @@ proc path_delay {path_end} {
     set launch_edge [lindex [$first tag] 4]
     set property [expr {$launch_edge eq "^" ? "arrival_max_rise" : "arrival_max_fall"}]
     return [expr {$arrival - [get_property [lindex $clock_pins 0] $property]}]
+}
+
+proc path_pins {path_end} {
+    set pins {}
+    foreach point [get_property $path_end points] {
+        lappend pins [get_full_name [$point pin]] [$point edge]
+    }
+    return $pins
 }
 
 proc object_of {name} {
@@ -91,11 +99,7 @@ switch $mode {
             -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
         set rows {}
         foreach path_end $path_ends {
-            set pins {}
-            foreach point [get_property $path_end points] {
-                lappend pins [get_full_name [$point pin]] [$point edge]
-            }
-            lappend rows [list [expr {[$path_end slack] * 1e12}] [path_delay $path_end] $pins]
+            lappend rows [list [expr {[$path_end slack] * 1e12}] [path_delay $path_end] [path_pins $path_end]]
         }
         set rows [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]]
         set channel [open $folder/paths_extracted.txt w]
@@ -120,18 +124,29 @@ switch $mode {
                     [object_of [lindex $pins $position]]
             }
             lappend arguments -[edge_word [lindex $pins $last+1]]_to [object_of [lindex $pins $last]]
-            set found [find_timing_paths -path_delay max -scenes slow {*}$arguments -group_path_count 1]
-            if {[llength $found] != 1} {
+            # The same pins can also be passed through an inner pin of a cell
+            # (a full adder's CON on the way to SN). Where the worst path
+            # takes such a detour, the exact path is looked up among more.
+            set match {}
+            foreach depth {1 50} {
+                set found [find_timing_paths -path_delay max -scenes slow {*}$arguments \
+                    -group_path_count $depth -endpoint_path_count $depth]
+                foreach path_end $found {
+                    if {[join [path_pins $path_end] " "] eq [join $pins " "]} {
+                        set match $path_end
+                        break
+                    }
+                }
+                if {$match ne ""} {
+                    break
+                }
+            }
+            if {$match eq ""} {
                 puts $channel "$index missing"
                 continue
             }
-            set path_end [lindex $found 0]
-            set found_pins {}
-            foreach point [get_property $path_end points] {
-                lappend found_pins [get_full_name [$point pin]] [$point edge]
-            }
-            puts $channel [format "%d %.3f %.3f %s" $index [expr {[$path_end slack] * 1e12}] \
-                [path_delay $path_end] [join $found_pins " "]]
+            puts $channel [format "%d %.3f %.3f %s" $index [expr {[$match slack] * 1e12}] \
+                [path_delay $match] [join [path_pins $match] " "]]
         }
         close $input
         close $channel
