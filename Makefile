@@ -74,7 +74,7 @@ $(STAMPS)/synth: $(PLATFORM) FORCE
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
 	$(call stamp,floorplan,$(NETLIST) constraints/* flow/config.mk flow/floorplan.tcl \
-	  flow/north_pins.txt flow/scan_replace.tcl flow/pdn.tcl $(PLATFORM),)
+	  flow/north_pins.txt flow/scan_replace.tcl flow/pdn.tcl flow/rc/bsd_slice_rc.tcl $(PLATFORM),)
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,place,$(STAMPS)/floorplan flow/scan_stitch.tcl,)
@@ -283,6 +283,7 @@ OWN_CHECKS ?=
 include checks.mk
 include verif.mk
 include ci.mk
+include rc.mk
 
 signoff: eco views reports
 	signoff run $(SIGNOFF_TOML)

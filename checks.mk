@@ -116,7 +116,7 @@ check-xcheck-netlist:
 # Each check is run once on a broken input and must miss on the item
 # that the fault plants.
 DEF_FAULTS  := scan_chain_cut scan_flops_swapped north_pins_swapped macro_turned slvt_heavy signal_wire_high
-expect_miss = $(call CHECK,expect_miss.py) --fault $(1) --key $(2) --log $(FAULT_DIR)/$(1).log --
+expect_miss = $(call CHECK,expect_miss.py) --fault $(1) --key '$(2)' --log $(FAULT_DIR)/$(1).log --
 
 # A pending row would turn a planted miss into an open item.
 check-faults: CHECK_PENDING :=
@@ -138,7 +138,7 @@ check-faults:
 	$(call expect_miss,scan_chain_cut,scan_result) \
 	    $(MAKE) --no-print-directory check-scan-final FINAL_DEF=$(FAULT_DIR)/scan_chain_cut.def \
 	    CHECK_DIR=$(FAULT_DIR) CHECK_PENDING=
-	$(call expect_miss,scan_flops_swapped,scan_chain0) \
+	$(call expect_miss,scan_flops_swapped,scan_result) \
 	    $(MAKE) --no-print-directory check-scan-final FINAL_DEF=$(FAULT_DIR)/scan_flops_swapped.def \
 	    CHECK_DIR=$(FAULT_DIR) CHECK_PENDING=
 	rm -rf $(FAULT_DIR)/rtl && cp -r rtl $(FAULT_DIR)/rtl

@@ -15,6 +15,9 @@ export SDC_FILE                  = $(PROJECT_DIR)/constraints/bsd_slice_func.sdc
 export NUM_CORES                 = 8
 export OR_SEED                   = 1
 
+# Fitted wire values for every estimate, in place of the kit's table.
+export LAYER_PARASITICS_FILE     = $(PROJECT_DIR)/flow/rc/bsd_slice_rc.tcl
+
 # =====================================================================
 # Libraries and corners
 # =====================================================================

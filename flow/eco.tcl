@@ -53,10 +53,20 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Both modes hold scan_en and test_mode constant, so the tool leaves
+# their buffer trees untimed, while sign-off still judges their slew
+# (359 ps at SS against 320 on the scan_en tree in run 008). Their case
+# analysis is lifted for the design repair and then set back to the
+# functional value.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design
+report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 $test_ports
+
 # Sign-off parasitics leave no estimate to cover, so the margins are
 # those of the ECO alone. Setup moves keep the logic and its pins as
 # they are, so that the changed nets stay few.
-repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,vt_swap,buffer -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 

@@ -73,20 +73,39 @@ if {$east_start - $west_end < 40.0 || $ram_bottom - ($core_yl + $bank_height) < 
 # Macros
 # =====================================================================
 
-# A set A bank has its pins on its east edge, and each pin is a short M4
-# stub entered from the M3 tracks beside it. With a track 3 nm inside
-# that edge the banks routed clean on one netlist (runs 005 and 006) but
-# not on the next (run 007), so this placement is kept while the cause
-# of the pin faults is open. Each set A bank moves by under one pitch.
-set m3_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridX]
-set ::track_origin [um [lindex $m3_tracks 0]]
-set ::track_pitch  [um [expr {[lindex $m3_tracks 1] - [lindex $m3_tracks 0]}]]
+# A bank's pins are 24 nm M4 squares on one edge, 48 nm short of the
+# ends of its M4 supply pins. The router enters a pin by a V4 on an M5
+# track, and where that track crosses the inner part of the pin, the
+# via's M4 enclosure (23 nm each side) breaks the spacing to the supply
+# pin ends beyond repair (runs 002 to 007). Each bank therefore moves
+# by under 144 nm so that an M5 track lies 12 nm outside its pin edge,
+# and of those positions the one with the nearest usable M3 track
+# outside is taken. M3 is obstructed over the whole macro, so a track
+# closer than 27 nm to the edge is unusable.
+proc track_phase {layer} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set x [$grid getGridX]
+    list [lindex $x 0] [expr {[lindex $x 1] - [lindex $x 0]}]
+}
 
-proc east_edge_on_track {x width} {
-    set phase [expr {fmod($x + $width - $::track_origin + 1e-6, $::track_pitch)}]
-    set shift [expr {0.003 - $phase}]
-    if {$shift < -1e-6} { set shift [expr {$shift + $::track_pitch}] }
-    return [expr {round(($x + $shift) * 1000) / 1000.0}]
+set ::m5_phase [track_phase M5]
+set ::m3_phase [track_phase M3]
+
+proc pins_off_tracks {x width facing} {
+    lassign $::m5_phase m5_origin m5_pitch
+    lassign $::m3_phase m3_origin m3_pitch
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set origin [expr {round($x * $units)}]
+    set outward [expr {$facing eq "east" ? 1 : -1}]
+    set best ""
+    for {set shift 0} {$shift < 3 * $m5_pitch} {incr shift} {
+        set edge [expr {$origin + $shift + ($facing eq "east" ? round($width * $units) : 0)}]
+        if {($edge + $outward * 12 - $m5_origin) % $m5_pitch != 0} continue
+        set m3_gap [expr {($outward * ($m3_origin - $edge)) % $m3_pitch}]
+        if {$m3_gap < 27} { incr m3_gap $m3_pitch }
+        if {$best eq "" || $m3_gap < [lindex $best 1]} { set best [list $shift $m3_gap] }
+    }
+    return [expr {($origin + [lindex $best 0]) / double($units)}]
 }
 
 # The posterior queue sits north-west under the strip. MY turns the pins
@@ -106,9 +125,16 @@ foreach name $history index {0 1} {
 # south edge, pins facing the shared channel of the lane pipeline.
 foreach {set_a set_b} $banks lane {0 1 2 3} {
     set x [expr {$lane_start + $lane * ($lane_width + $lane_gap)}]
-    place_macro -macro_name $set_a -orientation MY -location [list [east_edge_on_track $x $bank_width] $core_yl]
-    place_macro -macro_name $set_b -orientation R0 \
-        -location [list [expr {$x + $bank_width + $lane_channel}] $core_yl]
+    set x_b [expr {$x + $bank_width + $lane_channel}]
+    place_macro -macro_name $set_a -orientation MY -location [list [pins_off_tracks $x $bank_width east] $core_yl]
+    place_macro -macro_name $set_b -orientation R0 -location [list [pins_off_tracks $x_b $bank_width west] $core_yl]
+}
+
+# The bank pins lie on M4 tracks only while the banks' base does.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set pin_centre [expr {[$core yMin] + 60 - [lindex $m4_tracks 0]}]
+if {$pin_centre % ([lindex $m4_tracks 1] - [lindex $m4_tracks 0]) != 0} {
+    error "floorplan: the bank pins at the core's base are off the M4 tracks"
 }
 
 # =====================================================================

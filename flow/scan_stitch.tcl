@@ -194,3 +194,6 @@ foreach port [$block getBTerms] {
     $buffer setLocation {*}[pin_location $port]
     $buffer setPlacementStatus PLACED
 }
+
+# The buffers join the supply nets by the grid's connection rules.
+global_connect

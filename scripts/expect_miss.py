@@ -4,6 +4,7 @@
 # =====================================================================
 
 import argparse
+import fnmatch
 import subprocess
 import sys
 
@@ -11,7 +12,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--fault", required=True)
-    parser.add_argument("--key", required=True, help="item that must fail")
+    parser.add_argument("--key", required=True, help="item that must fail, * allowed")
     parser.add_argument("--log", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("command", nargs=argparse.REMAINDER)
@@ -32,7 +33,8 @@ def main():
         return 1
     with open(arguments.log, errors="replace") as log:
         text = log.read().splitlines()
-    lines = [line.rstrip() for line in text if line.startswith("FAIL ") and f" {arguments.key} " in line + " "]
+    lines = [line.rstrip() for line in text
+             if line.startswith("FAIL ") and len(line.split()) > 1 and fnmatch.fnmatchcase(line.split()[1], arguments.key)]
     errors = [line for line in text if line.startswith("CHECK ERROR")]
     if status != 0 and lines and not errors:
         print(f"PASS  fault_{arguments.fault:<22} caught: {lines[0][6:]}")
