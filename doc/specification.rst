@@ -837,3 +837,32 @@ The total lies well within the specification's ceiling of 100,000 cells. ``BEAM_
 32 from the first synthesis count plus these allowances, and corrected
 after the first full layout pass if that count is far off. The count of
 every layout run is recorded in runs/.
+
+11.6 Measured at RTL freeze
+---------------------------
+
+The RTL was frozen at commit 40b8d5d. The areas and the outline that
+follow from it are given in the following table. The synthesized figures
+come from the synthesis of run 010 and the routed ones from its sign-off
+run (runs/010_fitted_rc.rst). Figures that rest on the macros' typical
+views are estimates.
+
+====================================== =========================
+Figure                                 Value
+====================================== =========================
+synthesized cells, as sign-off counts  41,630
+synthesized standard-cell area         5,834 um2
+macro area (13 macros)                 9,270 um2
+core at 52% of the synthesized area    29,046 um2
+1.4:1 core of that area                201.7 um x 144.0 um
+core as built, snapped to rows         202.9 um x 144.7 um
+die as built                           206.9 um x 148.9 um
+routed standard-cell area              7,177 um2
+routed utilization                     56.0%
+placed instances after routing         48,915
+====================================== =========================
+
+The routed count lies inside the plan's allowance for the tree, repair
+and hold buffers, and 2% below its aim of 50,000, so ``BEAM_WIDTH`` stays
+at 32. After the freeze an RTL change needs a reason from a report, a
+review finding or a failing test.
