@@ -69,9 +69,11 @@ and the base-call consumer.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low and synchronized
 inside the block. The chip must hold each one low for at least its minimum
-length with its clock running (interface specification, section 4.1). The
-two resets can be asserted and released in either order, and either can
-be pulsed alone, with the outcome of interface specification, section 4.2.
+length with its clock running (interface specification, section 4.1). At
+power-up ``rst_n`` must be released no earlier than the end of the
+minimum length of ``ring_rst_n``, because the ring node's request is
+random until its own reset has acted. After that either reset can be
+pulsed alone, with the outcome of interface specification, section 4.2.
 
 After the release of ``rst_n`` the block clears its bucket banks before
 the first timestep. ``s_axis_tready`` can rise before that, and the core is
@@ -175,8 +177,12 @@ the block, and the chip adds none.
 10 Status
 =========
 
-At this revision no view of section 2 has been built. Nothing has been
-synthesized, placed or routed, no layout run is recorded in runs/, and the
-scan chains are not stitched, so their lengths are not known. Every size in
-these notes is an estimate from the specification, section 11, and the
-block is not signed off.
+The views of section 2 are built by ``make signoff`` (``make views`` for
+the views alone). The layout of run 010 passes the whole sign-off in both
+modes at the slow, typical and fast corners (runs/010_fitted_rc.rst). Its
+clock reaches the registers at a mean of 187 ps at the slow corner and
+114 ps at the fast corner, with 17 ps of skew. The eight scan chains hold
+seven chains of about 1,160 flops on ``clk`` and one of 87 flops on
+``ring_clk``. The block's static drop of 2.19% is read with every M9
+supply pin as an ideal source, so the chip's own drop to those pins adds
+to it, within the specification's 3% shared between the levels.
