@@ -64,29 +64,47 @@ the instances are the placed cells plus the 13 macros. Paths into the
 macros, the power and the static drop rest on typical-only macro views
 and the estimated macro power, so those figures are estimates.
 
-3 Flow results
+3 Worst paths by mode and corner
+================================
+
+The worst setup and hold slack of the whole sign-off run, with the
+endpoint of the worst path in each report, are given in the following
+table (from ``report.json`` and ``timing/MODE/CORNER/*.rpt``).
+
+====== ====== ========== ============================================= ========= =====================================
+Mode   Corner Setup (ps) Worst setup endpoint                          Hold (ps) Worst hold endpoint
+====== ====== ========== ============================================= ========= =====================================
+func   SS     +55.7      ``u_expander.candidate_hash[119]``            +30.0     ``u_sorter.group_entry[36]``
+func   TT     +392.7     ``u_sorter.list_entry[1546]``                 +17.8     ``u_sorter.group_entry[36]``
+func   FF     +474.7     ``u_traceback.m_axis_tdata[29]``              +10.8     ``u_ring_node.write_low_q[7]``
+shift  SS     +4802.1    ``u_ring_node.readback_q[3]``                 +30.0     ``u_sorter.group_entry[36]``
+shift  TT     +5025.2    ``u_ring_node.readback_q[3]``                 +17.8     ``u_sorter.group_entry[36]``
+shift  FF     +5145.9    ``u_ring_node.readback_q[3]``                 +10.8     ``u_ring_node.write_low_q[7]``
+====== ====== ========== ============================================= ========= =====================================
+
+4 Flow results
 ==============
 
 The correlation check of the table ran on this layout. All 1,000 worst
 setup paths lay within 5% of extracted delay (-0.36% to +3.00%). The
-stage margin check failed on one item::
+stage margin check first failed on one item::
 
     FAIL  stage_margins_place_setup_bound stage slack over final, margin 190 ps;
           final: +191.67 ps at most over 546 matched endpoints
 
-An endpoint's placement slack exceeds its final slack by 1.67 ps more
-than the written placement setup margin allows. The margins were written
-on the layout before the table was in the flow, and they must be set
-again on this one. Every other margin held, and no endpoint that met
-its stage margin failed at the final or ECO stage.
+One endpoint's placement slack exceeded its final slack by 1.67 ps more
+than the written placement setup margin allowed, because the margins
+were written on layouts from before the table was in the flow. The
+placement setup margin was derived again by its rule with this run
+included, to 200 ps (flow results document, section 3.1), and the check
+then passed with 12 of 12 items. No endpoint that met its stage margin
+failed at the final or ECO stage.
 
-4 Continuous integration
+5 Continuous integration
 ========================
 
-The CI entry ran from a clean clone with this run's flow and passed.
-The lock check had nothing to compare there, because no shared lock
-folder stood beside the clone. The planted fault of swapped scan flops
-was caught at ``scan_chain0`` on this placement, while on the placement
-of run 009 it was caught only by ``scan_result``. Which chain that fault
-reaches depends on the placement, so its check can fail on a later
-layout with no fault of the scan checks.
+The CI entry ran from a clean clone of the repository with the shared
+lock beside it and an empty home folder, and passed in 8 minutes 17
+seconds. The planted fault of swapped scan flops is now judged by
+``scan_result``, because which chain it reaches depends on the
+placement.
