@@ -212,6 +212,7 @@ SIGNOFF_SPEF := $(ROUTED_SIGNOFF)/parasitics
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(SIGNOFF_SPEF)/.done: $(RESULTS)/6_final.gds
+	mkdir -p $(dir $(ROUTED_SIGNOFF))
 	signoff run $(SIGNOFF_TOML) -D layout=base --only parasitics --out $(ROUTED_SIGNOFF) \
 	  > $(ROUTED_SIGNOFF).log 2>&1 || { tail -20 $(ROUTED_SIGNOFF).log; exit 1; }
 	ls $(SIGNOFF_SPEF)/*.spef > /dev/null
