@@ -286,7 +286,8 @@ include verif.mk
 include ci.mk
 include rc.mk
 
-signoff: eco views reports
+# The placed layout's chains are the scan check's reference.
+signoff: eco views reports $(PLACED_DEF)
 	signoff run $(SIGNOFF_TOML)
 	$(MAKE) --no-print-directory own-checks
 
