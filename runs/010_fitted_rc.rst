@@ -108,3 +108,14 @@ lock beside it and an empty home folder, and passed in 8 minutes 17
 seconds. The planted fault of swapped scan flops is now judged by
 ``scan_result``, because which chain it reaches depends on the
 placement.
+
+6 Rebuild from a clean checkout
+===============================
+
+``make signoff`` in a fresh clone rebuilt the layout from synthesis
+through the ECO stage in about 16 minutes and gave ``SIGNOFF PASS
+bsd_slice: 29 passed``, with the same setup (+55.7 ps), hold (+10.8 ps),
+placed cells (48,902) and drop (2.19%) as this run. Its own checks then
+stopped on a missing placed DEF (``CHECK ERROR scan``), because the
+target did not build it. The target now does, and ``make place
+own-checks`` on the same build passed every own check.
