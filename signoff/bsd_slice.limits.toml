@@ -68,3 +68,12 @@ max    = 2.5
 figure = "bench_beam_width"
 min    = 24
 max    = 40
+
+# ---------------------------------------------------------------- outline
+
+# 52% utilization of the netlist frozen at RTL freeze (5,834 um2 of cells
+# and 9,270 um2 of macros), 1.4:1, with the 2 um core margin and row
+# snapping.
+[[goal]]
+figure = "die_area_um2"
+max    = 30900
