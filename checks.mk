@@ -122,7 +122,7 @@ expect_miss = $(call CHECK,expect_miss.py) --fault $(1) --key '$(2)' --log $(FAU
 check-faults: CHECK_PENDING :=
 check-faults:
 	rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
-	for fault in $(DEF_FAULTS); do python3 tests/faults/$$fault.py $(PLACED_DEF) $(FAULT_DIR)/$$fault.def || exit 1; done
+	for fault in $(DEF_FAULTS); do python3 tests/cases/faults/$$fault.py $(PLACED_DEF) $(FAULT_DIR)/$$fault.def || exit 1; done
 	$(call expect_miss,floorplan_scan_cut,floorplan_scan_membership) \
 	    $(call floorplan_check,$(FAULT_DIR)/scan_chain_cut.def,)
 	$(call expect_miss,floorplan_north_order,floorplan_north_order) \
@@ -132,9 +132,9 @@ check-faults:
 	$(call expect_miss,floorplan_signal_layers,floorplan_signal_layers) \
 	    $(call floorplan_check,$(FAULT_DIR)/signal_wire_high.def,--routed)
 	$(call expect_miss,targets_slvt,targets_slvt_share) \
-	    $(call targets_check,$(FAULT_DIR)/slvt_heavy.def,--bench-log tests/faults/slow_timestep.log)
+	    $(call targets_check,$(FAULT_DIR)/slvt_heavy.def,--bench-log tests/cases/faults/slow_timestep.log)
 	$(call expect_miss,targets_timestep,targets_budget_cycles_per_timestep) \
-	    $(call targets_check,$(PLACED_DEF),--bench-log tests/faults/slow_timestep.log)
+	    $(call targets_check,$(PLACED_DEF),--bench-log tests/cases/faults/slow_timestep.log)
 	$(call expect_miss,scan_chain_cut,scan_result) \
 	    $(MAKE) --no-print-directory check-scan-final FINAL_DEF=$(FAULT_DIR)/scan_chain_cut.def \
 	    CHECK_DIR=$(FAULT_DIR) CHECK_PENDING=
@@ -142,7 +142,7 @@ check-faults:
 	    $(MAKE) --no-print-directory check-scan-final FINAL_DEF=$(FAULT_DIR)/scan_flops_swapped.def \
 	    CHECK_DIR=$(FAULT_DIR) CHECK_PENDING=
 	rm -rf $(FAULT_DIR)/rtl && cp -r rtl $(FAULT_DIR)/rtl
-	patch -s -d $(FAULT_DIR) -p1 < tests/faults/xcheck_skid_reset.patch
+	patch -s -d $(FAULT_DIR) -p1 < tests/cases/faults/xcheck_skid_reset.patch
 	$(call expect_miss,xcheck_skid_reset,xcheck_both_result) \
 	    $(MAKE) --no-print-directory check-xcheck XCHECK_RTL="$(addprefix $(FAULT_DIR)/,$(RTL))" CHECK_DIR=$(FAULT_DIR) \
 	    CHECK_PENDING=

@@ -34,7 +34,7 @@ check-placed: $(RESULTS)/3_3_place_gp.odb
 
 check-placed-fault: $(RESULTS)/3_3_place_gp.odb
 	mkdir -p $(CI_DIR)
-	$(call layout_script,tests/faults/placed_macro_fault.tcl,PLACED_ODB=$< FAULT_ODB=$(CI_DIR)/fault.odb) \
+	$(call layout_script,tests/cases/faults/placed_macro_fault.tcl,PLACED_ODB=$< FAULT_ODB=$(CI_DIR)/fault.odb) \
 	    > $(CI_DIR)/placed_fault.log 2>&1
 	if $(call layout_script,flow/check_placed.tcl,PLACED_ODB=$(CI_DIR)/fault.odb) > $(CI_DIR)/check_placed_fault.log 2>&1; \
 	    then echo "check-placed passed a turned macro and a cut supply"; exit 1; fi

@@ -23,7 +23,7 @@ $(VERIF_BUILD)/widths/%/bsd_slice.sv: rtl/bsd_slice.sv
 	grep -q '^  parameter int BEAM_WIDTH = $*$$' $@
 
 $(VERIF_BUILD)/widths/%/files.f: $(VERIF_BUILD)/widths/%/bsd_slice.sv design.json
-	printf '%s\n' tb/bsd_icg_cell.sv $(filter-out rtl/bsd_slice.sv,$(RTL)) $< $(BENCH_FILES) > $@
+	printf '%s\n' $(CELL_MODELS) $(filter-out rtl/bsd_slice.sv,$(RTL)) $< $(BENCH_FILES) > $@
 
 # Each run checks its own cycles a timestep against 2.5 W and must end
 # with a pass.
