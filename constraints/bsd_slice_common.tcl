@@ -1,8 +1,8 @@
 # =====================================================================
 # bsd_slice_common.tcl : constraints shared by both modes
 # =====================================================================
-# Units are ps and fF. The mode file sets clk_period and test_value
-# before it sources this file.
+# Units are ps and fF. The mode file sets clk_period, test_value and
+# data_slew before it sources this file.
 
 set ring_period    10000
 set setup_margin   38
@@ -50,6 +50,16 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# =====================================================================
+# Transitions
+# =====================================================================
+
+# The cell tables end at 320 ps, and 160 ps is their last point but one,
+# so that no data pin is timed out near the end of a table. It is 13% of
+# the functional period. The clock tree keeps its own 60 ps limit at the
+# slow corner and is not bounded here.
+set_max_transition -data_path $data_slew [all_clocks]
 
 # =====================================================================
 # Drivers and loads

@@ -4,6 +4,7 @@
 
 set clk_period  1250
 set test_value  0
+set data_slew   160
 
 source [file join [file dirname [info script]] bsd_slice_common.tcl]
 
