@@ -24,7 +24,7 @@ REPORTS     := $(FLOW_BUILD)/reports/stages
 VIEWS       := $(FLOW_BUILD)/views
 PICTURES    := $(FLOW_BUILD)/pictures
 SIGNOFF_TOML     := signoff/$(DESIGN).toml
-ROUTED_SIGNOFF   := build/signoff/routed
+ROUTED_SIGNOFF   := $(FLOW_BUILD)/signoff/routed
 MACRO_LIBS  := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeregfile_128x64.lib
 
 empty       :=
@@ -77,7 +77,7 @@ $(STAMPS)/floorplan: $(NETLIST) FORCE
 	  flow/north_pins.txt flow/scan_replace.tcl flow/pdn.tcl flow/rc/bsd_slice_rc.tcl $(PLATFORM),)
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,place,$(STAMPS)/floorplan flow/scan_stitch.tcl,)
+	$(call stamp,place,$(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl flow/skew_estimate.tcl,)
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,cts,$(STAMPS)/place flow/clock_tree.tcl flow/clock_repair.tcl,)
@@ -213,7 +213,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 $(SIGNOFF_SPEF)/.done: $(RESULTS)/6_final.gds
 	mkdir -p $(dir $(ROUTED_SIGNOFF))
-	signoff run $(SIGNOFF_TOML) -D layout=base --only parasitics --out $(ROUTED_SIGNOFF) \
+	signoff run $(SIGNOFF_TOML) -D layout=base -D flow=$(FLOW_BUILD) --only parasitics --out $(ROUTED_SIGNOFF) \
 	  > $(ROUTED_SIGNOFF).log 2>&1 || { tail -20 $(ROUTED_SIGNOFF).log; exit 1; }
 	ls $(SIGNOFF_SPEF)/*.spef > /dev/null
 	touch $@
@@ -222,7 +222,7 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco $(SIGNOFF_SPEF)/.done
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
-	ECO_SPEF_DIR=$(PROJECT_DIR)/$(SIGNOFF_SPEF) $(call FLOW_RUN,flow/eco.tcl,6_0_eco) FLOW_VARIANT=eco \
+	ECO_SPEF_DIR=$(SIGNOFF_SPEF) $(call FLOW_RUN,flow/eco.tcl,6_0_eco) FLOW_VARIANT=eco \
 	  > $(ECO_RESULTS)/eco.log 2>&1 || { tail -20 $(ECO_RESULTS)/eco.log; exit 1; }
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

@@ -68,6 +68,12 @@ export BUFFER_PORTS_ARGS         = -buffer_cell BUFx2_ASAP7_75t_L
 export PLACE_DENSITY             = 0.60
 export POST_GLOBAL_PLACE_TCL     = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
+# Setup is repaired once the placement is sized, against ideal clocks
+# with the tree's skew limit added, and judged there.
+export POST_RESIZE_TCL           = $(PROJECT_DIR)/flow/place_repair.tcl
+export CLOCK_SKEW_LIMIT          = 40
+export PLACE_SETUP_MARGIN        = $(SETUP_SLACK_MARGIN)
+
 # =====================================================================
 # Clock tree
 # =====================================================================
@@ -82,10 +88,10 @@ export FLOW_SDC                  = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING    = 1
 
 # A clock-pin slew of 60 ps at the slow corner stays well under the
-# typical-corner limit, and 40 ps of skew keeps the port registers
+# typical-corner limit, and the skew limit keeps the port registers
 # near their mean arrival.
 export CTS_ARGS                  = -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx24_ASAP7_75t_L \
-                                   -max_slew 60 -max_skew 40 -balance_levels
+                                   -max_slew 60 -max_skew $(CLOCK_SKEW_LIMIT) -balance_levels
 
 # =====================================================================
 # Timing repair

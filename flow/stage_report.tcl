@@ -22,9 +22,16 @@ load_design $database.odb $database.sdc
 # =====================================================================
 
 # Placement and tree stages use the same estimates as the flow, with the
-# clock wires priced on the tree's own layer.
+# clock wires priced on the tree's own layer. Placement is timed with the
+# skew estimate of its repair.
 switch $stage {
-    place - cts {
+    place {
+        source [file join [file dirname [info script]] skew_estimate.tcl]
+        add_skew_estimate $::env(CLOCK_SKEW_LIMIT)
+        set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+        estimate_parasitics -placement
+    }
+    cts {
         set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
         estimate_parasitics -placement
     }

@@ -6,14 +6,16 @@ include = "signoff/bsd_slice.limits.toml"
 design  = "design.json"
 
 # The final layout is the ECO stage's; the ECO reads the parasitics of
-# the routed layout with -D layout=base.
+# the routed layout with -D layout=base. Trial layouts built in another
+# folder are named with -D flow=FOLDER.
 [vars]
 layout = "eco"
+flow   = "build/flow"
 
 [files]
-synth = "build/flow/synth/bsd_slice.v"
-def   = "build/flow/results/asap7/bsd_slice/$layout/6_final.def"
-gds   = "build/flow/results/asap7/bsd_slice/$layout/6_final.gds"
+synth = "$flow/synth/bsd_slice.v"
+def   = "$flow/results/asap7/bsd_slice/$layout/6_final.def"
+gds   = "$flow/results/asap7/bsd_slice/$layout/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 
