@@ -65,7 +65,10 @@ export MACRO_ROWS_HALO_Y         = 1
 # The smallest usable buffer is now a delay cell, which must not stand
 # at the ports.
 export BUFFER_PORTS_ARGS         = -buffer_cell BUFx2_ASAP7_75t_L
-export PLACE_DENSITY             = 0.60
+# The sorter and the merge queues fill the middle of the core. At a
+# target density of 0.60 their global routes overflowed by a track on two
+# gcell edges there, and at 0.56 on none.
+export PLACE_DENSITY             = 0.56
 export POST_GLOBAL_PLACE_TCL     = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # Setup is repaired once the placement is sized, against ideal clocks

@@ -61,8 +61,8 @@ set ram_bottom  [expr {$ram_top - $ram_height}]
 set lane_width  [expr {2 * $bank_width + $lane_channel}]
 set lane_row    [expr {4 * $lane_width + 3 * $lane_gap}]
 set lane_start  [expr {($core_xl + $core_xh - $lane_row) / 2}]
-set west_end    [expr {$core_xl + 3 * ($ram_width + $ram_channel)}]
-set east_start  [expr {$core_xh - 2 * ($ram_width + $ram_channel)}]
+set west_end    [expr {$core_xl + 2 * ($ram_width + $ram_channel)}]
+set east_start  [expr {$core_xh - 3 * ($ram_width + $ram_channel)}]
 
 if {$east_start - $west_end < 40.0 || $ram_bottom - ($core_yl + $bank_height) < 15.0 || $lane_start < $core_xl} {
     error "floorplan: the macros do not fit a core of\
@@ -108,15 +108,16 @@ proc pins_off_tracks {x width facing} {
     return [expr {($origin + [lindex $best 0]) / double($units)}]
 }
 
-# The posterior queue sits north-west under the strip. MY turns the pins
-# of each macro east, towards the channel beside it and the expander.
-foreach name $posterior index {0 1 2} {
+# The traceback rows sit north-west under the base-call pins. MY turns
+# the pins of each macro east, towards the traceback logic.
+foreach name $history index {0 1} {
     place_macro -macro_name $name -orientation MY \
         -location [list [expr {$core_xl + $index * ($ram_width + $ram_channel)}] $ram_bottom]
 }
 
-# The traceback rows sit north-east, pins west towards the traceback logic.
-foreach name $history index {0 1} {
+# The posterior queue sits north-east under the score pins, pins west
+# towards the channel beside each macro and the expander.
+foreach name $posterior index {0 1 2} {
     place_macro -macro_name $name -orientation R0 \
         -location [list [expr {$east_start + $ram_channel + $index * ($ram_width + $ram_channel)}] $ram_bottom]
 }
@@ -128,6 +129,19 @@ foreach {set_a set_b} $banks lane {0 1 2 3} {
     set x_b [expr {$x + $bank_width + $lane_channel}]
     place_macro -macro_name $set_a -orientation MY -location [list [pins_off_tracks $x $bank_width east] $core_yl]
     place_macro -macro_name $set_b -orientation R0 -location [list [pins_off_tracks $x_b $bank_width west] $core_yl]
+}
+
+# Cells in the gaps between lane groups reach the lane channels only over
+# the banks, where M6 is the one free east-west layer, and global routing
+# overflowed there at the bank edges. The gaps hold no logic in global
+# placement up to the bank tops. The buffers of the south pins can still
+# be legalized into them.
+set dbu [$block getDbUnitsPerMicron]
+foreach gap {0 1 2} {
+    set gap_xl [expr {$lane_start + ($gap + 1) * $lane_width + $gap * $lane_gap}]
+    set blockage [odb::dbBlockage_create $block [expr {round($gap_xl * $dbu)}] [expr {round($core_yl * $dbu)}] \
+        [expr {round(($gap_xl + $lane_gap) * $dbu)}] [expr {round(($core_yl + $bank_height) * $dbu)}]]
+    $blockage setSoft
 }
 
 # The bank pins lie on M4 tracks only while the banks' base does.
@@ -193,7 +207,7 @@ set north_pitch [expr {floor(($core_xh - $core_xl) / [llength $north] / 0.048) *
 set north_start [expr {($core_xl + $core_xh - ([llength $north] - 1) * $north_pitch) / 2}]
 place_pin_row $north M5 north $north_start $north_pitch
 
-# West edge: the ring, below the posterior queue.
+# West edge: the ring, below the traceback rows.
 set ring [concat [bus ring_in_data 7 0] ring_in_frame ring_rst_n ring_clk ring_out_frame [bus ring_out_data 0 7]]
 set ring_pitch 0.96
 set ring_start [expr {($core_yl + $bank_height + $ram_bottom - ([llength $ring] - 1) * $ring_pitch) / 2}]

@@ -85,10 +85,11 @@ dict for {clock numbers} $chains_of {
 # =====================================================================
 
 # The flop that the first stage of a synchronizer feeds, through the
-# reset gate and at most two more gates.
+# reset gate and at most five more gates or buffers, which the placement
+# repair may add between the stages.
 proc next_stage {flop} {
     set nets [list [[$flop findITerm QN] getNet]]
-    for {set level 0} {$level < 3} {incr level} {
+    for {set level 0} {$level < 6} {incr level} {
         set outputs {}
         foreach net $nets {
             foreach iterm [$net getITerms] {

@@ -319,7 +319,7 @@ def check_outline_and_macros(report, design, library, settings, legal):
 
 
 def check_orientation(report, design, library, macros, core):
-    wanted = {"posterior": ("FN", "east"), "traceback": ("N", "west")}
+    wanted = {"posterior": ("N", "west"), "traceback": ("FN", "east")}
     for lane in range(4):
         wanted[f"lane{lane}a"] = ("FN", "east")
         wanted[f"lane{lane}b"] = ("N", "west")
@@ -340,7 +340,7 @@ def check_orientation(report, design, library, macros, core):
             wrong.append(f"{name} is {names.get(component.orient)} with pins {'/'.join(sorted(edge))}, "
                          f"{names[orient]} with pins {side} expected")
     report.item("macro_orientation", not wrong,
-                f"{len(wrong)} of {len(macros)} macros off their orientation (posterior MY, traceback R0, "
+                f"{len(wrong)} of {len(macros)} macros off their orientation (posterior R0, traceback MY, "
                 f"set A banks MY, set B banks R0)" + (f": {wrong[0]}" if wrong else ""))
 
     # Every pin edge must open onto a channel free of other macros.
