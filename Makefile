@@ -254,7 +254,7 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 # Pictures
 # =====================================================================
 
-pictures: $(PICTURES)/$(DESIGN).png $(PICTURES)/$(DESIGN)_congestion.png
+pictures: $(PICTURES)/$(DESIGN).png $(PICTURES)/$(DESIGN)_congestion.png $(PICTURES)/$(DESIGN)_route_usage.png
 
 $(PICTURES)/$(DESIGN).png: $(ECO_RESULTS)/6_final.gds flow/picture.tcl
 	mkdir -p $(PICTURES)
@@ -266,6 +266,18 @@ $(PICTURES)/$(DESIGN)_congestion.png: $(RESULTS)/6_final.gds flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$@ PICTURE_WIDTH=600 \
 	  CONGESTION_REPORT=$(FLOW_BUILD)/reports/asap7/$(DESIGN)/base/congestion.rpt \
 	  openroad -exit flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+# Global-route guides per track on M2 to M7, with the overflowed gcells.
+.PHONY: route-usage
+route-usage: $(PICTURES)/$(DESIGN)_route_usage.png
+
+$(PICTURES)/$(DESIGN)_route_usage.png: $(RESULTS)/5_1_grt.odb $(PLACED_DEF) scripts/route_usage.py
+	mkdir -p $(PICTURES)
+	python3 scripts/route_usage.py --guide $(RESULTS)/route.guide --def $(PLACED_DEF) \
+	  --congestion $(FLOW_BUILD)/reports/asap7/$(DESIGN)/base/congestion.rpt \
+	  --log $(FLOW_BUILD)/logs/asap7/$(DESIGN)/base/5_1_grt.log \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --out $@ > $@.log 2>&1 || { cat $@.log; exit 1; }
 
 # =====================================================================
 # Equivalence
