@@ -162,7 +162,10 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 
 grt: $(RESULTS)/5_1_grt.odb
 
+# The router writes a congestion report only where it overflows, so an
+# earlier route's report is removed first.
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	rm -f $(FLOW_BUILD)/reports/asap7/$(DESIGN)/base/congestion.rpt
 	$(ORFS) do-5_1_grt
 
 route: $(RESULTS)/5_route.odb

@@ -431,7 +431,7 @@ def main():
     # Remove the old picture first, so that a failed run leaves none behind
     if os.path.exists(arguments.out):
         os.remove(arguments.out)
-    for path in (arguments.guide, arguments.layout, arguments.congestion, arguments.log):
+    for path in (arguments.guide, arguments.layout, arguments.log):
         if not os.path.isfile(path):
             raise ReadError(f"{path} does not exist")
 
@@ -455,7 +455,14 @@ def main():
             raise ReadError(f"{arguments.layout}: has no TRACKS for {name}")
     guides = read_guides(arguments.guide, layer_names)
     counts, net_count = count_guides(arguments.guide, guides, layer_names, bounds_x, bounds_y)
-    overflows = read_congestion(arguments.congestion, units)
+    # The router writes no congestion report for a route without overflow
+    if os.path.isfile(arguments.congestion):
+        overflows = read_congestion(arguments.congestion, units)
+    elif log_overflow == 0:
+        overflows = []
+    else:
+        raise ReadError(f"{arguments.congestion} does not exist, and the log's final table has "
+                        f"{log_overflow} overflowed tracks")
 
     # The report and the log must come from one global route
     report_overflow = sum(entry["overflow"] for entry in overflows)
