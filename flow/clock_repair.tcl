@@ -129,7 +129,11 @@ report_clock_skew -hold
 # Timing repair
 # =====================================================================
 
-repair_timing_helper
+# Cells keep the sizes and buffers that the placement gave them, so that
+# what placement met still holds after the tree, and the repair mends
+# what fails. Repairs that gave slack back for area took up to 109 ps
+# from paths into the merge lanes between placement and the tree.
+repair_timing_helper -skip_size_down
 
 detailed_placement
 check_placement -verbose

@@ -106,6 +106,12 @@ export CTS_ARGS                  = -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx24_
 export HOLD_SLACK_MARGIN         = 10
 export SETUP_SLACK_MARGIN        = 5
 
+# After placement, repairs keep the buffers and sizes that placement
+# chose. The repair after global routing is the project's own.
+export SKIP_BUFFER_REMOVAL       = 1
+export SKIP_INCREMENTAL_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL     = $(PROJECT_DIR)/flow/route_repair.tcl
+
 # =====================================================================
 # Routing and finish
 # =====================================================================
