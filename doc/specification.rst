@@ -670,11 +670,12 @@ Region                     Contents                                           Ma
 north edge                 stream pins, with the capture and output flops in
                            a strip below them
 
-north-west                 the three posterior macros, top-aligned under the  MY, pins facing east
-                           strip
+north-west                 the two traceback macros, top-aligned under the    MY, pins facing east
+                           base-call pins, with the traceback logic and the
+                           output flops beside them
 
-north-east                 the two traceback macros, beside the traceback     R0, pins facing west
-                           logic and the output flops
+north-east                 the three posterior macros, top-aligned under the  R0, pins facing west
+                           score pins
 
 centre                     the sorter, with the expander and previous list
                            north of it and the merge queues between the
@@ -685,13 +686,16 @@ south, middle              four lane groups, each a set A bank and a set B    se
                            lane's pipeline
 
 west                       the ring node and the ring pins, below the
-                           posterior macros
+                           traceback macros
 
 south, between lane groups ``clk``, ``rst_n`` and the test pins
 ========================== ================================================== ==========================
 
 The channels beside each macro group are left wide enough for the hold
-buffers at the macro inputs (11.5).
+buffers at the macro inputs (11.5). The gaps between the lane groups hold
+no logic in global placement, up to the tops of the banks, because a cell
+there reaches its lane's channel only across a bank, where M6 is the one
+free east-west layer.
 
 10.3 Layers and power grid
 --------------------------
