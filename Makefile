@@ -274,9 +274,15 @@ $(PICTURES)/$(DESIGN)_congestion.png: $(RESULTS)/6_final.gds flow/picture.tcl
 .PHONY: route-usage
 route-usage: $(PICTURES)/$(DESIGN)_route_usage.png
 
-$(PICTURES)/$(DESIGN)_route_usage.png: $(RESULTS)/5_1_grt.odb $(PLACED_DEF) scripts/route_usage.py
+# The gcell grid exists once global routing has run.
+GRT_DEF := $(FLOW_BUILD)/$(DESIGN)_grt.def
+
+$(GRT_DEF): $(RESULTS)/5_1_grt.odb
+	$(call export_stage,$<,$(GRT_DEF),$(FLOW_BUILD)/$(DESIGN)_grt.v)
+
+$(PICTURES)/$(DESIGN)_route_usage.png: $(GRT_DEF) scripts/route_usage.py
 	mkdir -p $(PICTURES)
-	python3 scripts/route_usage.py --guide $(RESULTS)/route.guide --def $(PLACED_DEF) \
+	python3 scripts/route_usage.py --guide $(RESULTS)/route.guide --def $(GRT_DEF) \
 	  --congestion $(FLOW_BUILD)/reports/asap7/$(DESIGN)/base/congestion.rpt \
 	  --log $(FLOW_BUILD)/logs/asap7/$(DESIGN)/base/5_1_grt.log \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \

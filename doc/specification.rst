@@ -670,9 +670,9 @@ Region                     Contents                                           Ma
 north edge                 stream pins, with the capture and output flops in
                            a strip below them
 
-north-west                 the two traceback macros, top-aligned under the    MY, pins facing east
-                           base-call pins, with the traceback logic and the
-                           output flops beside them
+north-west                 the two traceback macros, top-aligned under the    lower row MY, upper row
+                           base-call pins and facing each other across a      R0, pins facing the channel
+                           channel that holds the traceback logic
 
 north-east                 the three posterior macros, top-aligned under the  R0, pins facing west
                            score pins

@@ -23,10 +23,12 @@ puts [format "floorplan: core %.2f x %.2f um" [expr {$core_xh - $core_xl}] [expr
 # A channel beside each pin edge takes that macro's hold buffers, up to
 # five delay cells of about 0.1 um2 on every input. That is some 70 um2
 # in the 840 um2 beside a 256x128 macro, and 80 um2 for the two banks of
-# a lane in a 540 um2 channel that also holds the lane pipeline. The
-# strip under the north pins holds the 444 capture and output flops.
+# a lane in a 540 um2 channel that also holds the lane pipeline. The two
+# traceback rows share one channel with the traceback logic. The strip
+# under the north pins holds the 444 capture and output flops.
 set strip          8.0
 set ram_channel   10.0
+set row_channel   20.0
 set lane_channel  16.0
 set lane_gap       8.0
 
@@ -61,7 +63,7 @@ set ram_bottom  [expr {$ram_top - $ram_height}]
 set lane_width  [expr {2 * $bank_width + $lane_channel}]
 set lane_row    [expr {4 * $lane_width + 3 * $lane_gap}]
 set lane_start  [expr {($core_xl + $core_xh - $lane_row) / 2}]
-set west_end    [expr {$core_xl + 2 * ($ram_width + $ram_channel)}]
+set west_end    [expr {$core_xl + 2 * $ram_width + $row_channel}]
 set east_start  [expr {$core_xh - 3 * ($ram_width + $ram_channel)}]
 
 if {$east_start - $west_end < 40.0 || $ram_bottom - ($core_yl + $bank_height) < 15.0 || $lane_start < $core_xl} {
@@ -108,12 +110,13 @@ proc pins_off_tracks {x width facing} {
     return [expr {($origin + [lindex $best 0]) / double($units)}]
 }
 
-# The traceback rows sit north-west under the base-call pins. MY turns
-# the pins of each macro east, towards the traceback logic.
-foreach name $history index {0 1} {
-    place_macro -macro_name $name -orientation MY \
-        -location [list [expr {$core_xl + $index * ($ram_width + $ram_channel)}] $ram_bottom]
-}
+# The two traceback rows sit north-west under the base-call pins and face
+# each other across a channel that holds the traceback logic. Side by
+# side with both pin edges east, the west macro's nets crossed the other
+# macro on M6 and overflowed at its pin edge.
+place_macro -macro_name [lindex $history 0] -orientation MY -location [list $core_xl $ram_bottom]
+place_macro -macro_name [lindex $history 1] -orientation R0 \
+    -location [list [expr {$core_xl + $ram_width + $row_channel}] $ram_bottom]
 
 # The posterior queue sits north-east under the score pins, pins west
 # towards the channel beside each macro and the expander.

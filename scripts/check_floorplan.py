@@ -319,7 +319,8 @@ def check_outline_and_macros(report, design, library, settings, legal):
 
 
 def check_orientation(report, design, library, macros, core):
-    wanted = {"posterior": ("N", "west"), "traceback": ("FN", "east")}
+    # The two traceback macros face each other across the traceback logic.
+    wanted = {"posterior": ("N", "west"), "traceback": ("FN", "east"), "traceback_upper": ("N", "west")}
     for lane in range(4):
         wanted[f"lane{lane}a"] = ("FN", "east")
         wanted[f"lane{lane}b"] = ("N", "west")
@@ -328,6 +329,8 @@ def check_orientation(report, design, library, macros, core):
     edges = {}
     for name, (component, _) in sorted(macros.items()):
         role = macro_role(name)
+        if name.startswith("u_traceback.u_row_upper."):
+            role = "traceback_upper"
         if role not in wanted:
             continue
         orient, side = wanted[role]
@@ -340,7 +343,7 @@ def check_orientation(report, design, library, macros, core):
             wrong.append(f"{name} is {names.get(component.orient)} with pins {'/'.join(sorted(edge))}, "
                          f"{names[orient]} with pins {side} expected")
     report.item("macro_orientation", not wrong,
-                f"{len(wrong)} of {len(macros)} macros off their orientation (posterior R0, traceback MY, "
+                f"{len(wrong)} of {len(macros)} macros off their orientation (posterior R0, lower traceback MY, upper traceback R0, "
                 f"set A banks MY, set B banks R0)" + (f": {wrong[0]}" if wrong else ""))
 
     # Every pin edge must open onto a channel free of other macros.
