@@ -231,29 +231,6 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco $(SIGNOFF_SPEF)/.done
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # =====================================================================
-# Hand-off views
-# =====================================================================
-
-# The timing views are written one corner a session, from constraints
-# without the driving cells, which a parent's own drivers replace.
-views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
-
-$(VIEWS)/$(DESIGN).gds: $(ECO_RESULTS)/6_final.gds
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $@
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
-	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
-	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(VIEWS)/$(DESIGN)_views.sdc
-
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).gds flow/views.tcl
-	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) $(call FLOW_RUN,flow/views.tcl,views_$*) FLOW_VARIANT=eco \
-	  > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
-
-# The slow session writes the abstract too.
-$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
-
-# =====================================================================
 # Pictures
 # =====================================================================
 
@@ -306,6 +283,7 @@ include checks.mk
 include verif.mk
 include ci.mk
 include rc.mk
+include views.mk
 
 # The placed layout's chains are the scan check's reference.
 signoff: eco views reports $(PLACED_DEF)

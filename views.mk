@@ -1,0 +1,136 @@
+# =====================================================================
+# views.mk : hand-off views of the ECO layout and their check
+# =====================================================================
+
+VIEW_CORNERS     := slow fast
+VIEW_MODES       := func shift
+VIEW_EXTRACTIONS := SS TT FF
+VIEWS_SIGNOFF    := $(FLOW_BUILD)/views_signoff
+VIEW_SDC_DIR     := $(VIEWS)/timing/constraints
+VIEW_CORES       ?= 8
+VIEW_RUN         ?=
+
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).def $(DESIGN).odb \
+              $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
+              $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
+              $(foreach corner,$(VIEW_EXTRACTIONS),$(DESIGN)_$(corner).spef)
+
+.PHONY: check-views check-views-faults
+
+views: $(VIEWS)/$(DESIGN).manifest
+
+# =====================================================================
+# Parasitics
+# =====================================================================
+
+$(VIEWS_SIGNOFF)/parasitics/.done: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(dir $(VIEWS_SIGNOFF))
+	signoff run $(SIGNOFF_TOML) -D flow=$(FLOW_BUILD) --only parasitics -j $(VIEW_CORES) --out $(VIEWS_SIGNOFF) \
+	  > $(VIEWS_SIGNOFF).log 2>&1 || { tail -20 $(VIEWS_SIGNOFF).log; exit 1; }
+	ls $(foreach corner,$(VIEW_EXTRACTIONS),$(VIEWS_SIGNOFF)/parasitics/$(corner).spef) > /dev/null
+	touch $@
+
+# =====================================================================
+# Layout views
+# =====================================================================
+
+# The timing views are written from constraints without the driving
+# cells, which a parent's own drivers replace. A driver that is left in
+# counts into every arc of the model. The stamp keeps the time at which
+# the copies began, so that the copies stand newer than it.
+$(VIEWS)/.layout: $(ECO_RESULTS)/6_final.gds $(VIEWS_SIGNOFF)/parasitics/.done $(wildcard constraints/*)
+	rm -rf $(VIEWS) && mkdir -p $(VIEW_SDC_DIR) && touch $@.new
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(ECO_RESULTS)/6_final.def $(VIEWS)/$(DESIGN).def
+	cp $(ECO_RESULTS)/6_final.odb $(VIEWS)/$(DESIGN).odb
+	$(foreach corner,$(VIEW_EXTRACTIONS),cp $(VIEWS_SIGNOFF)/parasitics/$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).spef && ) true
+	for file in constraints/*; do grep -v '^[[:space:]]*set_driving_cell' $$file > $(VIEW_SDC_DIR)/$${file##*/}; done
+	! grep -n set_driving_cell $(VIEW_SDC_DIR)/*
+	mv $@.new $@
+
+$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN).odb \
+$(foreach corner,$(VIEW_EXTRACTIONS),$(VIEWS)/$(DESIGN)_$(corner).spef): $(VIEWS)/.layout
+	test -s $@
+
+# =====================================================================
+# Timing views and constraints
+# =====================================================================
+
+# One session a corner, in func. A session that fails may have written
+# its view already, which must not stand.
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/.layout flow/views.tcl
+	VIEW_TASK=timing VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(VIEW_SDC_DIR)/$(DESIGN)_func.sdc VIEW_DIR=$(VIEWS) \
+	  $(call FLOW_RUN,flow/views.tcl,views_$*) FLOW_VARIANT=eco \
+	  > $(VIEWS)/timing/views_$*.log 2>&1 || { tail -20 $(VIEWS)/timing/views_$*.log; rm -f $@; exit 1; }
+	test -s $@ && test -s $(VIEWS)/timing/$(DESIGN)_$*_ports.txt
+
+# The slow session writes the abstract too.
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
+	test -s $@
+
+# The constraints of each mode as the slow session reads them, with the
+# driving cells and the reference registers of the port budgets.
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/.layout flow/views.tcl
+	VIEW_TASK=constraints VIEW_CORNER=slow VIEW_MODE=$* VIEW_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_$*.sdc \
+	  VIEW_DIR=$(VIEWS) $(call FLOW_RUN,flow/views.tcl,views_sdc_$*) FLOW_VARIANT=eco \
+	  > $(VIEWS)/timing/views_sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/timing/views_sdc_$*.log; rm -f $@; exit 1; }
+	test -s $@
+
+# =====================================================================
+# Provenance
+# =====================================================================
+
+# The commit, the state of the work tree, the run and the layout stamp,
+# then a hash of every view.
+$(VIEWS)/$(DESIGN).manifest: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	commit=$$(git -C $(PROJECT_DIR) rev-parse HEAD) || exit 1; \
+	status=$$(git -C $(PROJECT_DIR) status --porcelain) || exit 1; \
+	changed=$$(printf '%s\n' "$$status" | grep -c .); \
+	{ echo "# $(DESIGN) hand-off views, written by make views"; \
+	  echo "design   $(DESIGN)"; \
+	  echo "commit   $$commit"; \
+	  if [ $$changed -eq 0 ]; then echo "tree     clean"; else echo "tree     modified ($$changed paths)"; fi; \
+	  echo "run      $(or $(VIEW_RUN),$$(date -u +%Y-%m-%dT%H:%M:%SZ) on $$(hostname))"; \
+	  echo "layout   $(ECO_RESULTS)/6_final.odb"; \
+	  echo "stamp    $$(cut -c1-64 $(STAMPS)/eco 2>/dev/null || echo none)"; \
+	  cd $(VIEWS) && sha256sum $(VIEW_FILES) timing/*.txt timing/*.sdc timing/constraints/*; } > $@.new
+	mv $@.new $@
+	@grep -E '^(commit|tree|run) ' $@
+
+# =====================================================================
+# Check
+# =====================================================================
+
+views_check = $(call CHECK,check_views.py) --views $(VIEWS) --design $(DESIGN) --north flow/north_pins.txt \
+    $(CHECK_PENDING) $(1)
+
+OWN_CHECKS += check-views
+
+check-views:
+	$(call views_check,)
+
+# Each fault damages a copy of one view, and the check must miss on the
+# item that reads it.
+VIEW_FAULT_DIR := $(CHECK_DIR)/view_faults
+view_fault     = python3 tests/cases/faults/views_$(1).py $(2) $(VIEW_FAULT_DIR)/$(notdir $(2))
+view_miss      = $(call CHECK,expect_miss.py) --fault views_$(1) --key '$(2)' --log $(VIEW_FAULT_DIR)/$(1).log --
+
+check-views-faults: CHECK_PENDING :=
+check-views-faults:
+	rm -rf $(VIEW_FAULT_DIR) && mkdir -p $(VIEW_FAULT_DIR)
+	$(call view_fault,lef_pin_moved,$(VIEWS)/$(DESIGN).lef)
+	$(call view_miss,lef_pin_moved,views_lef_pin_positions) \
+	    $(call views_check,--lef $(VIEW_FAULT_DIR)/$(DESIGN).lef)
+	$(call view_fault,lib_pin_turned,$(VIEWS)/$(DESIGN)_fast.lib)
+	$(call view_miss,lib_pin_turned,views_lib_fast_pins) \
+	    $(call views_check,--lib-fast $(VIEW_FAULT_DIR)/$(DESIGN)_fast.lib)
+	$(call view_fault,lib_setup_late,$(VIEWS)/$(DESIGN)_slow.lib)
+	$(call view_miss,lib_setup_late,views_lib_slow_setup_stream_in) \
+	    $(call views_check,--lib-slow $(VIEW_FAULT_DIR)/$(DESIGN)_slow.lib)
+	$(call view_fault,gds_grown,$(VIEWS)/$(DESIGN).gds)
+	$(call view_miss,gds_grown,views_gds_bbox) \
+	    $(call views_check,--gds $(VIEW_FAULT_DIR)/$(DESIGN).gds)
+	$(call view_fault,manifest_stale,$(VIEWS)/$(DESIGN).manifest)
+	$(call view_miss,manifest_stale,views_manifest) \
+	    $(call views_check,--manifest $(VIEW_FAULT_DIR)/$(DESIGN).manifest)
