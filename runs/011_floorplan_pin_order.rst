@@ -109,12 +109,46 @@ Arrangement B was kept, with the gap blockages and a density of 0.56
 trial without overflow. The specification's floorplan table was brought
 up to it.
 
-6 Not run
+6 Traceback rows facing each other
+==================================
+
+Rebuilt with the repair flow of run 012 (commit 80cfe3f), B3 overflowed
+again, by one track on one edge::
+
+    violation type: Horizontal congestion
+        comment: capacity:6 usage:7 congestion:1
+        bbox = (44.4600, 58.7100) - (45.0300, 59.2800) on Layer -
+
+The gcell lies on the pin edge of the upper traceback row. Both rows had
+their pins east, so that the nets of the lower row left its channel and
+crossed the upper row on M6, through buffers such as ``rebuffer12971``
+and ``rebuffer12972`` from x = 28.7 um to 46.5 um. Two floorplans were
+placed and routed from the same netlist, as given in the following table.
+
+============================== ========== ========= ========== ===================
+Traceback rows                 Wire (um)  Overflow  WNS GR     Stream in / out
+                                                    (ps)       (ps)
+============================== ========== ========= ========== ===================
+side by side, pins east (B3)   513,664    1, 1      +76.6      +249.3 / +286.7
+side by side, channels 14 um   539,449    0, 0      +87.8      +216.9 / +265.1
+facing, channel of 20 um       529,099    0, 0      +89.7      +202.5 / +272.0
+============================== ========== ========= ========== ===================
+
+The facing rows were kept (commit f60e008). The lower row stands in MY
+with its pins east, the upper row in R0 with its pins west, and the
+traceback logic lies in the 20 um channel between them, under the
+base-call pins. Only the traceback logic's own connections to the rest of
+the core now cross the upper row, and no gcell of M6 reached 90% of its
+tracks.
+
+7 Not run
 =========
 
 Each setting was placed once. The flow's seed reaches only the detailed
 router, so no other draw of the same placement was made. Trial B3 at
 eight threads gave the same global placement and wire length as at four,
 so the thread count does not draw either. The figures after global route
-were not taken further for the choice. The trials A2, B2 and A3 were later
-rebuilt with the flow of run 012 to derive the stage margins (run 012).
+were not taken further for the choice. A1, B1, A2, B2 and A3 were rebuilt
+with the flow of commit 80cfe3f and taken through the ECO, and with B3 of
+section 6 they gave the stage margins (flow results document, section
+3.3).
