@@ -22,6 +22,7 @@ PLACED_NET  := $(FLOW_BUILD)/$(DESIGN)_placed.v
 ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(DESIGN)/eco
 REPORTS     := $(FLOW_BUILD)/reports/stages
 VIEWS       := $(FLOW_BUILD)/views
+VIEWS_SIGNOFF := $(FLOW_BUILD)/views_signoff
 PICTURES    := $(FLOW_BUILD)/pictures
 SIGNOFF_TOML     := signoff/$(DESIGN).toml
 ROUTED_SIGNOFF   := $(FLOW_BUILD)/signoff/routed
@@ -265,6 +266,49 @@ $(PICTURES)/$(DESIGN)_route_usage.png: $(GRT_DEF) scripts/route_usage.py
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	  --out $@ > $@.log 2>&1 || { cat $@.log; exit 1; }
 
+# Cells coloured by unit, with a caption beside each picture that lists
+# the colours. Highlights are drawn only in the GUI, offscreen here.
+.PHONY: unit-picture unit-picture-final
+unit-picture: $(PICTURES)/$(DESIGN)_placed_units.png
+unit-picture-final: $(PICTURES)/$(DESIGN)_final_units.png
+
+define unit_picture
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(1) LAYOUT_PNG=$(2) LAYOUT_CAPTION=$(basename $(2)).txt PICTURE_WIDTH=900 \
+	  openroad -gui -no_splash -exit flow/unit_picture.tcl > $(2).log 2>&1 || { tail $(2).log; exit 1; }
+endef
+
+$(PICTURES)/$(DESIGN)_placed_units.png: $(PLACED_DEF) flow/unit_picture.tcl
+	$(call unit_picture,$(PLACED_DEF),$@)
+
+$(PICTURES)/$(DESIGN)_final_units.png: $(ECO_RESULTS)/6_final.gds flow/unit_picture.tcl
+	$(call unit_picture,$(ECO_RESULTS)/6_final.def,$@)
+
+# =====================================================================
+# Worst paths
+# =====================================================================
+
+# The worst setup and hold path of each mode at each sign-off corner, on
+# the ECO layout with the parasitics that sign-off extracts from it for
+# the views. The timer reads one corner a session, as sign-off does.
+PATHS        := $(FLOW_BUILD)/paths
+PATH_MODES   := func shift
+PATH_CORNERS := SS TT FF
+PATH_REPORTS := $(foreach mode,$(PATH_MODES),$(foreach corner,$(PATH_CORNERS),$(PATHS)/$(mode)_$(corner).rpt))
+
+.PHONY: paths
+paths: $(PATHS)/excerpt.txt
+
+$(PATHS)/%.rpt: $(VIEWS_SIGNOFF)/parasitics/.done flow/path_report.tcl
+	mkdir -p $(PATHS)
+	TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
+	  TIMING_SDC=constraints/$(DESIGN)_$(firstword $(subst _, ,$*)).sdc TIMING_DEF=$(ECO_RESULTS)/6_final.def \
+	  TIMING_SPEF=$(VIEWS_SIGNOFF)/parasitics/$(lastword $(subst _, ,$*)).spef TIMING_REPORT=$@ \
+	  openroad -no_splash -threads 1 -exit flow/path_report.tcl > $(PATHS)/$*.log 2>&1 || { tail -20 $(PATHS)/$*.log; exit 1; }
+
+$(PATHS)/excerpt.txt: $(PATH_REPORTS) scripts/path_excerpt.py
+	python3 scripts/path_excerpt.py --output $@ $(PATH_REPORTS)
+
 # =====================================================================
 # Equivalence
 # =====================================================================
@@ -285,9 +329,12 @@ include ci.mk
 include rc.mk
 include views.mk
 
-# The placed layout's chains are the scan check's reference.
-signoff: eco views reports $(PLACED_DEF)
-	signoff run $(SIGNOFF_TOML)
+# The placed layout's chains are the scan check's reference. A run that
+# renews runs/signoff.csv is made with SIGNOFF_ARGS=--record.
+SIGNOFF_ARGS ?=
+
+signoff: eco views reports paths pictures unit-picture unit-picture-final $(PLACED_DEF)
+	signoff run $(SIGNOFF_TOML) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 
 # An empty list would pass without checking anything.

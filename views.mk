@@ -5,7 +5,6 @@
 VIEW_CORNERS     := slow fast
 VIEW_MODES       := func shift
 VIEW_EXTRACTIONS := SS TT FF
-VIEWS_SIGNOFF    := $(FLOW_BUILD)/views_signoff
 VIEW_SDC_DIR     := $(VIEWS)/timing/constraints
 VIEW_CORES       ?= 8
 VIEW_RUN         ?=
