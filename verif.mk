@@ -1,19 +1,24 @@
 # =====================================================================
-# verif.mk : testbench runs at other beam widths
+# verif.mk : testbench runs at other widths, and mutant proofs
 # =====================================================================
 
 include tools/verif_sim.mk
 
-VERIF_BUILD := $(PROJECT_DIR)/build/verif
-WIDTHS      := 24 40
-WIDTH_TESTS := workload forced
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-WIDTH_LOGS  := $(foreach width,$(WIDTHS),$(foreach test,$(WIDTH_TESTS),$(VERIF_BUILD)/widths/$(width)/$(test).log))
+VERIF_BUILD   := $(PROJECT_DIR)/build/verif
+WIDTHS        := 24 36 40
+WIDTH_TESTS   := workload forced
+BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+WIDTH_LOGS    := $(foreach width,$(WIDTHS),$(foreach test,$(WIDTH_TESTS),$(VERIF_BUILD)/widths/$(width)/$(test).log))
+WIDTH_FAULTS  := $(VERIF_BUILD)/widths_faults
+WIDTH_JUDGE   := $(PROJECT_DIR)/scripts/check_widths.py
 
-.PHONY: widths
+.PHONY: widths widths-faults
 
-widths: $(WIDTH_LOGS)
-	@grep -H "FIGURE cycles_per_timestep\|FIGURE forced_cycles_per_timestep\|FIGURE beam_width" $^
+# Every run is made before any is judged. The judge fails a run that
+# crashed, hung or stopped early, and reads each figure against 2.5 W.
+# A miss that has its row in the pending file is reported as open.
+widths: widths-faults $(WIDTH_LOGS)
+	$(call CHECK,check_widths.py) $(CHECK_PENDING) $(WIDTH_LOGS)
 
 # The testbench never overrides a parameter of dut, so each width runs
 # against a copy of the top with that default, made here and never kept.
@@ -22,13 +27,56 @@ $(VERIF_BUILD)/widths/%/bsd_slice.sv: rtl/bsd_slice.sv
 	sed 's/^\(  parameter int BEAM_WIDTH = \)32$$/\1$*/' $< > $@
 	grep -q '^  parameter int BEAM_WIDTH = $*$$' $@
 
-$(VERIF_BUILD)/widths/%/files.f: $(VERIF_BUILD)/widths/%/bsd_slice.sv design.json
+$(VERIF_BUILD)/widths/%/files.f: $(VERIF_BUILD)/widths/%/bsd_slice.sv design.json verif.mk
 	printf '%s\n' $(CELL_MODELS) $(filter-out rtl/bsd_slice.sv,$(RTL)) $< $(BENCH_FILES) > $@
 
-# Each run checks its own cycles a timestep against 2.5 W and must end
-# with a pass.
 .SECONDARY: $(foreach width,$(WIDTHS),$(VERIF_BUILD)/widths/$(width)/bsd_slice.sv)
 .SECONDEXPANSION:
-$(WIDTH_LOGS): %.log: $$(dir $$@)files.f $(RTL) $(BENCH_FILES)
+$(WIDTH_LOGS): %.log: $$(dir $$@)files.f $(RTL) $(BENCH_FILES) $(CELL_MODELS)
 	$(call simulate,$<,+test=$(notdir $*) +period_ns=1.25,$@)
-	tail -1 $@ | grep -q '^BENCH PASS$$' || { tail -20 $@; exit 1; }
+	@echo "$(notdir $(patsubst %/,%,$(dir $@)))/$(notdir $@): simulator exit status $$(cat $@.status)"
+
+# =====================================================================
+# Judge faults
+# =====================================================================
+
+# The judge must miss on a log cut short before its verdict, and on a
+# figure above 2.5 W that the testbench did not flag. Both are made from
+# the forced run at W = 24 and judged without the pending file.
+widths-faults: $(VERIF_BUILD)/widths/24/forced.log
+	rm -rf $(WIDTH_FAULTS) && mkdir -p $(WIDTH_FAULTS)/cut/24 $(WIDTH_FAULTS)/slow/24
+	sed '/^forced: .* beats in/,$$d' $< > $(WIDTH_FAULTS)/cut/24/forced.log
+	echo 0 > $(WIDTH_FAULTS)/cut/24/forced.log.status
+	sed 's/^FIGURE forced_cycles_per_timestep .*/FIGURE forced_cycles_per_timestep 60.25/' $< \
+	    > $(WIDTH_FAULTS)/slow/24/forced.log
+	cp $<.status $(WIDTH_FAULTS)/slow/24/forced.log.status
+	$(call CHECK,expect_miss.py) --fault widths_cut --key widths_24_forced_run --log $(WIDTH_FAULTS)/cut.log \
+	    -- python3 $(WIDTH_JUDGE) $(WIDTH_FAULTS)/cut/24/forced.log
+	$(call CHECK,expect_miss.py) --fault widths_slow --key widths_24_forced_budget --log $(WIDTH_FAULTS)/slow.log \
+	    -- python3 $(WIDTH_JUDGE) $(WIDTH_FAULTS)/slow/24/forced.log
+
+# =====================================================================
+# Mutant proofs
+# =====================================================================
+
+include tools/mutants.mk
+
+MUTANT_BUILD := $(or $(realpath $(PROJECT_DIR)/build),$(PROJECT_DIR)/build)/verif/mutants
+MUTANTS      := $(basename $(notdir $(wildcard tests/cases/mutants/*.patch)))
+
+.PHONY: mutant-proofs
+
+# Each patch holds a mutant that the testbench cannot tell from the
+# frozen RTL. The judge passes it only on a proof from the checker, and
+# a proof that fails or stays undecided is a miss unless its row in the
+# pending file lists it as open.
+mutant-proofs: $(foreach mutant,$(MUTANTS),$(MUTANT_BUILD)/$(mutant)/proof.done)
+	$(call CHECK,check_proofs.py) $(CHECK_PENDING) $(addprefix $(MUTANT_BUILD)/,$(MUTANTS))
+
+$(MUTANT_BUILD)/reference/reference.v: $(RTL)
+	$(call mutant_reference,$(MUTANT_BUILD)/reference)
+
+$(MUTANT_BUILD)/%/proof.done: tests/cases/mutants/%.patch $(MUTANT_BUILD)/reference/reference.v $(RTL) \
+                              tools/mutants.mk tools/eqcheck_mutant.yaml.in
+	$(call mutant_proof,$(MUTANT_BUILD)/$*,$<,$(MUTANT_BUILD)/reference)
+	touch $@

@@ -565,6 +565,19 @@ module bsd_slice_tb;
                        status[bit_index], expected, status));
     endtask
 
+    // core_ready stays 0 through a core reset and the 128 cycles of the
+    // start-up sweep after it. A status frame begun at the release is
+    // answered inside the sweep, and the time check keeps it there.
+    task automatic expect_not_ready(input string what);
+      bit [15:0] status;
+      read_status(status);
+      if (status[CORE_READY] !== 1'b0)
+        fail($sformatf("%s: STATUS %h has core_ready set", what, status));
+      if (rst_n === 1'b1 && $realtime - core_release_time > 100 * period_ns)
+        fail($sformatf("%s: the STATUS read ended %0.1f ns after the release, too late for the sweep",
+                       what, $realtime - core_release_time));
+    endtask
+
     task automatic write_depth(input int value);
       core_write(REG_DEPTH, 16'(value));
       model.write_depth(value);
@@ -1162,7 +1175,10 @@ module bsd_slice_tb;
       core_reset_assert();
       expect_access(OP_WRITE, REG_EVENTS, 16'h1, ACCEPTED, value);
       wait_cycles(200);
+      expect_not_ready("in a long core reset");
       core_reset_release();
+      expect_not_ready("after a core reset");
+      expect_status_bit(CORE_READY, 1'b1, "after the start-up sweep");
       expect_status_bit(RESET_SEEN, 1'b1, "EVENTS cleared across a core reset");
       expect_core_register(REG_EVENTS, 16'h1, "EVENTS cleared across a core reset");
 
