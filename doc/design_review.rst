@@ -110,10 +110,9 @@ DR-9   high     ``rst_n`` and ``ring_rst_n`` reached the ``bsd_reset_sync`` sync
 
 DR-10  medium   The depth limits of the plan did not fit D_MAX counts the row reads, the reads    ``test=forced`` at D_MAX with
                 the budget. At W = 36 a depth of 48 with per row, the row write, the read latency the cycle figure, at W = 24,
-                two reads a row and two row writes takes and the handover (specification, section 32 and 40 (passes). W = 36
-                                                                                                  is not run.
-                98 cycles against 90, and at W = 32 a    4.3).
-                depth of 78 takes 81 against 80.
+                two reads a row and two row writes takes and the handover (specification, section 32, 36 and 40 (passes, 83.8
+                98 cycles against 90, and at W = 32 a    4.3).                                    cycles against 90 at W = 36,
+                depth of 78 takes 81 against 80.                                                  ``make widths``).
 
 DR-11  high     A DEPTH write that lowered D in          D is sampled at the first timestep of    ``test=chunk_edges`` with
                 mid-chunk left more unfinished rows than each chunk and held to its end, and a    DEPTH written in mid-chunk,

@@ -10,21 +10,31 @@ Each run that decided something has a record in this folder. The table
 gives the stage reached and the main figures. Setup figures are at the
 slow corner, hold at the fast corner, both in mode ``func``.
 
-===== ============ ========= ========= ========= ========== ===== ========== ===========
-Run   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2) Instances
-===== ============ ========= ========= ========= ========== ===== ========== ===========
-001   placement    +12.6     0         -5.4      0.099      n/a   16,427     46,900
-002   route failed +23.2 GR  0         +10.6 GR  0          92    16,681     not counted
-003   route failed not run   n/a       n/a       0          386   16,724     not counted
-004   route failed not run   n/a       n/a       0          131   n/a        not counted
-005   sign-off     +24.4     0         +10.2     0          2,515 16,705     50,477
-006   sign-off     +57.6     0         +9.1      0          0     16,650     50,031
-007   route failed not run   n/a       n/a       n/a        636   n/a        not counted
-008   sign-off     +66.9     0         +11.6     4 edges    0     16,461     49,231
-009   sign-off     +66.9     0         +11.6     4 edges    0     16,461     49,231
-010   sign-off     +55.7     0         +10.8     9 edges    0     16,446     48,915
-===== ============ ========= ========= ========= ========== ===== ========== ===========
+===== ============ ========= ========= ========= ========== ===== ========== =========== =======
+Run   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2) Instances   Commit
+===== ============ ========= ========= ========= ========== ===== ========== =========== =======
+001   placement    +12.6     0         -5.4      0.099      n/a   16,427     46,900      64de492
+002   route failed +23.2 GR  0         +10.6 GR  0          92    16,681     not counted d659656
+003   route failed not run   n/a       n/a       0          386   16,724     not counted d659656
+004   route failed not run   n/a       n/a       0          131   n/a        not counted d659656
+005   sign-off     +24.4     0         +10.2     0          2,515 16,705     50,477      d659656
+006   sign-off     +57.6     0         +9.1      0          0     16,650     50,031      d659656
+007   route failed not run   n/a       n/a       n/a        636   n/a        not counted d659656
+008   sign-off     +66.9     0         +11.6     4 edges    0     16,461     49,231      33b9ee7
+009   sign-off     +66.9     0         +11.6     4 edges    0     16,461     49,231      33b9ee7
+010   sign-off     +55.7     0         +10.8     9 edges    0     16,446     48,915      33b9ee7
+011A1 global route +65.4 GR  0         n/a       5 edges    n/a   n/a        not counted 6dd8a45
+011B1 global route +23.4 GR  0         n/a       4 edges    n/a   n/a        not counted 6dd8a45
+011A2 global route +24.6 GR  0         n/a       0          n/a   n/a        not counted 6dd8a45
+011B2 global route +32.1 GR  0         n/a       2 edges    n/a   n/a        not counted 6dd8a45
+011A3 global route +20.1 GR  0         n/a       2 edges    n/a   n/a        not counted 6dd8a45
+011B3 global route +19.6 GR  0         n/a       0          n/a   n/a        not counted 6dd8a45
+===== ============ ========= ========= ========= ========== ===== ========== =========== =======
 
+Runs 001 to 010 were built from the work tree that the commit named then
+recorded, and run 010 was built again from a clean checkout of commit
+0db7934 with the same sign-off figures. The trials of run 011 ran the
+flow of the commit named with the floorplan variants of their record.
 Area is the placed cell and macro area. Instances are standard cells
 without fill, decap and tap cells, plus the 13 macros. Rows that reached
 sign-off give the sign-off command's figures; run 005's DRC count is the
