@@ -235,17 +235,11 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco $(SIGNOFF_SPEF)/.done
 # Pictures
 # =====================================================================
 
-pictures: $(PICTURES)/$(DESIGN).png $(PICTURES)/$(DESIGN)_congestion.png $(PICTURES)/$(DESIGN)_route_usage.png
+pictures: $(PICTURES)/$(DESIGN).png $(PICTURES)/$(DESIGN)_route_usage.png
 
 $(PICTURES)/$(DESIGN).png: $(ECO_RESULTS)/6_final.gds flow/picture.tcl
 	mkdir -p $(PICTURES)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PNG=$@ PICTURE_WIDTH=600 \
-	  openroad -exit flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
-
-$(PICTURES)/$(DESIGN)_congestion.png: $(RESULTS)/6_final.gds flow/picture.tcl
-	mkdir -p $(PICTURES)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$@ PICTURE_WIDTH=600 \
-	  CONGESTION_REPORT=$(FLOW_BUILD)/reports/asap7/$(DESIGN)/base/congestion.rpt \
 	  openroad -exit flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
 # Global-route guides per track on M2 to M7, with the overflowed gcells.

@@ -37,12 +37,6 @@ model = ["model/fakeram_256x128.sv"]
 name  = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
 
-# ---------------------------------------------------------------- timing
-
-# Data transitions are limited by the constraints of both modes.
-[timing]
-max_slew_ns = 0.16
-
 # ---------------------------------------------------------------- ports
 
 # The stream handshakes run against the other stream's direction, so the
