@@ -11,111 +11,171 @@ bsd_slice integration notes
 
 ``bsd_slice`` decodes one stream of transition scores into base calls by
 beam search (specification, section 1). The chip places it as a hard block
-with a core of about 210 um by 150 um (specification, section 11.2). Both
-streams enter and leave on the north edge, the register ring on the west
-edge, and the core clock, core reset and test pins on the south edge.
+of 206.946 um by 148.903 um, with a core of 202.9 um by 144.7 um and a
+margin of 2 um on every side. Both streams enter and leave on the north
+edge, the register ring on the west edge, and the core clock, core reset
+and test pins on the south edge. Every figure below comes from the final
+layout of run 013 (built from commit 85a4147), which is the release layout.
 
 2 Views
 =======
 
-The views delivered with the block are given in the following table. They
-are built from the checkout by make and are not kept in the repository.
+``make views`` builds the hand-off views from the ECO layout, and ``make
+signoff`` builds them too. They are not kept in the repository. The file
+``bsd_slice.manifest`` beside them names the commit, the state of the work
+tree and the run that built them, and gives a SHA-256 of every view. The
+views and the steps that they serve are given in the following table.
 
-========== ==================================================================
-View       Content
-========== ==================================================================
-GDS        layout of the block, with the PDK cells merged
+======================== ========================================= ==============================
+View                     Content                                   Serves
+======================== ========================================= ==============================
+``bsd_slice.gds``        layout, with the kit's cells merged       chip GDS merge, DRC and LVS
+``bsd_slice.lef``        abstract: outline, signal pins, M9 supply chip floorplan, placement and
+                         pins, obstructions                        routing
+``bsd_slice_slow.lib``   timing model at the slow corner, func     chip synthesis and setup
+``bsd_slice_fast.lib``   timing model at the fast corner, func     chip hold
+``bsd_slice.v``          routed netlist, scan chains stitched      chip netlist, flat timing,
+                                                                   gate-level simulation
+``bsd_slice_SS.spef``,   parasitics of the routed block, for each  flat timing at the chip top
+``_TT``, ``_FF``         extraction corner of sign-off
+``bsd_slice_func.sdc``,  the block's constraints for each mode     flat timing, block reruns
+``bsd_slice_shift.sdc``
+``bsd_slice.def``,       routed database as DEF and as the layout  ECOs and re-extraction
+``bsd_slice.odb``        tool's database
+======================== ========================================= ==============================
 
-LEF        abstract with the outline, the signal pins, the M9 supply pins and
-           the routing obstructions
+The kit has one set of extraction rules, so the three SPEF files hold the
+same parasitics. The Liberty views are written one corner a session, from
+constraints without the driving cells, so that the chip's own drivers
+count once. They model mode ``func``, and shift is timed flat. Their
+clock-to-output arcs carry no clock reconvergence credit, so they are up
+to 34 ps pessimistic at the outputs. Timing through the macros rests on
+their typical view, and the Liberty views are estimates to that extent
+(specification, section 7.5). ``make check-views`` compares the views with
+the layout, the netlist and the port budgets.
 
-Liberty    timing model of the block at the slow and fast corners, in modes
-           func and shift
-
-netlist    Verilog netlist of the routed block, with the scan chains stitched
-
-SPEF       parasitics extracted from the final layout
-
-SDC        the block's constraints for modes func and shift
-========== ==================================================================
-
-Timing through the macros rests on their typical view, and the Liberty
-view of the block is an estimate to that extent (specification,
-section 7.5).
-
-3 Clocks
-========
-
-The block takes two clocks, given in the following table. Their periods in
-each mode are given in the interface specification, sections 1 and 5.
-
-========== ========== ======================== ========================================
-Pin        Edge       Source at the chip       Relation
-========== ========== ======================== ========================================
-clk        south      core clock               shared with the network engine and the
-                                               base-call consumer
-
-ring_clk   west       register ring clock      asynchronous to clk
-========== ========== ======================== ========================================
-
-The block contains its own clock trees. Its port budgets count from the
-mean arrival of the clock at its registers, and the Liberty view gives the
-insertion delay from the clock pin to those registers. The chip tree must
-account for that delay when it balances ``clk`` against the network engine
-and the base-call consumer.
-
-4 Resets and start-up
-=====================
-
-``rst_n`` and ``ring_rst_n`` are asynchronous, active low and synchronized
-inside the block. The chip must hold each one low for at least its minimum
-length with its clock running (interface specification, section 4.1). At
-power-up ``rst_n`` must be released no earlier than the end of the
-minimum length of ``ring_rst_n``, because the ring node's request is
-random until its own reset has acted. After that either reset can be
-pulsed alone, with the outcome of interface specification, section 4.2.
-
-After the release of ``rst_n`` the block clears its bucket banks before
-the first timestep. ``s_axis_tready`` can rise before that, and the core is
-ready when STATUS.core_ready reads 1. In mode ``shift`` both synchronizers
-are bypassed, and the reset pins drive the resets directly.
-
-5 Pins
+3 Pins
 ======
 
 The pins on each edge are given in the following table.
 
-======== ======================================================================
-Edge     Pins
-======== ======================================================================
-north    ``s_axis_*`` and ``m_axis_*``, 444 pins
+======== ===== ====================================================================
+Edge     Layer Pins
+======== ===== ====================================================================
+north    M5    ``m_axis_*`` (97 pins) then ``s_axis_*`` (347 pins), west to east,
+               at a pitch of 0.432 um from x = 7.8 um to 199.1 um
 
-west     ``ring_clk``, ``ring_rst_n``, ``ring_in_*`` and ``ring_out_*``
+west     M4    ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_rst_n``,
+               ``ring_clk``, ``ring_out_frame``, ``ring_out_data[0:7]``, at a
+               pitch of 0.96 um, below the traceback macros
 
-south    ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
-         ``scan_out[7:0]``
-======== ======================================================================
+south    M5    ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` in the middle gap
+               between the lane groups, and ``scan_in[7:0]`` and
+               ``scan_out[7:0]`` in the two gaps beside it, at a pitch of 0.48 um
+======== ===== ====================================================================
 
-The north pins follow the score layout of the network engine, in which the
-40 scores of ``s_axis_tdata`` are in destination-major order
-(specification, section 2.2). The block stores each row in pin order and
-puts it into lane order inside, so the chip needs no reordering between
-the engine and the block. The position of every pin is given by the
-delivered LEF, and the engine's pins must follow the same order.
+The north pins follow the score layout of the network engine, given in
+``flow/north_pins.txt``, in which the 40 scores of ``s_axis_tdata`` are in
+destination-major order (specification, section 2.2). The block puts each
+row into lane order inside, so the chip needs no reordering between the
+engine and the block. The LEF gives the position of every pin.
 
-6 Power
-=======
+4 Supply and routing over the block
+===================================
 
-The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block, and
-the chip mesh connects to them from above. The block routes its signals on
-M2 to M7 and its mesh on M8 and M9, and no chip signal is routed across
-it.
+``VDD`` and ``VSS`` are the block's M9 straps, given in the following
+table. They run the full height of the core.
 
-The IR-drop limit of the block (specification, section 10.4) covers the
-drop inside the block alone. The drop of the chip grid up to the M9 straps
-adds to it, and the chip must budget that share separately.
+====== ===== ========== ========== ===================================
+Net    Layer Width (um) Pitch (um) Centres (um)
+====== ===== ========== ========== ===================================
+VDD    M9    1.2        16.0       x = 14.05 + 16 k, k = 0 to 11
+VSS    M9    1.2        16.0       x = 6.05 + 16 k, k = 0 to 12
+====== ===== ========== ========== ===================================
 
-7 Register ring
+The block carries its own mesh on M8 and M9 and reaches the cell rails
+and the macros' M4 supply pins from there. The chip continues the M9
+straps at the same positions across the block, or feeds them from its
+bumps, and routes no signal over the block on any layer, because the
+block uses M2 to M7 for signals and M8 and M9 for its mesh. No halo is
+needed, because the die edge lies 2 um outside the core on every side.
+
+The static drop of the block is 2.18% on the worst rail at the power of
+the workload, read with every M9 strap as an ideal source (run 013). The
+chip's drop up to the straps adds to it, and the two together must stay
+within the 3% of the specification, section 10.4, so the block leaves the
+chip 0.82% of the supply. Power at the workload is 94.6 mW
+(estimate, with 31 mW of estimated macro power).
+
+5 Clocks
+========
+
+The block takes two clocks, given in the following table. It contains its
+own clock trees, which serve both modes.
+
+========== ========== ===================== =====================================
+Pin        Edge       Source at the chip    Relation
+========== ========== ===================== =====================================
+clk        south      core clock            1.25 ns in func, 10 ns in shift
+ring_clk   west       register ring clock   10 ns, asynchronous to clk
+========== ========== ===================== =====================================
+
+The insertion delay from each clock pin to the mean arrival at the
+registers is given in the following table (run 013, sign-off). The tree
+is the same in both modes, and so is the delay. The port budgets count
+from that arrival, so the chip must balance ``clk`` at the block against
+the network engine and the base-call consumer by that delay.
+
+========== ========== ========== ==========
+Clock      SS (ps)    TT (ps)    FF (ps)
+========== ========== ========== ==========
+clk        216.8      165.8      137.9
+ring_clk   83.8       62.7       50.5
+========== ========== ========== ==========
+
+6 Port budgets
+==============
+
+The budgets of the ports and their worst slack on the final layout are
+given in the following table (run 013, setup at the slow corner and hold
+at the fast corner, in func, from the view sessions that ``make
+check-views`` reads).
+
+=========================== ================================ ============ ============
+Ports                       Budget                           Setup (ps)   Hold (ps)
+=========================== ================================ ============ ============
+``s_axis_*`` in,            input delay 500 ps               +261.9      +13.0
+``m_axis_tready`` in
+``m_axis_*`` out,           output delay 625 ps              +247.5     +49.5
+``s_axis_tready`` out
+``ring_in_*``               input delay 4.5 ns               +4,842.9      +42.3
+``ring_out_*``              output delay 4.5 ns              +5,127.5     +87.8
+=========================== ================================ ============ ============
+
+The block is closed with a minimum external delay of zero on every port,
+and only the chip knows the real one. The stream ports and the clock
+should be timed flat at the chip, with the netlist and SPEF of the block,
+because their budgets split one ``clk`` cycle between the block and its
+neighbours.
+
+7 Resets and start-up
+=====================
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low and synchronized
+inside the block. The chip must hold each one low for at least its minimum
+length with its clock running: 8 ``clk`` cycles and 6 ``ring_clk`` cycles
+(interface specification, section 4.1). At power-up ``rst_n`` must be
+released no earlier than the end of the minimum length of ``ring_rst_n``,
+because the ring node's request is random until its own reset has acted.
+After that either reset can be pulsed alone, with the outcome of interface
+specification, section 4.2.
+
+After the release of ``rst_n`` the block clears its bucket banks in 128
+cycles before the first timestep. STATUS.core_ready reads 0 through the
+reset and the sweep, and 1 once the core is ready. In mode ``shift`` both
+synchronizers are bypassed, and the reset pins drive the resets directly.
+
+8 Register ring
 ===============
 
 The block is one node of the chip's register ring. A byte passes from
@@ -123,11 +183,11 @@ The block is one node of the chip's register ring. A byte passes from
 advances one node per ``ring_clk`` cycle. A node takes the frame whose
 byte 0 is zero on arrival, and every node, the addressed one included,
 forwards byte 0 less one. A frame sent with hop count H therefore reaches
-the node H hops downstream of the first node that receives it, and H = 0
-addresses that first node. After a full turn of N nodes, byte 0 returns to
-the ring master as H - N modulo 256, which lets the master check the node
-count. IDENT (0x02) read at a position gives the ``BEAM_WIDTH`` and
-``D_MAX`` of the slice there.
+the node H hops downstream of the first node that receives it. After a
+full turn of N nodes, byte 0 returns to the ring master as H - N modulo
+256, which lets the master check the node count. IDENT (0x02) gives the
+``BEAM_WIDTH`` and ``D_MAX`` of the slice at that position, and DEPTH
+(0x10) sets the traceback depth.
 
 A core register access is refused with response 00 while another is in
 progress, and must be repeated once STATUS.busy reads 0. To reconfigure
@@ -135,54 +195,30 @@ after a core reset, software should clear EVENTS.reset_seen first, then
 write DEPTH, and then read EVENTS again. A reset that falls between the
 clear and the check then shows as reset_seen = 1 rather than being lost.
 
-8 Scan
-======
+9 Throughput by beam width
+==========================
+
+The cycles per timestep and the largest depth at each beam width are given
+in the following table (``make widths`` and the sign-off bench, W = 32).
+The budget is 2.5 W cycles, and the chip's slice count follows from the
+figure at the width that it builds.
+
+===== ======= ================== ======================= ==========
+W     D_MAX   Workload (cycles)  Forced at D_MAX (cycles) Budget
+===== ======= ================== ======================= ==========
+24    52      42.03              53.48                   60
+32    72      51.88              65.96                   80
+36    41      68.95              83.80                   90
+40    46      77.95              91.47                   100
+===== ======= ================== ======================= ==========
+
+10 Scan
+=======
 
 Eight chains are brought out on ``scan_in[7:0]`` and ``scan_out[7:0]``.
 Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``ring_clk``, and each
 must join a chip chain of the same clock. In mode ``shift``, ``scan_en``
-and ``test_mode`` are 1 and the scan ports have the budgets of interface
-specification, section 5. ``scan_en`` is timed on ``clk`` and fans out to
-every scan flop and clock gate, while ``test_mode`` must be static.
-
-9 Timing at the chip top
-========================
-
-The paths in the following table must be timed flat, with the netlist and
-SPEF of the block read into the chip run, rather than on the Liberty view
-alone.
-
-======================================== ========================================================
-Path                                     Reason
-======================================== ========================================================
-``s_axis_*`` in, ``s_axis_tready`` out   the port budgets split one ``clk`` cycle between the
-                                         block and the adjacent network engine
-
-``m_axis_*`` out, ``m_axis_tready`` in   ``m_axis_tready`` drives the load enable of the output
-                                         buffer without a capture flop, so its path inside the
-                                         block is longer than that of other inputs
-
-``clk`` into the block                   the port budgets count from the mean arrival of ``clk``
-                                         at the block's registers, which the chip tree must
-                                         balance against the neighbours
-
-hold at the stream ports                 the block is closed with a minimum external delay of
-                                         zero, and only the chip knows the real one
-======================================== ========================================================
-
-The ring ports have wide budgets on a slow clock and can be timed on the
-Liberty view. The crossings between ``clk`` and ``ring_clk`` lie inside
-the block, and the chip adds none.
-
-10 Status
-=========
-
-The views of section 2 are built by ``make signoff`` (``make views`` for
-the views alone). The layout of run 010 passes the whole sign-off in both
-modes at the slow, typical and fast corners (runs/010_fitted_rc.rst). Its
-clock reaches the registers at a mean of 187 ps at the slow corner and
-114 ps at the fast corner, with 17 ps of skew. The eight scan chains hold
-seven chains of about 1,160 flops on ``clk`` and one of 87 flops on
-``ring_clk``. The block's static drop of 2.19% is read with every M9
-supply pin as an ideal source, so the chip's own drop to those pins adds
-to it, within the specification's 3% shared between the levels.
+and ``test_mode`` are 1 and the scan ports have budgets of 2 ns (interface
+specification, section 5). ``scan_en`` is timed on ``clk`` and fans out to
+every scan flop and clock gate through its own buffer tree, while
+``test_mode`` must be static.

@@ -677,16 +677,15 @@ north-west                 the two traceback macros, top-aligned under the    lo
 north-east                 the three posterior macros, top-aligned under the  R0, pins facing west
                            score pins
 
-centre                     the sorter, with the expander and previous list
-                           north of it and the merge queues between the
-                           expander and the lanes
+centre                     the sorter and the expander, mixed, with the
+                           merge queues between them and the lanes
 
 south, middle              four lane groups, each a set A bank and a set B    set A MY, set B R0, pins
                            bank on either side of a channel that holds the    facing the channel
                            lane's pipeline
 
-west                       the ring node and the ring pins, below the
-                           traceback macros
+west                       the ring pins, below the traceback macros, with
+                           the ring node in the upper traceback channel
 
 south, between lane groups ``clk``, ``rst_n`` and the test pins
 ========================== ================================================== ==========================
@@ -847,9 +846,9 @@ every layout run is recorded in runs/.
 
 The RTL was frozen at commit 40b8d5d. The areas and the outline that
 follow from it are given in the following table. The synthesized figures
-come from the synthesis of run 010 and the routed ones from its sign-off
-run (runs/010_fitted_rc.rst). Figures that rest on the macros' typical
-views are estimates.
+come from the synthesis of run 010, and the routed ones from the sign-off
+runs of run 010 and of the final layout, run 013. Figures that rest on
+the macros' typical views are estimates.
 
 ====================================== =========================
 Figure                                 Value
@@ -861,12 +860,16 @@ core at 52% of the synthesized area    29,046 um2
 1.4:1 core of that area                201.7 um x 144.0 um
 core as built, snapped to rows         202.9 um x 144.7 um
 die as built                           206.9 um x 148.9 um
-routed standard-cell area              7,177 um2
-routed utilization                     56.0%
-placed instances after routing         48,915
+routed standard-cell area, run 010     7,177 um2
+routed utilization, run 010            56.0%
+placed instances after routing, 010    48,915
+routed standard-cell area, run 013     7,655 um2
+routed utilization, run 013            58.2%
+placed instances after routing, 013    55,132
 ====================================== =========================
 
-The routed count lies inside the plan's allowance for the tree, repair
-and hold buffers, and 2% below its aim of 50,000, so ``BEAM_WIDTH`` stays
-at 32. After the freeze an RTL change needs a reason from a report, a
+The routed count of run 010 lay 2% below the aim of 50,000, so
+``BEAM_WIDTH`` stays at 32. The data slew limit and repairs that keep the
+placement's sizes raised it to 10.3% above the aim in run 013, from the
+same netlist. After the freeze an RTL change needs a reason from a report, a
 review finding or a failing test.

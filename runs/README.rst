@@ -29,16 +29,27 @@ Run   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2) Ins
 011B2 global route +32.1 GR  0         n/a       2 edges    n/a   n/a        not counted 6dd8a45
 011A3 global route +20.1 GR  0         n/a       2 edges    n/a   n/a        not counted 6dd8a45
 011B3 global route +19.6 GR  0         n/a       0          n/a   n/a        not counted 6dd8a45
+012A1 ECO          +78.2     0         +10.4     1 edge     0     n/a        not counted 80cfe3f
+012B1 ECO          +109.7    0         +11.1     8 edges    0     n/a        not counted 80cfe3f
+012A2 ECO          +91.9     0         +9.4      0          0     n/a        not counted 80cfe3f
+012B2 ECO          +126.8    0         +9.2      2 edges    0     n/a        not counted 80cfe3f
+012A3 ECO          +81.5     0         +9.7      1 edge     0     n/a        not counted 80cfe3f
+013   sign-off     +123.3    0         +11.0     0          0     16,925     55,132      85a4147
 ===== ============ ========= ========= ========= ========== ===== ========== =========== =======
 
 Runs 001 to 010 were built from the work tree that the commit named then
 recorded, and run 010 was built again from a clean checkout of commit
 0db7934 with the same sign-off figures. The trials of run 011 ran the
-flow of the commit named with the floorplan variants of their record.
+flow of the commit named with the floorplan variants of their record, and
+the trials of run 012 took them through the ECO with the flow's own
+extraction, so their setup and hold are not sign-off figures. Run 013 was
+built from a clean checkout of commit 85a4147 and signed off at commit
+5130039 on the same build.
+
 Area is the placed cell and macro area. Instances are standard cells
 without fill, decap and tap cells, plus the 13 macros. Rows that reached
 sign-off give the sign-off command's figures; run 005's DRC count is the
 deck's, the others the router's. Overflow at global route is given as
 the count of edges used above their adjusted capacity where tracks were
-still free. Run 010 is the signed-off layout, and ``signoff.csv`` holds
-its figures.
+still free. Run 013 is the signed-off layout of release 1.0, and
+``signoff.csv`` holds its figures.

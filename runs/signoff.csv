@@ -2,17 +2,17 @@ name,figure,value
 bsd_slice,bench_beam_width,32
 bsd_slice,bench_cycles_per_timestep,51.88
 bsd_slice,bench_forced_cycles_per_timestep,65.96
-bsd_slice,cell_area_um2,7176.54
+bsd_slice,cell_area_um2,7655.26
 bsd_slice,core_area_um2,29360.5
 bsd_slice,cycles_per_beam,1.62125
 bsd_slice,die_area_um2,30814.9
 bsd_slice,excepted_endpoints,15704
 bsd_slice,exceptions,10
-bsd_slice,hold_slack_ns,0.010786
+bsd_slice,hold_slack_ns,0.011024
 bsd_slice,max_delays_ns,11.25
 bsd_slice,period_ns,1.25
-bsd_slice,power_mw,93.9271
-bsd_slice,setup_slack_ns,0.055716
+bsd_slice,power_mw,94.6147
+bsd_slice,setup_slack_ns,0.123288
 bsd_slice,synth_cells,41630
 bsd_slice,timed_endpoints,35541
-bsd_slice,wire_length_um,413913
+bsd_slice,wire_length_um,414888
