@@ -36,12 +36,13 @@ View                     Content                                   Serves
 ``bsd_slice_fast.lib``   timing model at the fast corner, func     chip hold
 ``bsd_slice.v``          routed netlist, scan chains stitched      chip netlist, flat timing,
                                                                    gate-level simulation
-``bsd_slice_SS.spef``,   parasitics of the routed block, for each  flat timing at the chip top
-``_TT``, ``_FF``         extraction corner of sign-off
-``bsd_slice_func.sdc``,  the block's constraints for each mode     flat timing, block reruns
-``bsd_slice_shift.sdc``
-``bsd_slice.def``,       routed database as DEF and as the layout  ECOs and re-extraction
-``bsd_slice.odb``        tool's database
+``bsd_slice_*.spef``     parasitics of the routed block, one file  flat timing at the chip top
+                         for each extraction corner of sign-off,
+                         SS, TT and FF
+``bsd_slice_*.sdc``      the block's constraints, one file for     flat timing, block reruns
+                         each mode, func and shift
+``bsd_slice.def``        routed database as DEF                    ECOs and re-extraction
+``bsd_slice.odb``        routed database of the layout tool        ECOs in the layout tool
 ======================== ========================================= ==============================
 
 The kit has one set of extraction rules, so the three SPEF files hold the
@@ -141,16 +142,14 @@ given in the following table (run 013, setup at the slow corner and hold
 at the fast corner, in func, from the view sessions that ``make
 check-views`` reads).
 
-=========================== ================================ ============ ============
-Ports                       Budget                           Setup (ps)   Hold (ps)
-=========================== ================================ ============ ============
-``s_axis_*`` in,            input delay 500 ps               +261.9      +13.0
-``m_axis_tready`` in
-``m_axis_*`` out,           output delay 625 ps              +247.5     +49.5
-``s_axis_tready`` out
-``ring_in_*``               input delay 4.5 ns               +4,842.9      +42.3
-``ring_out_*``              output delay 4.5 ns              +5,127.5     +87.8
-=========================== ================================ ============ ============
+======================================= ==================== ============ ============
+Ports                                   Budget               Setup (ps)   Hold (ps)
+======================================= ==================== ============ ============
+``s_axis_*`` and ``m_axis_tready`` in   input delay 500 ps   +261.9       +13.0
+``m_axis_*`` and ``s_axis_tready`` out  output delay 625 ps  +247.5       +49.5
+``ring_in_*``                           input delay 4.5 ns   +4,842.9     +42.3
+``ring_out_*``                          output delay 4.5 ns  +5,127.5     +87.8
+======================================= ==================== ============ ============
 
 The block is closed with a minimum external delay of zero on every port,
 and only the chip knows the real one. The stream ports and the clock
@@ -203,14 +202,14 @@ in the following table (``make widths`` and the sign-off bench, W = 32).
 The budget is 2.5 W cycles, and the chip's slice count follows from the
 figure at the width that it builds.
 
-===== ======= ================== ======================= ==========
+===== ======= ================== ======================== ==========
 W     D_MAX   Workload (cycles)  Forced at D_MAX (cycles) Budget
-===== ======= ================== ======================= ==========
-24    52      42.03              53.48                   60
-32    72      51.88              65.96                   80
-36    41      68.95              83.80                   90
-40    46      77.95              91.47                   100
-===== ======= ================== ======================= ==========
+===== ======= ================== ======================== ==========
+24    52      42.03              53.48                    60
+32    72      51.88              65.96                    80
+36    41      68.95              83.80                    90
+40    46      77.95              91.47                    100
+===== ======= ================== ======================== ==========
 
 10 Scan
 =======
