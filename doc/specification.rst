@@ -720,6 +720,20 @@ top budgets the drop up to the block's supply pins separately.
 LVT is the main threshold voltage. SLVT cells are limited to 28% of the
 cells, and RVT cells can be used without limit.
 
+10.6 Data transitions
+---------------------
+
+The constraints of both modes limit every data pin to a transition of
+160 ps. The cell tables are characterized from 5 ps to 320 ps, and 160 ps
+is their last point but one, so that no data pin is timed near the end of
+a table. It is 13% of the functional period, and the same limit serves
+shift, whose data paths are the same cells. Clock pins stay under the
+tree's own limit of 60 ps at the slow corner. On the layout of run 010,
+built without the limit, 589 pins exceeded it at the slow corner, up to
+368 ps. The repair of global placement then added 673 um2 of cells
+(10.1%) against 352 um2 (5.3%) before, and the final layout of run 013
+has no pin over the limit at any corner.
+
 11 Sizes and margins
 ====================
 
