@@ -152,9 +152,21 @@ Reg   Name      Domain Reset   Content
                                returns the value held
 0x11  EVENTS    core   1       [0] reset_seen, set by every core reset,
                                cleared by writing 1
+0x12  TIMESTEPS core   0       [15:0] count of finished timesteps, cleared
+                               by writing any value (new in release 1.1)
 ===== ========= ====== ======= ===============================================
 
-Other addresses are errors. Unused bits read 0.
+Other addresses are errors. Unused bits read 0. Release 1.0 has no
+TIMESTEPS and answers a write or read of 0x12 with response 10.
+
+A timestep is finished in the cycle of its handover, in which the
+traceback writes the timestep's row (``row_write``). TIMESTEPS counts the
+timesteps finished since the last core reset or the last write to it, and
+wraps from 65,535 to 0. A timestep that finishes in the cycle in which a
+clearing write is performed is counted before the write, so the register
+holds 0 after that write. A read returns the count held in the cycle in
+which the core performs the access. Timesteps still in the posterior
+queue or in progress are not yet counted.
 
 3.3 STATUS
 ----------
@@ -221,12 +233,13 @@ resets directly.
 
 A core reset alone empties the posterior queue, the timestep in flight,
 the traceback history, the reversal buffer and the output buffer, returns
-DEPTH to D_MAX and sets EVENTS.reset_seen. Beats in the queue and bases
-not yet sent are lost. After release the start-up sweep runs for 128
-cycles. ``s_axis_tready`` may rise before the sweep ends.
+DEPTH to D_MAX, sets EVENTS.reset_seen and clears TIMESTEPS. Beats in the
+queue and bases not yet sent are lost. After release the start-up sweep
+runs for 128 cycles. ``s_axis_tready`` may rise before the sweep ends.
 
 A ring reset alone clears the frame logic, READBACK, STATUS.readback_valid
-and the request. The core keeps decoding and keeps its registers.
+and the request. The core keeps decoding and keeps its registers, and
+TIMESTEPS goes on counting.
 
 4.2 Requests that meet a reset
 ------------------------------
@@ -261,6 +274,16 @@ both resets             the ring node acts on ring frames for up to three
                         A write taken in that window can therefore reach
                         the core after its reset and be performed.
                         Otherwise every register takes its reset value.
+ring reset, TIMESTEPS   the count is unchanged, because a read has no
+read in any phase       effect in the core. The result is lost: READBACK
+                        is 0 and STATUS.readback_valid is 0 until a later
+                        read completes.
+core reset, TIMESTEPS   the count returns to 0. If the ring saw the
+read                    acknowledge before the reset, READBACK holds the
+                        count of the cycle in which the core performed the
+                        read. Otherwise the request is acknowledged after
+                        release without being performed, and READBACK
+                        is 0.
 ======================= ====================================================
 
 4.3 Ports in reset

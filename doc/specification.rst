@@ -299,7 +299,8 @@ bsd_sorter          presort of four updates, one-cycle merge into the list
 bsd_traceback       row write, walk, reversal buffer, packer, two-entry
                     output buffer
 bsd_ring_node       ring frames, ring registers, four-phase transfer to the
-                    core registers DEPTH and EVENTS
+                    core registers DEPTH and EVENTS, and from release 1.1
+                    the timestep counter TIMESTEPS
 bsd_sram_sp_256x128 wrapper of fakeram_256x128
 bsd_sram_2p_128x64  wrapper of fakeregfile_128x64
 bsd_clock_gate      wrapper of the kit's integrated clock gate
@@ -534,12 +535,19 @@ Signal                                   Direction  Scheme
 ======================================== ========== ==========================================
 transfer request                         to clk     ``bsd_sync_2ff``, four-phase
 transfer acknowledge                     to ring    ``bsd_sync_2ff``, four-phase
-transfer address, write data, direction  to clk     held from the request until the
-                                                    acknowledge is seen
+transfer register select, write data,    to clk     held from the request until the
+direction                                           acknowledge is seen
 core read data                           to ring    held while the acknowledge is high
 STATUS bits 2 to 5                       to ring    levels through ``bsd_sync_2ff``
 ``rst_n``, ``ring_rst_n``                inward     ``bsd_reset_sync`` of the receiving domain
 ======================================== ========== ==========================================
+
+The held register select is one bit in release 1.0
+(``transfer_events_q``) and two bits from release 1.1
+(``transfer_events_q`` and ``transfer_timesteps_q``), so the held data
+that crosses to ``clk`` is one bit wider in release 1.1. The timestep
+count itself stays in the ``clk`` domain and crosses only as core read
+data.
 
 No crossing is timed as a synchronous path. The delay of every crossing
 path is bounded to one ``clk`` period in both directions and has no hold
