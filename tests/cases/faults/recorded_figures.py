@@ -6,7 +6,8 @@ import csv
 import json
 import sys
 
-record, target, design = sys.argv[1], sys.argv[2], "bsd_slice"
+record, target = sys.argv[1], sys.argv[2]
+design = sys.argv[3] if len(sys.argv) > 3 else "bsd_slice"
 
 # The targets check reads the bench figures from a sign-off report. A
 # planted copy has no report of its own run, so the committed record of
