@@ -15,6 +15,11 @@ source $::env(ECO_DIFFERENCE)
 
 proc eco_log {text} { puts "eco: $text" }
 
+# The database keeps the brackets of a flat name escaped, as the netlist
+# reader leaves them, so that they read as part of the name, not as a bus
+# index, in the netlist and parasitics that it writes.
+proc db_name {name} { string map {[ \\[ ] \\]} $name }
+
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
@@ -71,7 +76,7 @@ global_route -start_incremental
 # =====================================================================
 
 proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
+    set inst [[ord::get_db_block] findInst [db_name $name]]
     if {$inst eq "NULL"} { error "eco: no cell $name in the layout" }
     return $inst
 }
@@ -90,7 +95,7 @@ proc reference_net {reference} {
     lassign $reference kind name pin
     switch -- $kind {
         net {
-            set net [$block findNet $name]
+            set net [$block findNet [db_name $name]]
             if {$net eq "NULL"} { error "eco: new net $name not created" }
             return $net
         }
@@ -127,8 +132,8 @@ proc reference_net {reference} {
 set new_cells {}
 set new_flops {}
 foreach name $eco_nets {
-    if {[$block findNet $name] ne "NULL"} { error "eco: net $name exists already" }
-    odb::dbNet_create $block $name
+    if {[$block findNet [db_name $name]] ne "NULL"} { error "eco: net $name exists already" }
+    odb::dbNet_create $block [db_name $name]
 }
 
 # A plain flop of the synthesis becomes the scan flop of the same drive
@@ -139,7 +144,7 @@ foreach entry $eco_registers {
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
         error "eco: register $name is a $master"
     }
-    set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+    set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] [db_name $name]]
     foreach {pin reference} $connections {
         [find_iterm $flop $pin] connect [reference_net $reference]
     }
@@ -149,7 +154,7 @@ foreach entry $eco_registers {
 
 foreach entry $eco_cells {
     lassign $entry name master connections
-    set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+    set cell [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
     if {$cell eq "NULL"} { error "eco: cannot create $name of $master" }
     foreach {pin reference} $connections {
         [find_iterm $cell $pin] connect [reference_net $reference]
