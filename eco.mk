@@ -46,7 +46,7 @@ $(ECO_STAMPS)/synth: $(ECO_BUILD)/design.json $(PLATFORM) FORCE
 	$(call eco_stamp,synth,$(ECO_SOURCE_RTL) constraints/* tools/synth.tcl $(PLATFORM),$(BEAM_WIDTH) $(SYNTH_LIBS))
 
 $(ECO_STAMPS)/difference: $(ECO_NETLIST) FORCE
-	$(call eco_stamp,difference,$(NETLIST) $(ECO_NETLIST) scripts/eco_difference.py,$(ECO_CELL_LIBS))
+	$(call eco_stamp,difference,$(NETLIST) $(ECO_NETLIST) $(basename $(ECO_START)).v scripts/eco_difference.py,$(ECO_CELL_LIBS))
 
 $(ECO_STAMPS)/layout: $(ECO_DIFFERENCE).tcl FORCE
 	$(call eco_stamp,layout,$(ECO_START) $(ECO_START_SDC) $(ECO_DIFFERENCE).tcl flow/eco_timesteps.tcl \
@@ -114,6 +114,7 @@ $(ECO_DIFFERENCE).tcl: $(ECO_STAMPS)/difference
 	rm -rf $(ECO_BUILD)/proofs && mkdir -p $(ECO_BUILD)/proofs
 	python3 scripts/eco_difference.py --release $(NETLIST) --patched $(ECO_NETLIST) --liberty $(ECO_CELL_LIBS) \
 	  --proofs $(ECO_BUILD)/proofs/list.txt --jobs 4 --timeout 10 --changed-units $(ECO_CHANGED_UNITS) \
+	  --layout-netlist $(basename $(ECO_START)).v \
 	  --summary $(ECO_DIFFERENCE).txt --estimate $(ECO_BUILD)/estimate.txt --layout $@ \
 	  > $(ECO_DIFFERENCE).log 2>&1 || { cat $(ECO_DIFFERENCE).log; exit 1; }
 	@cat $(ECO_BUILD)/estimate.txt
@@ -244,5 +245,19 @@ signoff-1.1: eco eco-timesteps eco-picture eco-views eco-check-views-faults
 # testbench's short runs on the patched RTL.
 ci-timesteps: $(ECO_BUILD)/design.json
 	signoff run signoff/$(DESIGN)_$(ECO_VARIANT).toml --only lock,design,bench -j 4 --out $(ECO_BUILD)/ci
+
+
+# =====================================================================
+# Beam widths of the patched copy
+# =====================================================================
+
+# The release's widths runs, made in the patched copy with the project's
+# make files, which the copy's rules find by the include and vpath
+# searches, into a folder of their own.
+.PHONY: eco-widths
+eco-widths: $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -I $(PROJECT_DIR) -f $(PROJECT_DIR)/Makefile --eval 'vpath %.mk $(PROJECT_DIR)' \
+	  PROJECT_DIR=$(PROJECT_DIR) VERIF_BUILD=$(ECO_BUILD)/widths \
+	  CHECK_PENDING="$(subst signoff/pending,$(PROJECT_DIR)/signoff/pending,$(CHECK_PENDING))" widths
 
 include eco_verif.mk

@@ -88,7 +88,8 @@ proc find_iterm {inst pin} {
 }
 
 # A net that an existing pin drives, or a new one, from a reference of
-# the difference. Constants come from tie cells of their own.
+# the difference: a new net, a register's, macro's or gate's output, an
+# input port or a constant, which comes from a tie cell of its own.
 set ties 0
 proc reference_net {reference} {
     global block db ties new_cells
@@ -99,6 +100,11 @@ proc reference_net {reference} {
             if {$net eq "NULL"} { error "eco: new net $name not created" }
             return $net
         }
+        pin {
+            set iterm [find_iterm [find_inst $name] $pin]
+            if {[$iterm getNet] eq "NULL"} { error "eco: $name/$pin drives no net" }
+            return [$iterm getNet]
+        }
         reg - macro {
             set net [[find_iterm [find_inst $name] $pin] getNet]
             if {$net eq "NULL"} {
@@ -108,9 +114,18 @@ proc reference_net {reference} {
             return $net
         }
         port {
+            # Logic reads an input port behind the port's own buffer.
             set port [$block findBTerm $name]
             if {$port eq "NULL"} { error "eco: no port $name" }
-            return [$port getNet]
+            foreach iterm [[$port getNet] getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal]} { return [$output getNet] }
+                    }
+                }
+            }
+            error "eco: input port $name has no buffer"
         }
         const {
             set master [$db findMaster [expr {$name ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]]
@@ -391,13 +406,60 @@ foreach entry $new_flops {
 foreach line $chain_log { eco_log "scan and clock: $line" }
 
 # =====================================================================
+# Slew and load of the new nets
+# =====================================================================
+
+# The new logic may load an existing net beyond its slew limit, or drive
+# a far load from a small cell. The design repair sees only the nets that
+# touch a new cell; the rest, and every start cell, are held.
+proc touches_new {net} {
+    global new_names
+    foreach iterm [$net getITerms] {
+        if {[dict exists $new_names [[$iterm getInst] getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc hold_start {hold} {
+    global block new_names
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_names [$inst getName]]} { $inst setDoNotTouch $hold }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {!$hold} {
+            $net setDoNotTouch 0
+        } elseif {![touches_new $net]} {
+            $net setDoNotTouch 1
+        }
+    }
+}
+
+proc collect_new_cells {} {
+    global block start_cells new_names new_cells
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_cells [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
+            dict set new_names [$inst getName] 1
+            lappend new_cells $inst
+        }
+    }
+}
+
+estimate_parasitics -placement
+hold_start 1
+repair_design -verbose
+hold_start 0
+collect_new_cells
+place_new_cells
+
+# =====================================================================
 # Timing of the new logic
 # =====================================================================
 
 # Paths into and out of the new registers and into the reconnected pins,
 # on placement estimates for the new nets. Repair runs only where they
-# miss, with the start cells held, so that it buffers or sizes the new
-# logic alone.
+# miss, with the start cells and untouched nets held, so that it buffers
+# or sizes the new logic alone.
 estimate_parasitics -placement
 foreach {scene corner} $::env(ECO_SPEF_CORNERS) {
     read_spef -corner $scene $::env(ECO_SPEF_DIR)/$corner.spef
@@ -436,22 +498,11 @@ report_worst_slack -min
 set repair [expr {[dict get $worst max] < $::env(ECO_SETUP_MARGIN) * 1e-12 || \
                   [dict get $worst min] < $::env(ECO_HOLD_MARGIN) * 1e-12}]
 if {$repair} {
-    foreach inst [$block getInsts] {
-        if {![dict exists $new_names [$inst getName]]} { $inst setDoNotTouch 1 }
-    }
+    hold_start 1
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,buffer -verbose
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-    foreach inst [$block getInsts] {
-        if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
-    }
-
-    # Repair cells are new cells too.
-    foreach inst [$block getInsts] {
-        if {![dict exists $start_cells [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
-            dict set new_names [$inst getName] 1
-            lappend new_cells $inst
-        }
-    }
+    hold_start 0
+    collect_new_cells
     place_new_cells
     estimate_parasitics -placement
     foreach {scene corner} $::env(ECO_SPEF_CORNERS) {

@@ -17,6 +17,7 @@ MASK = (1 << PATTERNS) - 1
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 TIES = {"TIELOx1_ASAP7_75t_L": 0, "TIEHIx1_ASAP7_75t_L": 1}
 DRIVE = re.compile(r"x\d+(p\d+)?_ASAP7_75t_\w+$")
+DRIVE_NUMBER = re.compile(r"x(\d+(?:p\d+)?)_ASAP7_75t_\w+$")
 
 
 def parse_arguments():
@@ -32,6 +33,8 @@ def parse_arguments():
     parser.add_argument("--proofs", required=True, help="list of the SMT-LIB files of the proofs")
     parser.add_argument("--jobs", type=int, default=4, help="solver processes side by side")
     parser.add_argument("--timeout", type=int, default=10, help="seconds for each proof")
+    parser.add_argument("--layout-netlist", required=True,
+                        help="netlist of the start layout; only gates that it holds are reused")
     parser.add_argument("--changed-units", nargs="*", default=None,
                         help="instances whose RTL the patch changes; other units' registers are not proved")
     return parser.parse_args()
@@ -277,8 +280,9 @@ class Cones:
         shape = self.structure[net]
         return shape if isinstance(shape, int) else ("leaf",) + shape
 
-    def cells_of(self, net):
-        """The logic cells of a net's cone, up to the leaves."""
+    def cells_of(self, net, stop=None):
+        """The logic cells of a net's cone, up to the leaves, or up to the
+        nets for which stop gives true."""
         cells, stack, seen = set(), [net], set()
         while stack:
             current = stack.pop()
@@ -286,6 +290,8 @@ class Cones:
                 continue
             seen.add(current)
             if self.netlist.leaf(current) is not None:
+                continue
+            if stop is not None and stop(current):
                 continue
             name, pin = self.netlist.driver[current]
             cells.add(name)
@@ -472,11 +478,40 @@ def main():
     changed = sorted(changed + changed_rare)
 
     # New cone cells, and old cone cells that no unchanged point still reads
+    # A net of the new cones whose function an existing net already has,
+    # over the same leaves, is taken from that net rather than built
+    # again: the layout then reads the release's driver, such as the
+    # buffered core reset. Constants and buffered copies aside, the first
+    # driver of the highest drive serves. A match that the patterns got
+    # wrong would show in the equivalence of the final netlist with the
+    # patched synthesis.
+    with open(arguments.layout_netlist) as file:
+        placed = {unescape(name) for _, name, _ in INSTANCE.findall(file.read())}
+    release_by_value = {}
+    for net, (name, pin) in sorted(release.driver.items()):
+        if release.leaf(net) is not None or release.kind(name) != "logic" or name not in placed:
+            continue
+        value = release_cones.evaluate(net)
+        if value in (0, MASK):
+            continue
+        drive = DRIVE_NUMBER.search(release.cells[name][0])
+        strength = float(drive.group(1).replace("p", ".")) if drive else 0.0
+        if value not in release_by_value or strength > release_by_value[value][0]:
+            release_by_value[value] = (strength, name, pin)
+    matched = {}
+
+    def reuse(net):
+        value = patched_cones.evaluate(net)
+        if value in release_by_value:
+            matched[net] = release_by_value[value][1:]
+            return True
+        return False
+
     target = changed + new
     added = set()
     for point in target:
         patched_cones.evaluate(patched_points[point])
-        added |= patched_cones.cells_of(patched_points[point])
+        added |= patched_cones.cells_of(patched_points[point], reuse)
     kept_points = [p for p in release_points if p not in set(changed) | set(removed)]
     still_read = set()
     for point in kept_points:
@@ -495,7 +530,7 @@ def main():
     inner_nets = {}
     for name in sorted(added):
         for pin, net in patched.cells[name][1].items():
-            if patched.leaf(net) is None and net not in inner_nets:
+            if patched.leaf(net) is None and net not in matched and net not in inner_nets:
                 inner_nets[net] = f"{arguments.prefix}_net_{len(inner_nets)}"
     new_register_nets = {}
     for register in registers_new:
@@ -506,6 +541,8 @@ def main():
                 new_register_nets[net] = f"{base}_n[{bit}" if bit else f"{base}_n"
 
     def reference(net):
+        if net in matched:
+            return f"pin {{{matched[net][0]}}} {matched[net][1]}"
         if net in new_register_nets:
             return f"net {{{new_register_nets[net]}}}"
         if net in inner_nets:
@@ -525,6 +562,12 @@ def main():
         for pin, net in patched.cells[name][1].items():
             if patched.leaf(net) is not None:
                 leaf_nets.add(patched.leaf(net))
+            elif net in matched:
+                leaf_nets.add(("net",) + matched[net])
+    for entry in registers_new:
+        for pin, net in patched.cells[patched.registers[entry]][1].items():
+            if net in matched:
+                leaf_nets.add(("net",) + matched[net])
     rerouted_low = nets_new + len(leaf_nets) + len(registers_changed)
     rerouted_high = 2 * rerouted_low + 3 * flops
     added_low = gates + flops
@@ -595,6 +638,7 @@ def main():
         f"{'Gates to remove':<34}{len(dropped):>6}",
         f"{'New nets':<34}{nets_new:>6}",
         f"{'Existing nets gaining loads':<34}{len(leaf_nets):>6}",
+        f"{'  of them inner nets reused':<34}{len({m for m in matched.values()}):>6}",
         "",
         "New registers:",
     ] + [f"  {r}" for r in registers_new] + ["", "Changed registers:"] + \
@@ -619,7 +663,7 @@ def main():
         file.write("twice as many for timing repair, hold buffers and ties. Rerouted nets are\n")
         file.write("the new nets, the existing nets that gain loads and the changed registers'\n")
         file.write("inputs, doubled for repair and for clock and scan nets of the new flops.\n")
-    print("\n".join(lines[:19]))
+    print("\n".join(lines[:21]))
     return 0
 
 

@@ -29,22 +29,19 @@ gds   = "$flow/results/asap7/bsd_slice/timesteps/6_final.gds"
 [frozen]
 start  = "$flow/results/asap7/bsd_slice/eco/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO on the routed release layout: new cells in free sites, no start cell moved; the 89 gates under except drove only the old next state of the changed ring node registers, and the ECO stage removes them as dead (build/eco/lists/removed.txt)"
+reason = "a functional ECO on the routed release layout: new cells in free sites, no start cell moved; the 66 gates under except drove only the old next state of the changed ring node registers, and the ECO stage removes them as dead (build/eco/lists/removed.txt)"
 # Written from build/eco/lists/removed.txt, the ECO stage's list of the
 # dead gates that it removed.
-except = ["_044589_", "_044590_", "_044608_", "_044609_", "_044610_", "_044611_", "_044612_",
-          "_044613_", "_044614_", "_044724_", "_044725_", "_044726_", "_044727_", "_044729_",
-          "_044731_", "_044733_", "_044735_", "_044737_", "_044739_", "_044740_", "_044741_",
-          "_044742_", "_044743_", "_044744_", "_044745_", "_044746_", "_044747_", "_044748_",
-          "_044751_", "_044752_", "_044753_", "_044754_", "_044755_", "_044756_", "_044757_",
-          "_044758_", "_044759_", "_044760_", "_044762_", "_044763_", "_044764_", "_044766_",
-          "_044768_", "_044769_", "_044770_", "_044772_", "_044774_", "_044775_", "_044776_",
-          "_076142_", "_076143_", "rebuffer10591", "rebuffer12533", "rebuffer12626", "rebuffer1629", "rebuffer1630",
-          "rebuffer1631", "rebuffer1633", "rebuffer1659", "rebuffer1660", "rebuffer1661", "rebuffer1662", "rebuffer1663",
-          "rebuffer1664", "rebuffer1665", "rebuffer1666", "rebuffer1675", "rebuffer1678", "rebuffer1679", "rebuffer1680",
-          "rebuffer1681", "rebuffer1683", "rebuffer1686", "rebuffer1823", "rebuffer1898", "rebuffer1954", "rebuffer1959",
-          "rebuffer1961", "rebuffer1963", "rebuffer2040", "rebuffer2041", "rebuffer2042", "rebuffer4133", "rebuffer4136",
-          "rebuffer4294", "rebuffer4295", "rebuffer5123", "rebuffer5901", "rebuffer6060"]
+except = ["_044726_", "_044727_", "_044729_", "_044731_", "_044733_", "_044735_", "_044737_",
+          "_044739_", "_044740_", "_044741_", "_044742_", "_044743_", "_044744_", "_044745_",
+          "_044746_", "_044747_", "_044748_", "_044751_", "_044757_", "_044760_", "_044762_",
+          "_044763_", "_044764_", "_044766_", "_044768_", "_044769_", "_044770_", "_044772_",
+          "_044774_", "_044775_", "_044776_", "rebuffer10591", "rebuffer1629", "rebuffer1630", "rebuffer1631",
+          "rebuffer1633", "rebuffer1659", "rebuffer1660", "rebuffer1661", "rebuffer1662", "rebuffer1663", "rebuffer1664",
+          "rebuffer1665", "rebuffer1666", "rebuffer1675", "rebuffer1678", "rebuffer1679", "rebuffer1680", "rebuffer1681",
+          "rebuffer1683", "rebuffer1686", "rebuffer1823", "rebuffer1898", "rebuffer1954", "rebuffer1959", "rebuffer1961",
+          "rebuffer1963", "rebuffer2040", "rebuffer2041", "rebuffer2042", "rebuffer4133", "rebuffer4136", "rebuffer4294",
+          "rebuffer4295", "rebuffer5123", "rebuffer5901"]
 
 # ---------------------------------------------------------------- modes
 
@@ -161,15 +158,15 @@ reason = "held by the core from the acknowledge, read by the ring only on the sy
 # ---------------------------------------------------------------- goals
 
 # The ECO's own figures, bounded before the layout run by the estimate
-# that make eco-difference writes from the synthesized difference: 227
+# that make eco-difference writes from the synthesized difference: 119
 # gates and 18 flops, up to twice as many with repair and ties; the new
 # nets, the existing nets that gain loads and the changed registers'
 # inputs, up to twice as many with repair, clock and scan nets. No start
 # cell moves.
 [[goal]]
 figure = "cells_added"
-min    = 245
-max    = 530
+min    = 137
+max    = 314
 
 [[goal]]
 figure = "cells_moved"
@@ -177,8 +174,8 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min    = 362
-max    = 778
+min    = 233
+max    = 520
 
 # ---------------------------------------------------------------- own check faults
 
