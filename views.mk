@@ -9,6 +9,10 @@ VIEW_SDC_DIR     := $(VIEWS)/timing/constraints
 VIEW_CORES       ?= 8
 VIEW_RUN         ?=
 
+# The layout variant whose views are written, and the stamp of its stage.
+VIEW_VARIANT     ?= eco
+VIEW_STAMP       ?= $(STAMPS)/eco
+
 VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).def $(DESIGN).odb \
               $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
               $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
@@ -33,17 +37,25 @@ $(VIEWS_SIGNOFF)/parasitics/.done: $(ECO_RESULTS)/6_final.gds
 # Layout views
 # =====================================================================
 
+# The GDS and the SPEF files carry the time at which they were written.
+# Their copies get zero GDS dates and a fixed SPEF date, so that a
+# rebuild of the same layout gives the same bytes.
+VIEW_SPEF_DATE := *DATE "00:00:00 Thursday January 1, 1970"
+
 # The timing views are written from constraints without the driving
 # cells, which a parent's own drivers replace. A driver that is left in
 # counts into every arc of the model. The stamp keeps the time at which
 # the copies began, so that the copies stand newer than it.
-$(VIEWS)/.layout: $(ECO_RESULTS)/6_final.gds $(VIEWS_SIGNOFF)/parasitics/.done $(wildcard constraints/*)
+$(VIEWS)/.layout: $(ECO_RESULTS)/6_final.gds $(VIEWS_SIGNOFF)/parasitics/.done $(wildcard constraints/*) \
+                  scripts/gds_undated.py
 	rm -rf $(VIEWS) && mkdir -p $(VIEW_SDC_DIR) && touch $@.new
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	python3 scripts/gds_undated.py $(ECO_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
 	cp $(ECO_RESULTS)/6_final.def $(VIEWS)/$(DESIGN).def
 	cp $(ECO_RESULTS)/6_final.odb $(VIEWS)/$(DESIGN).odb
-	$(foreach corner,$(VIEW_EXTRACTIONS),cp $(VIEWS_SIGNOFF)/parasitics/$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).spef && ) true
+	$(foreach corner,$(VIEW_EXTRACTIONS),sed '1,/^\*DATE /s/^\*DATE .*/$(VIEW_SPEF_DATE)/' \
+	    $(VIEWS_SIGNOFF)/parasitics/$(corner).spef > $(VIEWS)/$(DESIGN)_$(corner).spef && \
+	  test '$(VIEW_SPEF_DATE)' = "$$(grep -m 1 '^\*DATE ' $(VIEWS)/$(DESIGN)_$(corner).spef)" && ) true
 	for file in constraints/*; do grep -v '^[[:space:]]*set_driving_cell' $$file > $(VIEW_SDC_DIR)/$${file##*/}; done
 	! grep -n set_driving_cell $(VIEW_SDC_DIR)/*
 	mv $@.new $@
@@ -60,7 +72,7 @@ $(foreach corner,$(VIEW_EXTRACTIONS),$(VIEWS)/$(DESIGN)_$(corner).spef): $(VIEWS
 # its view already, which must not stand.
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/.layout flow/views.tcl
 	VIEW_TASK=timing VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(VIEW_SDC_DIR)/$(DESIGN)_func.sdc VIEW_DIR=$(VIEWS) \
-	  $(call FLOW_RUN,flow/views.tcl,views_$*) FLOW_VARIANT=eco \
+	  $(call FLOW_RUN,flow/views.tcl,views_$*) FLOW_VARIANT=$(VIEW_VARIANT) \
 	  > $(VIEWS)/timing/views_$*.log 2>&1 || { tail -20 $(VIEWS)/timing/views_$*.log; rm -f $@; exit 1; }
 	test -s $@ && test -s $(VIEWS)/timing/$(DESIGN)_$*_ports.txt
 
@@ -72,7 +84,7 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 # driving cells and the reference registers of the port budgets.
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/.layout flow/views.tcl
 	VIEW_TASK=constraints VIEW_CORNER=slow VIEW_MODE=$* VIEW_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_$*.sdc \
-	  VIEW_DIR=$(VIEWS) $(call FLOW_RUN,flow/views.tcl,views_sdc_$*) FLOW_VARIANT=eco \
+	  VIEW_DIR=$(VIEWS) $(call FLOW_RUN,flow/views.tcl,views_sdc_$*) FLOW_VARIANT=$(VIEW_VARIANT) \
 	  > $(VIEWS)/timing/views_sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/timing/views_sdc_$*.log; rm -f $@; exit 1; }
 	test -s $@
 
@@ -92,7 +104,7 @@ $(VIEWS)/$(DESIGN).manifest: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	  if [ $$changed -eq 0 ]; then echo "tree     clean"; else echo "tree     modified ($$changed paths)"; fi; \
 	  echo "run      $(or $(VIEW_RUN),$$(date -u +%Y-%m-%dT%H:%M:%SZ) on $$(hostname))"; \
 	  echo "layout   $(ECO_RESULTS)/6_final.odb"; \
-	  echo "stamp    $$(cut -c1-64 $(STAMPS)/eco 2>/dev/null || echo none)"; \
+	  echo "stamp    $$(cut -c1-64 $(VIEW_STAMP) 2>/dev/null || echo none)"; \
 	  cd $(VIEWS) && sha256sum $(VIEW_FILES) timing/*.txt timing/*.sdc timing/constraints/*; } > $@.new
 	mv $@.new $@
 	@grep -E '^(commit|tree|run) ' $@

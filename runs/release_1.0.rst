@@ -106,3 +106,63 @@ rules.
 The items that stay open are listed in the README's section 4. The two
 mutant proofs of ``signoff/pending`` are the project's own rows, and the
 sign-off command's release bars do not read them.
+
+6 Views without dates
+=====================
+
+The GDS and SPEF hashes of section 4 carried the time at which each file
+was written, in the GDS library and structure headers and in the SPEF
+``*DATE`` line, so no rebuild could give them again. ``views.mk``, as
+changed in the commit that adds this section, now copies the GDS through
+``scripts/gds_undated.py``, which writes zero dates and checks that the
+copy holds the same cells, shapes, texts and properties as the flow's GDS.
+It gives each SPEF the fixed line ``*DATE "00:00:00 Thursday January 1,
+1970"``. The other views are written as before and keep the hashes of
+section 4. The layout is unchanged, because the ODB, DEF and netlist are
+among them.
+
+Two GDS merges of the same DEF, and two extractions of the same layout,
+differed only in those dates (291 headers of the GDS, one line of the
+SPEF). The library name, the units, the order of the records and the
+SPEF header's program, version and flow lines were equal. The three SPEF
+files are equal because sign-off extracts once with the kit's only rules
+file and writes that result for each corner, so the corners differ in
+their Liberty files alone.
+
+The views were built twice, as follows, and both builds gave the hashes
+below.
+
+* The first build rebuilt the layout from synthesis with ``make eco`` and
+  ``make views`` at commit c0ed7d1 with a modified work tree. Its
+  manifest gives the run 2026-12-25T11:46:55Z.
+* The second build took a copy of the first build's databases into
+  another checkout, ran the flow's GDS merge of the ECO variant
+  (``do-gds``) and the sign-off parasitics (``signoff run
+  signoff/bsd_slice.toml --only parasitics``) again, and then ``make
+  views``. Its manifest gives the run 2026-12-25T12:01:05Z.
+
+::
+
+    577527c38e9d015020de2d1ce94dc3c8a8a411215832c0e56d5d8d0e2ffef880  bsd_slice.gds
+    b07ee3f64ed6a947607bd9ef2d8f41bf7ca1a52fe08a157b14b0815df564137d  bsd_slice.lef
+    5d58ec713d3efc832879e1e3cc955c3d805ef6fc86b5614dbac70cb821a28ab4  bsd_slice.v
+    f64eeb1dc96e3d6921db29e2f9738c050b29132799eefac94b71a78e24f6c17d  bsd_slice.def
+    f60e14f8cee45328f380515df7c796f752aa50dc6103773f89484b41b54df920  bsd_slice.odb
+    f044360d4a1aff85a1d3f72ab13357b455b4838fd68228ca6379240578f76953  bsd_slice_slow.lib
+    722d8518fc3c99dcc88dbfd42584199093d9f8e546aef7bb91a924f46169f948  bsd_slice_fast.lib
+    04da9af8f64beea7255c6416f1456d47f037e7f7b7175201f6f99f20f4258874  bsd_slice_func.sdc
+    1e6670b42ca5b776718573933066394015875539b5987bf916ee73c4cd480e14  bsd_slice_shift.sdc
+    c069904c1881697f9b43a85dafe989468125f920d70c665d6f5d1c6dc3dc8e65  bsd_slice_SS.spef
+    c069904c1881697f9b43a85dafe989468125f920d70c665d6f5d1c6dc3dc8e65  bsd_slice_TT.spef
+    c069904c1881697f9b43a85dafe989468125f920d70c665d6f5d1c6dc3dc8e65  bsd_slice_FF.spef
+
+The seven timing reports and constraint copies that the manifest also
+hashes were equal too. The manifest itself holds the commit, the state
+of the work tree, the time and host of the run and the layout's path, so
+it differs from build to build. On the second build ``make check-views``
+gave ``CHECK PASS views: 26 items passed`` and ``make
+check-views-faults`` caught all 5 of its faults. Given the flow's GDS
+alone, ``scripts/gds_undated.py`` counts 291 dated headers and fails, and
+it counts none in the view. Both builds wrote the GDS with the KLayout
+Python module 0.30.12, which orders the cells anew, and no other version
+was tried.
