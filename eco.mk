@@ -18,7 +18,7 @@ ECO_RECORD      := runs/release_1.0.rst
 
 # The start layout is the release layout, so the parasitics that sign-off
 # extracted from it for the views time its existing nets.
-ECO_START_SPEF  := $(VIEWS_SIGNOFF)/parasitics
+ECO_START_SPEF  := $(FLOW_BUILD)/views_signoff/parasitics
 
 .PHONY: eco-source eco-synth eco-difference eco-start eco-timesteps eco-picture eco-checks \
         eco-check-floorplan eco-check-targets eco-check-scan eco-check-xcheck eco-check-xcheck-netlist \
@@ -127,7 +127,7 @@ $(ECO_DIFFERENCE).tcl: $(ECO_STAMPS)/difference
 # that the release record gives for the view bsd_slice.odb.
 eco-start: $(ECO_BUILD)/start.txt
 
-$(ECO_BUILD)/start.txt: $(ECO_STAMPS)/layout $(ECO_RESULTS)/6_final.gds
+$(ECO_BUILD)/start.txt: $(ECO_STAMPS)/layout $(ECO_START:.odb=.gds)
 	mkdir -p $(ECO_BUILD)
 	python3 scripts/eco_start_check.py --record $(ECO_RECORD) --view $(DESIGN).odb --start $(ECO_START) \
 	  > $@.new 2>&1; status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
@@ -208,12 +208,11 @@ eco-check-xcheck-netlist:
 # =====================================================================
 
 # The release's view rules, on the ECO layout, with its own sign-off
-# parasitics, under build/eco. The ECO layout is made first and then
-# taken as it stands.
+# parasitics, under build/eco. The ECO layout's own rule, which eco.mk
+# gives after the release's, stands for it there.
 ECO_VIEW_ARGS = ECO_RESULTS=$(ECO_VARIANT_DIR) VIEWS=$(ECO_BUILD)/views VIEWS_SIGNOFF=$(ECO_BUILD)/views_signoff \
                 SIGNOFF_TOML=signoff/$(DESIGN)_$(ECO_VARIANT).toml VIEW_VARIANT=$(ECO_VARIANT) \
-                VIEW_STAMP=$(ECO_STAMPS)/layout ECO_START=$(ECO_START) ECO_START_SDC=$(ECO_START_SDC) \
-                -o $(ECO_VARIANT_DIR)/6_final.gds
+                VIEW_STAMP=$(ECO_STAMPS)/layout ECO_START=$(ECO_START) ECO_START_SDC=$(ECO_START_SDC)
 
 eco-views: $(ECO_VARIANT_DIR)/6_final.gds
 	$(MAKE) --no-print-directory views $(ECO_VIEW_ARGS)
