@@ -327,15 +327,23 @@ proc driver_of {net} {
     return ""
 }
 
-# The port at the root of a clock pin, through buffers and clock gates.
+# The clock of a clock pin: its port, through the tree's buffers and
+# inverters, with the clock gates on the way named before it, so that a
+# gated flop never stands for a free one.
 proc clock_root {iterm} {
     set net [$iterm getNet]
+    set gates {}
     while {$net ne "NULL"} {
-        foreach port [$net getBTerms] { return [$port getName] }
+        foreach port [$net getBTerms] { return [join [concat $gates [list [$port getName]]] /] }
         set driver [driver_of $net]
         if {$driver eq ""} break
         set inst [$driver getInst]
-        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates [$inst getName]
+            set input CLK
+        } else {
+            set input A
+        }
         set net [[$inst findITerm $input] getNet]
     }
     return ""
