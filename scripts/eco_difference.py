@@ -481,10 +481,8 @@ def main():
     # A net of the new cones whose function an existing net already has,
     # over the same leaves, is taken from that net rather than built
     # again: the layout then reads the release's driver, such as the
-    # buffered core reset. Constants and buffered copies aside, the first
-    # driver of the highest drive serves. A match that the patterns got
-    # wrong would show in the equivalence of the final netlist with the
-    # patched synthesis.
+    # buffered core reset. Constants aside, the driver of the highest
+    # drive serves.
     with open(arguments.layout_netlist) as file:
         placed = {unescape(name) for _, name, _ in INSTANCE.findall(file.read())}
     release_by_value = {}
@@ -498,20 +496,36 @@ def main():
         strength = float(drive.group(1).replace("p", ".")) if drive else 0.0
         if value not in release_by_value or strength > release_by_value[value][0]:
             release_by_value[value] = (strength, name, pin)
-    matched = {}
-
-    def reuse(net):
-        value = patched_cones.evaluate(net)
-        if value in release_by_value:
-            matched[net] = release_by_value[value][1:]
-            return True
-        return False
-
+    # Equal patterns only propose a match: each is proved by the solver
+    # before it stands, and a net whose match is not proved is built anew,
+    # which may propose matches further up its cone in the next round.
     target = changed + new
-    added = set()
-    for point in target:
-        patched_cones.evaluate(patched_points[point])
-        added |= patched_cones.cells_of(patched_points[point], reuse)
+    rejected, proved_matches, rounds = set(), set(), 0
+    while True:
+        matched = {}
+
+        def reuse(net):
+            if net in rejected:
+                return False
+            value = patched_cones.evaluate(net)
+            if value in release_by_value:
+                matched[net] = release_by_value[value][1:]
+                return True
+            return False
+
+        added = set()
+        for point in target:
+            patched_cones.evaluate(patched_points[point])
+            added |= patched_cones.cells_of(patched_points[point], reuse)
+        pending = sorted(net for net in matched if net not in proved_matches)
+        if not pending:
+            break
+        pairs = [(release.cells[matched[net][0]][1][matched[net][1]], net) for net in pending]
+        equal, _ = prove_equal(release_cones, patched_cones, pairs, f"{arguments.proofs}.match{rounds}",
+                               arguments.solver, arguments.jobs, arguments.timeout)
+        for net, good in zip(pending, equal):
+            (proved_matches if good else rejected).add(net)
+        rounds += 1
     kept_points = [p for p in release_points if p not in set(changed) | set(removed)]
     still_read = set()
     for point in kept_points:
@@ -639,6 +653,7 @@ def main():
         f"{'New nets':<34}{nets_new:>6}",
         f"{'Existing nets gaining loads':<34}{len(leaf_nets):>6}",
         f"{'  of them inner nets reused':<34}{len({m for m in matched.values()}):>6}",
+        f"{'Matches proved, refused':<34}{len(proved_matches):>6}{len(rejected):>6}",
         "",
         "New registers:",
     ] + [f"  {r}" for r in registers_new] + ["", "Changed registers:"] + \
@@ -663,7 +678,7 @@ def main():
         file.write("twice as many for timing repair, hold buffers and ties. Rerouted nets are\n")
         file.write("the new nets, the existing nets that gain loads and the changed registers'\n")
         file.write("inputs, doubled for repair and for clock and scan nets of the new flops.\n")
-    print("\n".join(lines[:21]))
+    print("\n".join(lines[:22]))
     return 0
 
 
