@@ -29,19 +29,20 @@ gds   = "$flow/results/asap7/bsd_slice/timesteps/6_final.gds"
 [frozen]
 start  = "$flow/results/asap7/bsd_slice/eco/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO on the routed release layout: new cells in free sites, no start cell moved; the 66 gates under except drove only the old next state of the changed ring node registers, and the ECO stage removes them as dead (build/eco/lists/removed.txt)"
+reason = "a functional ECO on the routed release layout: new cells in free sites, no start cell moved; the 72 gates under except drove only the old next state of the changed ring node registers, and the ECO stage removes them as dead (build/eco/lists/removed.txt)"
 # Written from build/eco/lists/removed.txt, the ECO stage's list of the
 # dead gates that it removed.
-except = ["_044726_", "_044727_", "_044729_", "_044731_", "_044733_", "_044735_", "_044737_",
-          "_044739_", "_044740_", "_044741_", "_044742_", "_044743_", "_044744_", "_044745_",
-          "_044746_", "_044747_", "_044748_", "_044751_", "_044757_", "_044760_", "_044762_",
-          "_044763_", "_044764_", "_044766_", "_044768_", "_044769_", "_044770_", "_044772_",
-          "_044774_", "_044775_", "_044776_", "rebuffer10591", "rebuffer1629", "rebuffer1630", "rebuffer1631",
-          "rebuffer1633", "rebuffer1659", "rebuffer1660", "rebuffer1661", "rebuffer1662", "rebuffer1663", "rebuffer1664",
-          "rebuffer1665", "rebuffer1666", "rebuffer1675", "rebuffer1678", "rebuffer1679", "rebuffer1680", "rebuffer1681",
-          "rebuffer1683", "rebuffer1686", "rebuffer1823", "rebuffer1898", "rebuffer1954", "rebuffer1959", "rebuffer1961",
-          "rebuffer1963", "rebuffer2040", "rebuffer2041", "rebuffer2042", "rebuffer4133", "rebuffer4136", "rebuffer4294",
-          "rebuffer4295", "rebuffer5123", "rebuffer5901"]
+except = ["_044589_", "_044590_", "_044611_", "_044614_", "_044726_", "_044727_", "_044729_",
+          "_044731_", "_044733_", "_044735_", "_044737_", "_044739_", "_044740_", "_044741_",
+          "_044742_", "_044743_", "_044744_", "_044745_", "_044746_", "_044747_", "_044748_",
+          "_044751_", "_044757_", "_044760_", "_044762_", "_044763_", "_044764_", "_044766_",
+          "_044768_", "_044769_", "_044770_", "_044772_", "_044774_", "_044775_", "_044776_",
+          "_076143_", "rebuffer10591", "rebuffer1629", "rebuffer1630", "rebuffer1631", "rebuffer1633", "rebuffer1659",
+          "rebuffer1660", "rebuffer1661", "rebuffer1662", "rebuffer1663", "rebuffer1664", "rebuffer1665", "rebuffer1666",
+          "rebuffer1675", "rebuffer1678", "rebuffer1679", "rebuffer1680", "rebuffer1681", "rebuffer1683", "rebuffer1686",
+          "rebuffer1823", "rebuffer1898", "rebuffer1954", "rebuffer1959", "rebuffer1961", "rebuffer1963", "rebuffer2040",
+          "rebuffer2041", "rebuffer2042", "rebuffer4133", "rebuffer4136", "rebuffer4294", "rebuffer4295", "rebuffer5123",
+          "rebuffer5901", "rebuffer6060"]
 
 # ---------------------------------------------------------------- modes
 
