@@ -224,6 +224,23 @@ eco-check-views-faults:
 	$(MAKE) --no-print-directory check-views-faults $(ECO_VIEW_ARGS) CHECK_DIR=$(ECO_CHECK_DIR)
 
 # =====================================================================
+# Frozen exceptions
+# =====================================================================
+
+# The gates that the ECO removes as dead are the exceptions of the frozen
+# placement. make eco-except writes the stage's list into the sign-off
+# configuration, and the check stops sign-off where they differ.
+.PHONY: eco-except eco-except-check
+ECO_EXCEPT = python3 scripts/eco_except.py --removed $(ECO_BUILD)/lists/removed.txt \
+               --config signoff/$(DESIGN)_$(ECO_VARIANT).toml
+
+eco-except: $(ECO_VARIANT_DIR)/6_final.gds
+	$(ECO_EXCEPT) --write
+
+eco-except-check: $(ECO_VARIANT_DIR)/6_final.gds
+	$(ECO_EXCEPT)
+
+# =====================================================================
 # Sign-off of release 1.1
 # =====================================================================
 
@@ -232,7 +249,7 @@ eco-check-views-faults:
 # checks that read its report. A run that renews the rows of
 # bsd_slice-timesteps in runs/signoff.csv is made with
 # SIGNOFF_ARGS=--record.
-signoff-1.1: eco eco-timesteps eco-picture eco-views eco-check-views-faults
+signoff-1.1: eco eco-timesteps eco-except-check eco-picture eco-views eco-check-views-faults
 	signoff run signoff/$(DESIGN)_$(ECO_VARIANT).toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco-checks
 

@@ -30,8 +30,8 @@ gds   = "$flow/results/asap7/bsd_slice/timesteps/6_final.gds"
 start  = "$flow/results/asap7/bsd_slice/eco/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
 reason = "a functional ECO on the routed release layout: new cells in free sites, no start cell moved; the 72 gates under except drove only the old next state of the changed ring node registers, and the ECO stage removes them as dead (build/eco/lists/removed.txt)"
-# Written from build/eco/lists/removed.txt, the ECO stage's list of the
-# dead gates that it removed.
+# Written by make eco-except (scripts/eco_except.py) from the ECO stage's
+# list of the dead gates that it removed; make signoff-1.1 checks it.
 except = ["_044589_", "_044590_", "_044611_", "_044614_", "_044726_", "_044727_", "_044729_",
           "_044731_", "_044733_", "_044735_", "_044737_", "_044739_", "_044740_", "_044741_",
           "_044742_", "_044743_", "_044744_", "_044745_", "_044746_", "_044747_", "_044748_",
