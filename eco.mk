@@ -96,11 +96,12 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth
 # remove, and the estimate of the ECO's figures.
 eco-difference: $(ECO_DIFFERENCE).tcl
 
-# The cell functions come from the libraries that synthesis mapped to.
+# The cell functions come from the libraries of every threshold that
+# the layout uses.
 # Cones that differ in structure but not on random patterns are proved
 # equal by an SMT solver, each in a time limit; one left unproved is
 # copied as changed.
-ECO_CELL_LIBS := $(filter-out $(MACRO_LIBS),$(SYNTH_LIBS))
+ECO_CELL_LIBS := $(EQUIVALENCE_LIBS)
 
 # The patch changes the ring node and the top's wiring to it. Registers of
 # other units keep their RTL, so their restructured cones are not proved

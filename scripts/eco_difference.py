@@ -34,7 +34,7 @@ def parse_arguments():
     parser.add_argument("--jobs", type=int, default=4, help="solver processes side by side")
     parser.add_argument("--timeout", type=int, default=10, help="seconds for each proof")
     parser.add_argument("--layout-netlist", required=True,
-                        help="netlist of the start layout; only gates that it holds are reused")
+                        help="netlist of the start layout, whose nets the new logic may reuse")
     parser.add_argument("--changed-units", nargs="*", default=None,
                         help="instances whose RTL the patch changes; other units' registers are not proved")
     return parser.parse_args()
@@ -477,22 +477,25 @@ def main():
     restructured = [p for p, equal in zip(restructured, proved) if equal]
     changed = sorted(changed + changed_rare)
 
-    # New cone cells, and old cone cells that no unchanged point still reads
-    # A net of the new cones whose function an existing net already has,
-    # over the same leaves, is taken from that net rather than built
-    # again: the layout then reads the release's driver, such as the
-    # buffered core reset. Constants aside, the driver of the highest
-    # drive serves.
-    with open(arguments.layout_netlist) as file:
-        placed = {unescape(name) for _, name, _ in INSTANCE.findall(file.read())}
+    # New cone cells, and old cone cells that no unchanged point still reads.
+    # A net of the new cones whose function a net of the start layout
+    # already has, over the same leaves, is taken from that net rather
+    # than built again: the layout then reads that net's driver, such as
+    # the buffered core reset. The layout's own netlist is read, not the
+    # release synthesis, because the layout's repair reuses gate names for
+    # other functions (an inverter behind an inserted inverter). Constants
+    # aside, the driver of the highest drive serves.
+    layout = Netlist(arguments.layout_netlist, arguments.release[:-2] + ".registers.tsv")
+    layout.index(library)
+    layout_cones = Cones(layout, functions)
     release_by_value = {}
-    for net, (name, pin) in sorted(release.driver.items()):
-        if release.leaf(net) is not None or release.kind(name) != "logic" or name not in placed:
+    for net, (name, pin) in sorted(layout.driver.items()):
+        if layout.leaf(net) is not None or layout.kind(name) != "logic" or layout.cells[name][0] not in library:
             continue
-        value = release_cones.evaluate(net)
+        value = layout_cones.evaluate(net)
         if value in (0, MASK):
             continue
-        drive = DRIVE_NUMBER.search(release.cells[name][0])
+        drive = DRIVE_NUMBER.search(layout.cells[name][0])
         strength = float(drive.group(1).replace("p", ".")) if drive else 0.0
         if value not in release_by_value or strength > release_by_value[value][0]:
             release_by_value[value] = (strength, name, pin)
@@ -520,8 +523,8 @@ def main():
         pending = sorted(net for net in matched if net not in proved_matches)
         if not pending:
             break
-        pairs = [(release.cells[matched[net][0]][1][matched[net][1]], net) for net in pending]
-        equal, _ = prove_equal(release_cones, patched_cones, pairs, f"{arguments.proofs}.match{rounds}",
+        pairs = [(layout.cells[matched[net][0]][1][matched[net][1]], net) for net in pending]
+        equal, _ = prove_equal(layout_cones, patched_cones, pairs, f"{arguments.proofs}.match{rounds}",
                                arguments.solver, arguments.jobs, arguments.timeout)
         for net, good in zip(pending, equal):
             (proved_matches if good else rejected).add(net)

@@ -159,15 +159,15 @@ reason = "held by the core from the acknowledge, read by the ring only on the sy
 # ---------------------------------------------------------------- goals
 
 # The ECO's own figures, bounded before the layout run by the estimate
-# that make eco-difference writes from the synthesized difference: 130
+# that make eco-difference writes from the synthesized difference: 129
 # gates and 18 flops, up to twice as many with repair and ties; the new
 # nets, the existing nets that gain loads and the changed registers'
 # inputs, up to twice as many with repair, clock and scan nets. No start
 # cell moves.
 [[goal]]
 figure = "cells_added"
-min    = 148
-max    = 336
+min    = 147
+max    = 334
 
 [[goal]]
 figure = "cells_moved"
