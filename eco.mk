@@ -246,13 +246,13 @@ eco-except-check: $(ECO_VARIANT_DIR)/6_final.gds
 # =====================================================================
 
 # Release 1.0 as make signoff builds it, then the patch, the ECO, its
-# picture and views, sign-off on the ECO configuration, and the own
-# checks that read its report. A run that renews the rows of
+# picture and views, sign-off on the ECO configuration, the own checks
+# that read its report, and the patch's own testbench runs. A run that renews the rows of
 # bsd_slice-timesteps in runs/signoff.csv is made with
 # SIGNOFF_ARGS=--record.
 signoff-1.1: eco eco-timesteps eco-except-check eco-picture eco-views eco-check-views-faults
 	signoff run signoff/$(DESIGN)_$(ECO_VARIANT).toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory eco-checks eco-verif eco-widths
 
 # =====================================================================
 # CI

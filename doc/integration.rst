@@ -15,7 +15,8 @@ of 206.946 um by 148.903 um, with a core of 202.9 um by 144.7 um and a
 margin of 2 um on every side. Both streams enter and leave on the north
 edge, the register ring on the west edge, and the core clock, core reset
 and test pins on the south edge. Every figure below comes from the final
-layout of run 013 (built from commit 85a4147), which is the release layout.
+layout of run 013 (built from commit 85a4147), which is the layout of
+release 1.0. Section 11 gives what release 1.1 changes.
 
 2 Views
 =======
@@ -221,3 +222,68 @@ and ``test_mode`` are 1 and the scan ports have budgets of 2 ns (interface
 specification, section 5). ``scan_en`` is timed on ``clk`` and fans out to
 every scan flop and clock gate through its own buffer tree, while
 ``test_mode`` must be static.
+
+11 Release 1.1
+==============
+
+Release 1.1 adds the core register TIMESTEPS at 0x12 (interface
+specification, section 3.2). It is a 16-bit count of the timesteps that
+the slice has finished, that is of the handovers in which the traceback
+writes a timestep's row. It counts from the last core reset or the last
+write to it, wraps from 65,535 to 0, reads 0 after reset, and is read
+through the core transfer and READBACK like DEPTH and EVENTS. A write of
+any value clears it and gets response 01. Release 1.0 answers 0x12 with
+response 10, so firmware can tell the releases apart by a read of 0x12.
+The outcomes where a count meets a clearing write, and where a core or
+ring reset meets a read, are given in the interface specification,
+sections 3.2 and 4.2. The firmware reads a slice's decode rate as the
+change of TIMESTEPS over a known number of core clock cycles.
+
+The change was made as an ECO on the routed layout of release 1.0, so
+the outline, the pins, their order, the supply grid and the place of
+every start cell are those of release 1.0. The differences between the
+views of the two releases are given in the following table (runs 013 and
+014).
+
+======================== =====================================================
+View                     Release 1.1 against release 1.0
+======================== =====================================================
+``bsd_slice.lef``        the same file
+``bsd_slice.gds``,       the ECO's cells, the wires of the nets that it
+``bsd_slice.def``,       rerouted and the fill cells that gave way to new
+``bsd_slice.odb``        cells; nothing else moved
+``bsd_slice.v``          18 scan flops more (``u_ring_node.timesteps_q``,
+                         ``operation_timesteps_q`` and
+                         ``transfer_timesteps_q``), 143 gates and buffers
+                         more and 72 gates fewer; the new flops sit in scan
+                         chains 0, 2 and 7
+``bsd_slice_*.spef``     the new and rerouted nets
+``bsd_slice_slow.lib``,  the same pins and arcs; the port timing moved as in
+                         the table below
+``bsd_slice_fast.lib``
+``bsd_slice_*.sdc``      the same constraints; the reference registers of the
+                         port budgets, which sit at the mean clock arrival,
+                         are other registers of the same trees
+======================== =====================================================
+
+The worst port slacks of the block, as the views check gives them, are
+given in the following table, in ps (runs 013 and 014).
+
+=============================== =========== ===========
+Port group, check               Release 1.0 Release 1.1
+=============================== =========== ===========
+posterior stream in, setup      +261.9      +262.4
+base-call stream out, setup     +247.5      +248.0
+ring in, setup                  +4,842.9    +4,766.9
+ring out, setup                 +5,127.5    +5,132.2
+posterior stream in, hold       +13.0       +14.1
+base-call stream out, hold      +49.5       +50.6
+ring in, hold                   +42.3       +38.7
+ring out, hold                  +87.8       +87.6
+=============================== =========== ===========
+
+The ring inputs now also feed the new register decode of the ring node,
+and their worst setup slack fell by 76 ps. The insertion delay to the mean
+arrival at the registers is 216.9, 165.9 and 138.0 ps on ``clk`` and
+84.2, 63.0 and 50.8 ps on ``ring_clk`` at SS, TT and FF, within 0.4 ps of
+release 1.0's (section 5), so the chip's clock balance is unchanged.

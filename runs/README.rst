@@ -35,6 +35,12 @@ Run   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2) Ins
 012B2 ECO          +126.8    0         +9.2      2 edges    0     n/a        not counted 80cfe3f
 012A3 ECO          +81.5     0         +9.7      1 edge     0     n/a        not counted 80cfe3f
 013   sign-off     +123.3    0         +11.0     0          0     16,925     55,132      85a4147
+014A  ECO views    not run   n/a       n/a       n/a        0     n/a        not counted d06a88d
+014B  sign-off     +123.3    0         +9.3      n/a        0     16,944     55,275      1c7efa2
+014C  ECO          not run   n/a       n/a       n/a        0     n/a        not counted 85f2ad5
+014D  sign-off     failed    n/a       n/a       n/a        0     n/a        not counted a63bb03
+014E  sign-off     failed    n/a       n/a       n/a        0     n/a        not counted 091051c
+014   sign-off     +122.9    0         +11.0     n/a        0     16,939     55,208      ed836b5
 ===== ============ ========= ========= ========= ========== ===== ========== =========== =======
 
 Runs 001 to 010 were built from the work tree that the commit named then
@@ -52,4 +58,12 @@ sign-off give the sign-off command's figures; run 005's DRC count is the
 deck's, the others the router's. Overflow at global route is given as
 the count of edges used above their adjusted capacity where tracks were
 still free. Run 013 is the signed-off layout of release 1.0, and
-``signoff.csv`` holds its figures.
+``signoff.csv`` holds its figures under ``bsd_slice``.
+
+Runs 014A to 014E are the trials of the TIMESTEPS ECO on the layout of
+run 013, and run 014 is the signed-off layout of release 1.1, whose
+figures ``signoff.csv`` holds under ``bsd_slice-timesteps``. The ECO's
+incremental route reports no overflow figure, so that column reads n/a.
+Runs 014D and 014E were stopped after ``equiv`` and ``rtl`` failed, and
+their timing was not kept. The commit of each ECO trial is that of its
+stage's scripts.

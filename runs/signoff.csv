@@ -16,3 +16,20 @@ bsd_slice,setup_slack_ns,0.123288
 bsd_slice,synth_cells,41630
 bsd_slice,timed_endpoints,35541
 bsd_slice,wire_length_um,414888
+bsd_slice-timesteps,bench_beam_width,32
+bsd_slice-timesteps,bench_cycles_per_timestep,51.88
+bsd_slice-timesteps,bench_forced_cycles_per_timestep,65.96
+bsd_slice-timesteps,cell_area_um2,7669.78
+bsd_slice-timesteps,core_area_um2,29360.5
+bsd_slice-timesteps,cycles_per_beam,1.62125
+bsd_slice-timesteps,die_area_um2,30814.9
+bsd_slice-timesteps,excepted_endpoints,15838
+bsd_slice-timesteps,exceptions,10
+bsd_slice-timesteps,hold_slack_ns,0.011024
+bsd_slice-timesteps,max_delays_ns,11.25
+bsd_slice-timesteps,period_ns,1.25
+bsd_slice-timesteps,power_mw,94.5696
+bsd_slice-timesteps,setup_slack_ns,0.122911
+bsd_slice-timesteps,synth_cells,41793
+bsd_slice-timesteps,timed_endpoints,35613
+bsd_slice-timesteps,wire_length_um,419175
