@@ -230,7 +230,10 @@ cell area 7,655 and 7,670 um2, wire length 414,888 and 419,175 um, power
 at the workload 94.6 mW both (estimate), static drop 2.18% both
 (estimate), port skew 7.6 and 7.5 ps, router and deck violations 0 and
 0. Mutants: 27 of 30 and 19 of 20 caught (release 1.0: 28 of 30 and 19
-of 20); coverage 100% of lines and 98.1% of branches, as in release 1.0.
+of 20). The survivors are 13, 17 and 94, as in release 1.0, and 12, which
+the release 1.0 runs set aside as a change of scan mode alone and this
+run did not (README, open items). Coverage is 100% of lines and 98.1% of
+branches, as in release 1.0.
 
 6 Own checks
 ============

@@ -33,12 +33,19 @@ sign-off, ``--release``         ``SIGNOFF PASS bsd_slice-timesteps: 31 passed``,
                                 release bars applied, ``record`` 19 of 19 within 2%
 fault entries of sign-off       15 of 15 caught, ``frozen_start_cell_moved`` among
                                 them
+release 1.0 by its target       ``make -j4 signoff`` at commit 19d56f2 on the same
+                                build: ``SIGNOFF PASS bsd_slice: 30 passed``,
+                                faults 18 of 18, record 19 of 19, every own check
+                                passing
 own checks of the ECO           floorplan 32, targets 13, scan 10, four-state 6 x 8,
                                 views 26 with 5 of 5 view faults caught (``make
                                 signoff-1.1`` at ed836b5)
 patch tests                     ``make eco-verif``: 17, 2, 13 and 12 items pass;
                                 ``make eco-widths``: 24 items pass
 start database                  ``START PASS``: release 1.0's database, byte for byte
+``.ci/run``                     passed in 10 min 36 s at commit 8ea808a, in a clean
+                                clone with an empty home; its ``ci-timesteps``
+                                gave lock, design and bench on the patched copy
 =============================== ====================================================
 
 The sign-off command was ``signoff run signoff/bsd_slice_timesteps.toml
