@@ -322,7 +322,7 @@ include verif.mk
 include ci.mk
 include rc.mk
 include views.mk
-include eco.mk
+include releases.mk
 
 # The placed layout's chains are the scan check's reference. A run that
 # renews runs/signoff.csv is made with SIGNOFF_ARGS=--record.

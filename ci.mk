@@ -7,11 +7,9 @@ SIGNOFF_CFG := signoff/bsd_slice.toml
 
 .PHONY: ci ci-function ci-layout check-placed check-placed-fault
 
-ci: ci-function ci-timesteps ci-layout
+ci: ci-function ci-layout
 
-# Testbench, coverage and mutants on the RTL, with the lock. The
-# TIMESTEPS patch is applied to a copy, and its testbench runs there
-# (ci-timesteps, in eco.mk).
+# Testbench, coverage and mutants on the RTL, with the lock.
 ci-function:
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function

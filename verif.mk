@@ -56,6 +56,42 @@ widths-faults: $(VERIF_BUILD)/widths/24/forced.log
 	    -- python3 $(WIDTH_JUDGE) $(WIDTH_FAULTS)/slow/24/forced.log
 
 # =====================================================================
+# TIMESTEPS wrap
+# =====================================================================
+
+# The wrap run counts 65,539 timesteps in about 660,000 cycles, so it is
+# no sign-off run. It passes on its pass line with the count read at
+# 65535 and then at 0, which the testbench prints only when they match.
+WRAP_TEST  := timesteps_wrap
+WRAP_LOG   := $(VERIF_BUILD)/wrap/$(WRAP_TEST).log
+WRAP_JUDGE := $(PROJECT_DIR)/scripts/bench_runs.py
+WRAP_SHOWS := --shows '$(WRAP_TEST)=^TIMESTEPS at the top 65535 as expected$$' \
+              --shows '$(WRAP_TEST)=^TIMESTEPS after the wrap 0 as expected$$'
+
+.PHONY: wrap wrap-faults
+
+wrap: wrap-faults $(WRAP_LOG)
+	python3 $(WRAP_JUDGE) --name wrap $(CHECK_PENDING) --pass $(WRAP_LOG) $(WRAP_SHOWS)
+
+$(VERIF_BUILD)/wrap/files.f: design.json verif.mk
+	mkdir -p $(dir $@)
+	printf '%s\n' $(CELL_MODELS) $(RTL) $(BENCH_FILES) > $@
+
+$(WRAP_LOG): $(VERIF_BUILD)/wrap/files.f $(RTL) $(BENCH_FILES) $(CELL_MODELS)
+	$(call simulate,$<,+test=$(WRAP_TEST) +period_ns=1.25,$@)
+	@echo "$(WRAP_TEST): simulator exit status $$(cat $@.status)"
+
+# The judge must miss on the wrap run with its reads at the top and past
+# the wrap taken out and its pass line kept.
+wrap-faults: $(WRAP_LOG)
+	rm -rf $(VERIF_BUILD)/wrap_faults && mkdir -p $(VERIF_BUILD)/wrap_faults/lost
+	sed -e '/^TIMESTEPS at the top/d' -e '/^TIMESTEPS after the wrap/d' $< > $(VERIF_BUILD)/wrap_faults/lost/$(WRAP_TEST).log
+	cp $<.status $(VERIF_BUILD)/wrap_faults/lost/$(WRAP_TEST).log.status
+	$(call CHECK,expect_miss.py) --fault wrap_not_crossed --key wrap_$(WRAP_TEST)_shows \
+	    --log $(VERIF_BUILD)/wrap_faults/lost.log \
+	    -- python3 $(WRAP_JUDGE) --name wrap --pass $(VERIF_BUILD)/wrap_faults/lost/$(WRAP_TEST).log $(WRAP_SHOWS)
+
+# =====================================================================
 # Mutant proofs
 # =====================================================================
 

@@ -118,6 +118,7 @@ package bsd_model_pkg;
     int        rank_bits;
     int        depth_max;
     int        depth;
+    bit [15:0] timesteps;
 
     // Chunk state
     bit        chunk_open;
@@ -161,6 +162,7 @@ package bsd_model_pkg;
       rank_bits            = ceil_log2(width);
       depth_max            = depth_limit(width);
       depth                = depth_max;
+      timesteps            = '0;
       chunks_done          = 0;
       steps_done           = 0;
       collisions           = 0;
@@ -180,6 +182,7 @@ package bsd_model_pkg;
       rank_bits            = other.rank_bits;
       depth_max            = other.depth_max;
       depth                = other.depth;
+      timesteps            = other.timesteps;
       chunk_open           = other.chunk_open;
       chunk_depth          = other.chunk_depth;
       chunk_user           = other.chunk_user;
@@ -225,11 +228,16 @@ package bsd_model_pkg;
       depth = clamp_depth(value);
     endfunction
 
+    function void write_timesteps();
+      timesteps = '0;
+    endfunction
+
     // A core reset loses the chunk in progress and the bases not yet
     // packed. Beats already made stay queued: the scoreboard decides
     // which of them the reset took.
     function void reset_core();
-      depth = depth_max;
+      depth     = depth_max;
+      timesteps = '0;
       drop_chunk();
     endfunction
 
@@ -378,7 +386,9 @@ package bsd_model_pkg;
     // Traceback
     // =================================================================
 
+    // A timestep counts as finished when its row is written
     function void add_row(int parents[$], bit [2:0] moves[$]);
+      timesteps++;
       row_size.push_back(parents.size());
       for (int rank = 0; rank < beam_width; rank++) begin
         row_parent.push_back(rank < parents.size() ? parents[rank] : 0);

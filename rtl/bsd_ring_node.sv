@@ -20,17 +20,19 @@ module bsd_ring_node #(
   input  logic       core_ready,
   input  logic       core_idle,
   input  logic       queue_full,
+  input  logic       timestep_done,
   output logic [6:0] depth
 );
 
   localparam int ROWS_PER_READ = (BEAM_WIDTH <= 32) ? 1 : 2;
   localparam int DEPTH_MAX     = (5 * BEAM_WIDTH - 16) / (2 * ROWS_PER_READ);
 
-  localparam logic [5:0] REG_STATUS   = 6'h00;
-  localparam logic [5:0] REG_READBACK = 6'h01;
-  localparam logic [5:0] REG_IDENT    = 6'h02;
-  localparam logic [5:0] REG_DEPTH    = 6'h10;
-  localparam logic [5:0] REG_EVENTS   = 6'h11;
+  localparam logic [5:0] REG_STATUS    = 6'h00;
+  localparam logic [5:0] REG_READBACK  = 6'h01;
+  localparam logic [5:0] REG_IDENT     = 6'h02;
+  localparam logic [5:0] REG_DEPTH     = 6'h10;
+  localparam logic [5:0] REG_EVENTS    = 6'h11;
+  localparam logic [5:0] REG_TIMESTEPS = 6'h12;
 
   localparam logic [1:0] OP_STATUS = 2'b00;
   localparam logic [1:0] OP_WRITE  = 2'b01;
@@ -50,6 +52,7 @@ module bsd_ring_node #(
   logic        acknowledge_seen;
   logic        transfer_write_q;
   logic        transfer_events_q;
+  logic        transfer_timesteps_q;
   logic [15:0] transfer_data_q;
   logic [15:0] core_read_data_q;
   logic        reset_seen_q;
@@ -107,6 +110,7 @@ module bsd_ring_node #(
   logic        start_pending_q;
   logic        operation_write_q;
   logic        operation_events_q;
+  logic        operation_timesteps_q;
   logic [15:0] read_value_q;
   logic [7:0]  write_low_q;
   logic        readback_valid_q;
@@ -124,7 +128,7 @@ module bsd_ring_node #(
   assign busy             = request_q | acknowledge_seen;
   assign operation        = ring_in_data[7:6];
   assign register_address = ring_in_data[5:0];
-  assign core_register    = (register_address == REG_DEPTH) | (register_address == REG_EVENTS);
+  assign core_register    = (register_address == REG_DEPTH) | (register_address == REG_EVENTS) | (register_address == REG_TIMESTEPS);
   assign ring_register    = (register_address == REG_STATUS) | (register_address == REG_READBACK) | (register_address == REG_IDENT);
 
   // Response
@@ -150,23 +154,25 @@ module bsd_ring_node #(
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      addressed_q        <= 1'b0;
-      send_data_q        <= 1'b0;
-      start_pending_q    <= 1'b0;
-      operation_write_q  <= 1'b0;
-      operation_events_q <= 1'b0;
-      read_value_q       <= '0;
-      write_low_q        <= '0;
+      addressed_q           <= 1'b0;
+      send_data_q           <= 1'b0;
+      start_pending_q       <= 1'b0;
+      operation_write_q     <= 1'b0;
+      operation_events_q    <= 1'b0;
+      operation_timesteps_q <= 1'b0;
+      read_value_q          <= '0;
+      write_low_q           <= '0;
     end else begin
       if (at_byte0) begin
         addressed_q <= (ring_in_data == 8'd0);
       end
       if (at_byte1) begin
-        send_data_q        <= (response == RESPONSE_DATA);
-        start_pending_q    <= (response == RESPONSE_ACCEPTED);
-        operation_write_q  <= (operation == OP_WRITE);
-        operation_events_q <= (register_address == REG_EVENTS);
-        read_value_q       <= (operation == OP_STATUS) ? status_value : ring_register_value;
+        send_data_q           <= (response == RESPONSE_DATA);
+        start_pending_q       <= (response == RESPONSE_ACCEPTED);
+        operation_write_q     <= (operation == OP_WRITE);
+        operation_events_q    <= (register_address == REG_EVENTS);
+        operation_timesteps_q <= (register_address == REG_TIMESTEPS);
+        read_value_q          <= (operation == OP_STATUS) ? status_value : ring_register_value;
       end
       if (at_byte2) begin
         write_low_q <= ring_in_data;
@@ -220,9 +226,10 @@ module bsd_ring_node #(
   // the access that they describe.
   always_ff @(posedge ring_clk) begin
     if (transfer_start) begin
-      transfer_write_q  <= operation_write_q;
-      transfer_events_q <= operation_events_q;
-      transfer_data_q   <= {ring_in_data, write_low_q};
+      transfer_write_q     <= operation_write_q;
+      transfer_events_q    <= operation_events_q;
+      transfer_timesteps_q <= operation_timesteps_q;
+      transfer_data_q      <= {ring_in_data, write_low_q};
     end
   end
 
@@ -291,6 +298,7 @@ module bsd_ring_node #(
 
   logic [6:0]  depth_q;
   logic [6:0]  depth_clamped;
+  logic [15:0] timesteps_q;
   logic [15:0] core_register_value;
 
   // Depth clamp
@@ -298,12 +306,14 @@ module bsd_ring_node #(
                          (transfer_data_q > 16'(DEPTH_MAX))        ? 7'(DEPTH_MAX) :
                                                                      transfer_data_q[6:0];
 
-  assign core_register_value = transfer_events_q ? {15'd0, reset_seen_q} : {9'd0, depth_q};
+  assign core_register_value = transfer_timesteps_q ? timesteps_q :
+                               transfer_events_q    ? {15'd0, reset_seen_q} :
+                                                      {9'd0, depth_q};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       depth_q <= 7'(DEPTH_MAX);
-    end else if (perform & transfer_write_q & ~transfer_events_q) begin
+    end else if (perform & transfer_write_q & ~transfer_events_q & ~transfer_timesteps_q) begin
       depth_q <= depth_clamped;
     end
   end
@@ -313,6 +323,18 @@ module bsd_ring_node #(
       reset_seen_q <= 1'b1;
     end else if (perform & transfer_write_q & transfer_events_q & transfer_data_q[0]) begin
       reset_seen_q <= 1'b0;
+    end
+  end
+
+  // A timestep that finishes in the cycle of a clearing write is counted
+  // before the write, so the register holds 0 after it.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      timesteps_q <= '0;
+    end else if (perform & transfer_write_q & transfer_timesteps_q) begin
+      timesteps_q <= '0;
+    end else if (timestep_done) begin
+      timesteps_q <= timesteps_q + 16'd1;
     end
   end
 

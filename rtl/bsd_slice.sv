@@ -293,6 +293,7 @@ module bsd_slice #(
     .core_ready      (core_ready),
     .core_idle       (core_idle),
     .queue_full      (queue_full),
+    .timestep_done   (row_write),
     .depth           (depth_register)
   );
 

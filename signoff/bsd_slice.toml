@@ -115,8 +115,10 @@ reason = "the ring reset pin enters only its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.transfer_data_q", "u_ring_node.transfer_write_q", "u_ring_node.transfer_events_q"]
-to     = ["u_ring_node.depth_q", "u_ring_node.reset_seen_q", "u_ring_node.core_read_data_q"]
+from   = ["u_ring_node.transfer_data_q", "u_ring_node.transfer_write_q", "u_ring_node.transfer_events_q",
+          "u_ring_node.transfer_timesteps_q"]
+to     = ["u_ring_node.depth_q", "u_ring_node.reset_seen_q", "u_ring_node.core_read_data_q",
+          "u_ring_node.timesteps_q"]
 reason = "held by the ring until the acknowledge, read by the core only on the synchronized request"
 
 [[crossing]]

@@ -247,6 +247,33 @@ package bsd_model_check_pkg;
     end
   endfunction
 
+  // =====================================================================
+  // Timestep count
+  // =====================================================================
+
+  function automatic void check_timesteps();
+    bsd_model model;
+    model = new(32);
+    model.start_chunk(24'h000009);
+    expect_value("timesteps at start", model.timesteps, 0);
+
+    add(model, 0, 0, 0, 4, 5, 6, 3);
+    add(model, 0, 1, 2, 4, 5, 6, 3);
+    expect_value("timesteps after two rows", model.timesteps, 2);
+    model.write_timesteps();
+    expect_value("timesteps cleared", model.timesteps, 0);
+
+    model.timesteps = 16'hFFFE;
+    add(model, 0, 1, 2, 4, 5, 6, 3);
+    expect_value("timesteps at 65535", model.timesteps, 16'hFFFF);
+    add(model, 0, 1, 2, 4, 5, 6, 3);
+    expect_value("timesteps wrapped", model.timesteps, 0);
+
+    model.timesteps = 16'd7;
+    model.reset_core();
+    expect_value("timesteps after a core reset", model.timesteps, 0);
+  endfunction
+
   function automatic int check_model();
     failures = 0;
     check_arithmetic();
@@ -254,6 +281,7 @@ package bsd_model_check_pkg;
     check_root();
     check_walk();
     check_packing();
+    check_timesteps();
     return failures;
   endfunction
 

@@ -16,12 +16,14 @@ module bsd_slice_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 6;
   localparam int WATCHDOG_CYCLES   = 400000;
+  localparam int WRAP_WATCHDOG     = 1500000;
 
-  localparam bit [5:0] REG_STATUS   = 6'h00;
-  localparam bit [5:0] REG_READBACK = 6'h01;
-  localparam bit [5:0] REG_IDENT    = 6'h02;
-  localparam bit [5:0] REG_DEPTH    = 6'h10;
-  localparam bit [5:0] REG_EVENTS   = 6'h11;
+  localparam bit [5:0] REG_STATUS    = 6'h00;
+  localparam bit [5:0] REG_READBACK  = 6'h01;
+  localparam bit [5:0] REG_IDENT     = 6'h02;
+  localparam bit [5:0] REG_DEPTH     = 6'h10;
+  localparam bit [5:0] REG_EVENTS    = 6'h11;
+  localparam bit [5:0] REG_TIMESTEPS = 6'h12;
 
   localparam bit [1:0] OP_STATUS = 2'b00;
   localparam bit [1:0] OP_WRITE  = 2'b01;
@@ -159,10 +161,13 @@ module bsd_slice_tb;
     $finish;
   endtask
 
+  // The wrap run alone takes some 660,000 cycles
   initial begin
-    repeat (WATCHDOG_CYCLES)
+    int limit;
+    limit = $test$plusargs("test=timesteps_wrap") ? WRAP_WATCHDOG : WATCHDOG_CYCLES;
+    repeat (limit)
       @(posedge clk);
-    fail($sformatf("watchdog: test %s did not finish in %0d cycles", test_name, WATCHDOG_CYCLES));
+    fail($sformatf("watchdog: test %s did not finish in %0d cycles", test_name, limit));
     finish_run();
   end
 
@@ -584,6 +589,43 @@ module bsd_slice_tb;
     endtask
 
     // =====================================================================
+    // TIMESTEPS
+    // =====================================================================
+
+    // The model counts a timestep as it takes it, the slice when its row
+    // is written. The two agree only once every accepted timestep has
+    // finished, so these checks follow a drain or a frozen core.
+    function automatic bit timesteps_match(bit [15:0] value, string what);
+      if (value !== model.timesteps) begin
+        fail($sformatf("TIMESTEPS %s: %0d, expected %0d", what, value, model.timesteps));
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    task automatic expect_timesteps(input string what);
+      bit [15:0] value;
+      int        errors_before;
+      errors_before = errors;
+      core_read(REG_TIMESTEPS, value);
+      if (timesteps_match(value, what) && errors == errors_before)
+        $display("TIMESTEPS %s %0d as expected", what, value);
+    endtask
+
+    task automatic clear_timesteps(input bit [15:0] value);
+      core_write(REG_TIMESTEPS, value);
+      model.write_timesteps();
+    endtask
+
+    task automatic send_single_chunks(input int count);
+      bsd_chunk_builder builder;
+      builder = new(data_random, model);
+      repeat (count)
+        builder.workload(1, 1);
+      send(builder.beats);
+    endtask
+
+    // =====================================================================
     // Resets
     // =====================================================================
 
@@ -771,6 +813,7 @@ module bsd_slice_tb;
         fail($sformatf("workload data converged on %0d rows and forced %0d", model.total_converged_rows,
                        model.total_forced_rows));
       expect_idle("after the workload");
+      expect_timesteps("workload");
     endtask
 
     // =====================================================================
@@ -919,6 +962,9 @@ module bsd_slice_tb;
       int               path[$];
       bit [15:0]        status;
       int               waited;
+      bit [15:0]        held;
+      bit [15:0]        value;
+      int               sent;
 
       builder = new(data_random, model);
       void'(random_moves(data_random, 520, path));
@@ -942,9 +988,41 @@ module bsd_slice_tb;
         fail("no base-call beat waits while the queue is full");
       $display("queue full: %0d beats taken before the stall", beats_sent);
 
+      // Clearing write with the queue full
+      // m_axis_tready is held low and no beat has been taken for 2000
+      // cycles, so the traceback has stopped and no timestep can finish
+      // until the output runs again. Equal reads on both sides of the write, and
+      // no beat taken meanwhile, confirm that the count stood still. The
+      // timesteps still queued are then counted after the write, exactly.
+      sent = beats_sent;
+      core_read(REG_TIMESTEPS, held);
+      wait_cycles(200);
+      core_read(REG_TIMESTEPS, value);
+      if (value !== held)
+        fail($sformatf("TIMESTEPS moved from %0d to %0d with the queue full", held, value));
+      clear_timesteps(16'(idle_random.next()));
+      core_read(REG_TIMESTEPS, value);
+      if (value !== 16'h0)
+        fail($sformatf("TIMESTEPS %0d after a clearing write with the queue full", value));
+      wait_cycles(200);
+      core_read(REG_TIMESTEPS, value);
+      if (value !== 16'h0)
+        fail($sformatf("TIMESTEPS %0d with the queue full, 200 cycles after a clearing write", value));
+      if (beats_sent != sent)
+        fail("the posterior queue took a beat while TIMESTEPS was cleared");
+
+      // The 256 rows of the full queue have not started. Besides them at
+      // most one timestep waits in the score register and one is in progress.
+      if (held > sent - 256 || held < sent - 258)
+        fail($sformatf("TIMESTEPS %0d with the queue full after %0d beats, expected %0d to %0d",
+                       held, sent, sent - 258, sent - 256));
+      $display("queue full: TIMESTEPS %0d before the clear, %0d beats sent", held, beats_sent);
+      model.timesteps = 16'(sent) - held;
+
       ready_held_low = 0;
       wait_drained(80000, "queue full");
       expect_idle("after the full queue");
+      expect_timesteps("after a clearing write with the queue full");
     endtask
 
     // =====================================================================
@@ -975,6 +1053,7 @@ module bsd_slice_tb;
       expect_core_register(REG_DEPTH, 16'(depth_max), "DEPTH at reset");
       expect_status_bit(READBACK_VALID, 1'b1, "after a core read");
       expect_core_register(REG_EVENTS, 16'h1, "EVENTS at reset");
+      expect_timesteps("at reset");
 
       // Clear reset_seen
       core_write(REG_EVENTS, 16'h1);
@@ -1010,7 +1089,7 @@ module bsd_slice_tb;
 
       // Errors
       expect_access(OP_READ,  6'h03, 16'h1234, ERROR, value);
-      expect_access(OP_READ,  6'h12, 16'h5678, ERROR, value);
+      expect_access(OP_READ,  6'h13, 16'h5678, ERROR, value);
       expect_access(OP_READ,  6'h3F, 16'h9ABC, ERROR, value);
       expect_access(OP_WRITE, REG_STATUS,   16'h0001, ERROR, value);
       expect_access(OP_WRITE, REG_READBACK, 16'h00FF, ERROR, value);
@@ -1107,6 +1186,77 @@ module bsd_slice_tb;
       ready_held_low = 0;
       wait_drained(20000, "ring chunk");
       expect_idle("after the ring chunk");
+
+      // TIMESTEPS counts the chunk, and a write of any value clears it
+      // without touching DEPTH
+      expect_timesteps("after the ring chunk");
+      clear_timesteps(16'hFFFF);
+      expect_timesteps("after writing FFFF");
+      expect_core_register(REG_DEPTH, 16'd7, "DEPTH after a TIMESTEPS write");
+      send_single_chunks(3);
+      wait_drained(5000, "TIMESTEPS chunks");
+      expect_timesteps("after three timesteps");
+      expect_timesteps("read a second time");
+      clear_timesteps(16'h0000);
+      expect_timesteps("after writing 0");
+      clear_against_handover();
+    endtask
+
+    // A clearing write meets the handover of a chunk of one timestep. The
+    // beat is sent one cycle earlier each time, so that its handover moves
+    // across the cycle in which the write is performed. The count before
+    // the write is at least 1, so a handover that overrode the write would
+    // leave 2 or more. Otherwise the ports give 0 (handover in the write's
+    // cycle or before it) or 1 (after it), and 1 must turn to 0 for good.
+    task automatic clear_against_handover();
+      bsd_chunk_builder builder;
+      bit [15:0]        value;
+      int               lead;
+      int               counted;
+      int               cleared;
+      int               starts;
+
+      counted = 0;
+      cleared = 0;
+      for (lead = 40; lead >= 0 && cleared < 3; lead--) begin
+        if (model.timesteps == 0) begin
+          send_single_chunks(1);
+          wait_drained(5000, "chunk before a clearing write");
+        end
+        builder = new(data_random, model);
+        builder.workload(1, 1);
+
+        // Byte 0 leaves at the next falling ring edge, 8 cycles from here.
+        // The core performs the write about 31 cycles later, so a beat
+        // sent 40 cycles from here always finishes after it.
+        @(negedge ring_clk);
+        #0.01;
+        starts = frame_starts;
+        ring_send.push_back(frame_byte(8'h00, 1, 0));
+        ring_send.push_back(frame_byte({OP_WRITE, REG_TIMESTEPS}, 1, 0));
+        ring_send.push_back(frame_byte(8'(idle_random.next()), 1, 0));
+        ring_send.push_back(frame_byte(8'(idle_random.next()), 1, 0));
+        ring_send.push_back(frame_byte(8'h00, 0, 0));
+        wait_cycles(lead);
+        send(builder.beats);
+        wait_drained(5000, "chunk against a clearing write");
+        if (frame_starts == starts)
+          fail("the clearing write frame was not sent");
+
+        core_read(REG_TIMESTEPS, value);
+        if (value > 1 || value == 1 && cleared > 0)
+          fail($sformatf("TIMESTEPS %0d after a clearing write %0d cycles ahead of a timestep", value, lead));
+        if (value == 1)
+          counted++;
+        else
+          cleared++;
+        model.timesteps = value;
+      end
+      if (counted == 0 || cleared < 3)
+        fail($sformatf("the handover never crossed the clearing write (%0d counted, %0d cleared)", counted, cleared));
+      else
+        $display("TIMESTEPS after clearing writes against a handover, %0d counted then %0d cleared, as expected",
+                 counted, cleared);
     endtask
 
     // =====================================================================
@@ -1148,6 +1298,10 @@ module bsd_slice_tb;
       expect_status_bit(RESET_SEEN, 1'b1, "after a core reset");
       expect_core_register(REG_DEPTH, 16'(depth_max), "DEPTH after a core reset");
       expect_core_register(REG_EVENTS, 16'h1, "EVENTS after a core reset");
+
+      // The reset fell after base-call beats had left, so the count that
+      // it cleared was above 0. Only the timesteps sent after it count.
+      expect_timesteps("after a core reset in mid-count");
 
       // With a beat waiting on the output
       builder = new(data_random, model);
@@ -1205,6 +1359,20 @@ module bsd_slice_tb;
       send(builder.beats);
       wait_drained(20000, "after the pending requests");
       expect_idle("after the core resets");
+
+      // A TIMESTEPS read pending through a core reset returns 0, not the count
+      core_reset_assert();
+      expect_access(OP_READ, REG_TIMESTEPS, 16'h0, ACCEPTED, value);
+      wait_cycles(200);
+      core_reset_release();
+      wait_not_busy(status);
+      read_ring_register(REG_READBACK, value);
+      if (!status[READBACK_VALID] || value !== 16'h0)
+        fail($sformatf("TIMESTEPS read across a core reset: readback_valid %b, READBACK %h, expected 1 and 0",
+                       status[READBACK_VALID], value));
+      else
+        $display("TIMESTEPS read across a core reset returned 0 as expected");
+      expect_timesteps("after a read across a core reset");
     endtask
 
     // =====================================================================
@@ -1273,6 +1441,50 @@ module bsd_slice_tb;
       send(builder.beats);
       wait_drained(20000, "after a ring reset with the acknowledge high");
       expect_idle("after a ring reset with the acknowledge high");
+
+      // A ring reset in each ring cycle of a TIMESTEPS read, then three
+      // with the acknowledge held high. The core keeps its count, and the
+      // ring keeps no result.
+      expect_timesteps("before ring resets in reads");
+      for (int offset = 0; offset < 12; offset++)
+        ring_reset_meets_timesteps_read(offset * 10.0 + 1.1, 0);
+      for (int index = 0; index < 3; index++)
+        ring_reset_meets_timesteps_read(48.0 + 6.0 * index, 1);
+      expect_timesteps("after ring resets in reads");
+    endtask
+
+    task automatic ring_reset_meets_timesteps_read(input real offset_ns, input bit hold_clock);
+      bit [15:0] status;
+      bit [15:0] value;
+      int        starts;
+
+      starts = frame_starts;
+      ring_send.push_back(frame_byte(8'h00, 1, 0));
+      ring_send.push_back(frame_byte({OP_READ, REG_TIMESTEPS}, 1, 0));
+      ring_send.push_back(frame_byte(8'h00, 1, 0));
+      ring_send.push_back(frame_byte(8'h00, 1, 0));
+      ring_send.push_back(frame_byte(8'h00, 0, 0));
+      #0.01;
+      while (frame_starts == starts) begin
+        @(negedge ring_clk);
+        #0.01;
+      end
+      #(frame_start_time + offset_ns - $realtime);
+      core_clock_held = hold_clock;
+      ring_reset(RING_RESET_CYCLES);
+      wait_ring_out_of_reset();
+
+      read_status(status);
+      read_ring_register(REG_READBACK, value);
+      if (status[READBACK_VALID] || value !== 16'h0)
+        fail($sformatf("ring reset %0.1f ns into a TIMESTEPS read: readback_valid %b, READBACK %h",
+                       offset_ns, status[READBACK_VALID], value));
+      if (hold_clock && status[BUSY] !== 1'b1)
+        fail($sformatf("STATUS %h with the acknowledge of a TIMESTEPS read held through a ring reset", status));
+      core_clock_held = 0;
+      wait_not_busy(status);
+      core_read(REG_TIMESTEPS, value);
+      void'(timesteps_match(value, $sformatf("after a ring reset %0.1f ns into a read", offset_ns)));
     endtask
 
     task automatic ring_reset_meets_acknowledge(input real hold_ns, input int new_depth);
@@ -1499,6 +1711,30 @@ module bsd_slice_tb;
     endtask
 
     // =====================================================================
+    // Test: TIMESTEPS across its wrap
+    // =====================================================================
+
+    // Chunks of one timestep take the fewest cycles, about ten each. Not
+    // a sign-off run, because 65,539 timesteps take some 13 s.
+    task automatic test_timesteps_wrap();
+      for (int batch = 0; batch < 16; batch++) begin
+        send_single_chunks(batch == 15 ? 4090 : 4096);
+        wait_drained(400000, "TIMESTEPS traffic");
+      end
+      expect_timesteps("before the wrap");
+      send_single_chunks(5);
+      wait_drained(5000, "TIMESTEPS traffic");
+      expect_timesteps("at the top");
+      send_single_chunks(1);
+      wait_drained(5000, "TIMESTEPS traffic");
+      expect_timesteps("after the wrap");
+      send_single_chunks(3);
+      wait_drained(5000, "TIMESTEPS traffic");
+      expect_timesteps("counting on from the wrap");
+      expect_idle("after the wrap");
+    endtask
+
+    // =====================================================================
     // Test: chunk edges and DEPTH changes
     // =====================================================================
 
@@ -1661,6 +1897,7 @@ module bsd_slice_tb;
         "reset_both":     tests.test_reset_both();
         "reset_transfer": tests.test_reset_transfer();
         "chunk_edges":    tests.test_chunk_edges();
+        "timesteps_wrap": tests.test_timesteps_wrap();
         default:          fail($sformatf("no test named %s", test_name));
       endcase
     end

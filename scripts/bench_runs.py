@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =====================================================================
-# eco_bench_runs.py : expected passes and misses of testbench runs
+# bench_runs.py : expected passes and misses of testbench runs
 # =====================================================================
 
 import argparse

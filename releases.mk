@@ -1,0 +1,60 @@
+# =====================================================================
+# releases.mk : rebuild of releases 1.0 and 1.1
+# =====================================================================
+
+# Releases 1.0 and 1.1 are built from the last commit that holds release
+# 1.0's frozen sources and the TIMESTEPS patch, by that commit's own
+# make signoff and make signoff-1.1, in a tree of their own under build/.
+# Their views are then held to the hashes of the release records. The
+# tree is laid anew only when the commit changes, and its build folder
+# stands beside it, so that a rerun rebuilds only what changed.
+RELEASE_COMMIT := c2de7dfb1e3fcfdf5c452cd6c3a70e03c156800c
+RELEASE_BUILD  := $(PROJECT_DIR)/build/releases
+RELEASE_TREE   := $(RELEASE_BUILD)/src
+RELEASE_JOBS   ?= 4
+RELEASE_MAKE   := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -j $(RELEASE_JOBS) -C $(RELEASE_TREE)
+RELEASE_VIEWS  := $(call CHECK,release_views.py)
+RELEASE_FAULTS := $(RELEASE_BUILD)/faults
+
+.PHONY: releases release-tree release-1.0 release-1.1 release-views release-views-faults
+
+releases: release-1.1
+	$(MAKE) --no-print-directory release-views-faults release-views
+
+release-tree:
+	if [ "$$(cat $(RELEASE_TREE)/.commit 2>/dev/null)" != "$(RELEASE_COMMIT)" ]; then \
+	  rm -rf $(RELEASE_TREE) && mkdir -p $(RELEASE_TREE) $(RELEASE_BUILD)/build && \
+	  git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE) && \
+	  ln -s ../build $(RELEASE_TREE)/build && echo $(RELEASE_COMMIT) > $(RELEASE_TREE)/.commit; fi
+
+# Release 1.0 first, since release 1.1 is an ECO on its layout.
+release-1.0: release-tree
+	$(RELEASE_MAKE) signoff > $(RELEASE_BUILD)/release_1.0.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.0.log; exit 1; }
+	grep -h "^SIGNOFF \|^CHECK " $(RELEASE_BUILD)/release_1.0.log
+
+release-1.1: release-1.0
+	$(RELEASE_MAKE) signoff-1.1 > $(RELEASE_BUILD)/release_1.1.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.1.log; exit 1; }
+	grep -h "^SIGNOFF \|^CHECK " $(RELEASE_BUILD)/release_1.1.log
+
+release-views:
+	$(RELEASE_VIEWS) --name release_1_0_views --record runs/release_1.0.rst --section "6 Views without dates" \
+	  --views $(RELEASE_BUILD)/build/flow/views
+	$(RELEASE_VIEWS) --name release_1_1_views --record runs/release_1.1.rst --section "4 Views" \
+	  --views $(RELEASE_BUILD)/build/eco/views
+
+# The comparison must miss on a record whose GDS hash was changed, and on
+# a section that the record does not hold. Both run on built views, so
+# that a missing file can't stand for the catch.
+release-views-faults:
+	test -f $(RELEASE_BUILD)/build/eco/views/bsd_slice.gds
+	rm -rf $(RELEASE_FAULTS) && mkdir -p $(RELEASE_FAULTS)
+	awk '$$2 == "bsd_slice.gds" { $$1 = ($$1 ~ /^0/ ? "1" : "0") substr($$1, 2); print "    " $$0; next } 1' \
+	  runs/release_1.1.rst > $(RELEASE_FAULTS)/record.rst
+	! cmp -s runs/release_1.1.rst $(RELEASE_FAULTS)/record.rst
+	$(call CHECK,expect_miss.py) --fault release_gds_hash --key release_1_1_views_bsd_slice.gds \
+	  --log $(RELEASE_FAULTS)/gds_hash.log -- $(RELEASE_VIEWS) --name release_1_1_views \
+	  --record $(RELEASE_FAULTS)/record.rst --section "4 Views" --views $(RELEASE_BUILD)/build/eco/views
+	if $(RELEASE_VIEWS) --name release_1_1_views --record runs/release_1.1.rst --section "9 Views" \
+	  --views $(RELEASE_BUILD)/build/eco/views > $(RELEASE_FAULTS)/section.log 2>&1; then \
+	  echo "release_views passed a section that the record does not hold"; exit 1; fi
+	grep -q "^CHECK ERROR release_views" $(RELEASE_FAULTS)/section.log
