@@ -12,7 +12,8 @@ RELEASE_COMMIT := c2de7dfb1e3fcfdf5c452cd6c3a70e03c156800c
 RELEASE_BUILD  := $(PROJECT_DIR)/build/releases
 RELEASE_TREE   := $(RELEASE_BUILD)/src
 RELEASE_JOBS   ?= 4
-RELEASE_MAKE   := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -j $(RELEASE_JOBS) -C $(RELEASE_TREE)
+RELEASE_SERIAL := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_TREE)
+RELEASE_MAKE   := $(RELEASE_SERIAL) -j $(RELEASE_JOBS)
 RELEASE_VIEWS  := $(call CHECK,release_views.py)
 RELEASE_FAULTS := $(RELEASE_BUILD)/faults
 
@@ -27,12 +28,16 @@ release-tree:
 	  git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE) && \
 	  ln -s ../build $(RELEASE_TREE)/build && echo $(RELEASE_COMMIT) > $(RELEASE_TREE)/.commit; fi
 
-# Release 1.0 first, since release 1.1 is an ECO on its layout.
+# Release 1.0 first, since release 1.1 is an ECO on its layout. The
+# flow's stages run one at a time, because one flow call there makes
+# several stages that follow each other, and the rest in parallel.
 release-1.0: release-tree
+	$(RELEASE_SERIAL) eco > $(RELEASE_BUILD)/release_1.0_layout.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.0_layout.log; exit 1; }
 	$(RELEASE_MAKE) signoff > $(RELEASE_BUILD)/release_1.0.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.0.log; exit 1; }
 	grep -h "^SIGNOFF \|^CHECK " $(RELEASE_BUILD)/release_1.0.log
 
 release-1.1: release-1.0
+	$(RELEASE_SERIAL) eco-timesteps > $(RELEASE_BUILD)/release_1.1_layout.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.1_layout.log; exit 1; }
 	$(RELEASE_MAKE) signoff-1.1 > $(RELEASE_BUILD)/release_1.1.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.1.log; exit 1; }
 	grep -h "^SIGNOFF \|^CHECK " $(RELEASE_BUILD)/release_1.1.log
 
