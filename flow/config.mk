@@ -40,10 +40,11 @@ export GDS_ALLOW_EMPTY           = fake.*
 # Floorplan
 # =====================================================================
 
-# Height over width, so that the north edge is 1.4 times the west edge.
-export CORE_UTILIZATION          = 52
-export CORE_ASPECT_RATIO         = 0.714
-export CORE_MARGIN               = 2
+# The outline is the one that 52% utilization at RTL freeze gave (height
+# over width 0.714, a 2 um margin), held in place so that the block keeps
+# the abstract of the chip's earlier releases.
+export DIE_AREA                  = 0 0 206.946 148.903
+export CORE_AREA                 = 2.052 2.160 204.930 146.880
 
 export FOOTPRINT_TCL             = $(PROJECT_DIR)/flow/floorplan.tcl
 export NORTH_PINS                = $(PROJECT_DIR)/flow/north_pins.txt

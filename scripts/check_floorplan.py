@@ -14,6 +14,8 @@ from check_report import Report, run
 UTILIZATION          = 52.0
 UTILIZATION_BAND     = 1.0
 LAYOUT_UTILIZATION   = 62.0
+FROZEN_DIE           = "0 0 206.946 148.903"
+FROZEN_CORE          = "2.052 2.160 204.930 146.880"
 ASPECT_RATIO         = 1.4
 ASPECT_BAND          = 0.02
 MIN_CHANNEL_UM       = 5.0
@@ -183,14 +185,19 @@ def core_area(design):
 
 def check_floorplan_utilization(report, design, library, netlist, settings):
     _, area = core_area(design)
-    setting = settings.get("CORE_UTILIZATION", "")
-    report.item("utilization_setting", setting == f"{UTILIZATION:g}",
-                f"CORE_UTILIZATION = {setting or 'unset'}, the specification's {UTILIZATION:g}%")
+    die = " ".join(settings.get("DIE_AREA", "").split())
+    core = " ".join(settings.get("CORE_AREA", "").split())
+    report.item("outline_setting", die == FROZEN_DIE and core == FROZEN_CORE,
+                f"DIE_AREA = {die or 'unset'}, CORE_AREA = {core or 'unset'}, the outline fixed at RTL freeze "
+                f"({FROZEN_DIE}; {FROZEN_CORE})")
+
+    # The outline was sized for 52% at RTL freeze and is kept since, so a
+    # later netlist may fill less of it but never more than the band.
     cells, count = netlist_area(netlist, library)
     value = 100.0 * cells / area
-    report.item("utilization", abs(value - UTILIZATION) <= UTILIZATION_BAND,
+    report.item("utilization", value <= UTILIZATION + UTILIZATION_BAND,
                 f"{value:.1f}% of the {area:,.0f} um2 core for the synthesized netlist's {count} cells and macros "
-                f"({cells:,.0f} um2), target {UTILIZATION:g} +- {UTILIZATION_BAND:g}")
+                f"({cells:,.0f} um2), at most {UTILIZATION:g} + {UTILIZATION_BAND:g}")
     return value
 
 

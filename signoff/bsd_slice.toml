@@ -83,6 +83,19 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# ---------------------------------------------------------------- power
+
+# Release 1.2 recovers cell power at release 1.1's function, clocks and
+# outline. The baseline is release 1.1's cell power at the workload,
+# 16.654 mW (clock 3.106, sequential 7.666, combinational 5.881), from
+# the sign-off report of release 1.1's layout (runs/release_1.1.rst), and
+# the bound is 85% of it. The macro terms stay out of the sum, because
+# they are the kit's placeholder tables and the specification's estimates.
+[[goal]]
+figure = "cell_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 14.156
+
 # ---------------------------------------------------------------- scan
 
 [[inserted]]
