@@ -318,6 +318,7 @@ equivalence: $(PLACED_NET)
 # The project's own checks fill OWN_CHECKS from checks.mk.
 OWN_CHECKS ?=
 include checks.mk
+include tests.mk
 include verif.mk
 include ci.mk
 include rc.mk
