@@ -22,11 +22,14 @@ RELEASE_FAULTS := $(RELEASE_BUILD)/faults
 releases: release-1.1
 	$(MAKE) --no-print-directory release-views-faults release-views
 
+# The tree is a clone, because the views' manifest names its commit and
+# state.
 release-tree:
-	if [ "$$(cat $(RELEASE_TREE)/.commit 2>/dev/null)" != "$(RELEASE_COMMIT)" ]; then \
-	  rm -rf $(RELEASE_TREE) && mkdir -p $(RELEASE_TREE) $(RELEASE_BUILD)/build && \
-	  git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE) && \
-	  ln -s ../build $(RELEASE_TREE)/build && echo $(RELEASE_COMMIT) > $(RELEASE_TREE)/.commit; fi
+	if [ "$$(git -C $(RELEASE_TREE) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_COMMIT)" ]; then \
+	  rm -rf $(RELEASE_TREE) && mkdir -p $(RELEASE_BUILD)/build && \
+	  git clone -q --no-checkout $(PROJECT_DIR) $(RELEASE_TREE) && \
+	  git -C $(RELEASE_TREE) checkout -q --detach $(RELEASE_COMMIT) && \
+	  ln -s ../build $(RELEASE_TREE)/build; fi
 
 # Release 1.0 first, since release 1.1 is an ECO on its layout. The
 # flow's stages run one at a time, because one flow call there makes
