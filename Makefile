@@ -279,31 +279,6 @@ $(PICTURES)/$(DESIGN)_final_units.png: $(ECO_RESULTS)/6_final.gds flow/unit_pict
 	$(call unit_picture,$(ECO_RESULTS)/6_final.def,$@)
 
 # =====================================================================
-# Worst paths
-# =====================================================================
-
-# The worst setup and hold path of each mode at each sign-off corner, on
-# the ECO layout with the parasitics that sign-off extracts from it for
-# the views. The timer reads one corner a session, as sign-off does.
-PATHS        := $(FLOW_BUILD)/paths
-PATH_MODES   := func shift
-PATH_CORNERS := SS TT FF
-PATH_REPORTS := $(foreach mode,$(PATH_MODES),$(foreach corner,$(PATH_CORNERS),$(PATHS)/$(mode)_$(corner).rpt))
-
-.PHONY: paths
-paths: $(PATHS)/excerpt.txt
-
-$(PATHS)/%.rpt: $(VIEWS_SIGNOFF)/parasitics/.done flow/path_report.tcl
-	mkdir -p $(PATHS)
-	TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
-	  TIMING_SDC=constraints/$(DESIGN)_$(firstword $(subst _, ,$*)).sdc TIMING_DEF=$(ECO_RESULTS)/6_final.def \
-	  TIMING_SPEF=$(VIEWS_SIGNOFF)/parasitics/$(lastword $(subst _, ,$*)).spef TIMING_REPORT=$@ \
-	  openroad -no_splash -threads 1 -exit flow/path_report.tcl > $(PATHS)/$*.log 2>&1 || { tail -20 $(PATHS)/$*.log; exit 1; }
-
-$(PATHS)/excerpt.txt: $(PATH_REPORTS) scripts/path_excerpt.py
-	python3 scripts/path_excerpt.py --output $@ $(PATH_REPORTS)
-
-# =====================================================================
 # Equivalence
 # =====================================================================
 
@@ -330,9 +305,12 @@ include power.mk
 # renews runs/signoff.csv is made with SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS ?=
 
-signoff: eco views reports paths pictures unit-picture unit-picture-final $(PLACED_DEF)
+# The worst paths and output slacks follow, since they are set beside
+# sign-off's timing of the same layout.
+signoff: eco views reports pictures unit-picture unit-picture-final $(PLACED_DEF)
 	signoff run $(SIGNOFF_TOML) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory layout-paths
 
 # An empty list would pass without checking anything.
 own-checks: $(OWN_CHECKS)

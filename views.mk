@@ -2,6 +2,8 @@
 # views.mk : hand-off views of the ECO layout and their check
 # =====================================================================
 
+include tools/paths.mk
+
 VIEW_CORNERS     := slow fast
 VIEW_MODES       := func shift
 VIEW_EXTRACTIONS := SS TT FF
@@ -15,10 +17,11 @@ VIEW_STAMP       ?= $(STAMPS)/eco
 
 VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).def $(DESIGN).odb \
               $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
+              $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_shift_$(corner).lib) \
               $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
               $(foreach corner,$(VIEW_EXTRACTIONS),$(DESIGN)_$(corner).spef)
 
-.PHONY: check-views check-views-faults
+.PHONY: check-views check-views-faults layout-paths
 
 views: $(VIEWS)/$(DESIGN).manifest
 
@@ -68,13 +71,25 @@ $(foreach corner,$(VIEW_EXTRACTIONS),$(VIEWS)/$(DESIGN)_$(corner).spef): $(VIEWS
 # Timing views and constraints
 # =====================================================================
 
-# One session a corner, in func. A session that fails may have written
+# One session a corner and mode, for mode $(1) and corner $(2), whose
+# files are named by stem $(3). A session that fails may have written
 # its view already, which must not stand.
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/.layout flow/views.tcl
-	VIEW_TASK=timing VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(VIEW_SDC_DIR)/$(DESIGN)_func.sdc VIEW_DIR=$(VIEWS) \
-	  $(call FLOW_RUN,flow/views.tcl,views_$*) FLOW_VARIANT=$(VIEW_VARIANT) \
-	  > $(VIEWS)/timing/views_$*.log 2>&1 || { tail -20 $(VIEWS)/timing/views_$*.log; rm -f $@; exit 1; }
-	test -s $@ && test -s $(VIEWS)/timing/$(DESIGN)_$*_ports.txt
+define timing_view
+	VIEW_TASK=timing VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEW_SDC=$(VIEW_SDC_DIR)/$(DESIGN)_$(1).sdc VIEW_DIR=$(VIEWS) \
+	  $(call FLOW_RUN,flow/views.tcl,views_$(3)) FLOW_VARIANT=$(VIEW_VARIANT) \
+	  > $(VIEWS)/timing/views_$(3).log 2>&1 || { tail -20 $(VIEWS)/timing/views_$(3).log; rm -f $@; exit 1; }
+	test -s $@ && test -s $(VIEWS)/timing/$(DESIGN)_$(3)_ports.txt
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib): $(VIEWS)/$(DESIGN)_%.lib: \
+    $(VIEWS)/.layout flow/views.tcl
+	$(call timing_view,func,$*,$*)
+
+# Scan shift is a mode of the parent, whose scan ports must be closed
+# there, so it gets views of its own.
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_shift_$(corner).lib): $(VIEWS)/$(DESIGN)_shift_%.lib: \
+    $(VIEWS)/.layout flow/views.tcl
+	$(call timing_view,shift,$*,shift_$*)
 
 # The slow session writes the abstract too.
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
@@ -87,6 +102,30 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/.layout flow/views.tcl
 	  VIEW_DIR=$(VIEWS) $(call FLOW_RUN,flow/views.tcl,views_sdc_$*) FLOW_VARIANT=$(VIEW_VARIANT) \
 	  > $(VIEWS)/timing/views_sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/timing/views_sdc_$*.log; rm -f $@; exit 1; }
 	test -s $@
+
+# =====================================================================
+# Worst paths and output slacks
+# =====================================================================
+
+# The worst paths of each mode at each sign-off corner, timed by the
+# layout tool on the views' layout and parasitics, one corner a session,
+# and its slack at each output beside sign-off's. Sign-off's timing
+# folder of the same layout is named by LAYOUT_TIMING.
+LAYOUT_PATHS   := $(FLOW_BUILD)/layout_paths
+LAYOUT_TIMING  ?= $(PROJECT_DIR)/build/signoff/$(DESIGN)/timing
+LAYOUT_REPORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_EXTRACTIONS),$(LAYOUT_PATHS)/$(mode)_$(corner).rpt))
+
+layout-paths: $(LAYOUT_PATHS)/outputs.txt
+
+$(LAYOUT_PATHS)/%.rpt: $(VIEWS_SIGNOFF)/parasitics/.done $(wildcard constraints/*) flow/path_report.tcl tools/paths.mk
+	mkdir -p $(LAYOUT_PATHS)
+	$(call path_report,$@,TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
+	  TIMING_SDC=constraints/$(DESIGN)_$(firstword $(subst _, ,$*)).sdc TIMING_DEF=$(ECO_RESULTS)/6_final.def \
+	  TIMING_SPEF=$(VIEWS_SIGNOFF)/parasitics/$(lastword $(subst _, ,$*)).spef)
+
+$(LAYOUT_PATHS)/outputs.txt: $(LAYOUT_REPORTS) scripts/path_excerpt.py
+	python3 scripts/path_excerpt.py --output $(LAYOUT_PATHS)/excerpt.txt --outputs $@ --signoff $(LAYOUT_TIMING) \
+	  $(LAYOUT_REPORTS)
 
 # =====================================================================
 # Provenance
@@ -139,6 +178,9 @@ check-views-faults:
 	$(call view_fault,lib_setup_late,$(VIEWS)/$(DESIGN)_slow.lib)
 	$(call view_miss,lib_setup_late,views_lib_slow_setup_stream_in) \
 	    $(call views_check,--lib-slow $(VIEW_FAULT_DIR)/$(DESIGN)_slow.lib)
+	$(call view_fault,shift_scan_arc_dropped,$(VIEWS)/$(DESIGN)_shift_slow.lib)
+	$(call view_miss,shift_scan_arc_dropped,views_lib_shift_slow_setup_scan_out_ring) \
+	    $(call views_check,--lib-shift-slow $(VIEW_FAULT_DIR)/$(DESIGN)_shift_slow.lib)
 	$(call view_fault,gds_grown,$(VIEWS)/$(DESIGN).gds)
 	$(call view_miss,gds_grown,views_gds_bbox) \
 	    $(call views_check,--gds $(VIEW_FAULT_DIR)/$(DESIGN).gds)

@@ -1,5 +1,5 @@
 # =====================================================================
-# path_report.tcl : worst setup and hold paths of one corner
+# path_report.tcl : worst paths and output slacks of one corner
 # =====================================================================
 
 set mode    $::env(TIMING_MODE)
@@ -92,3 +92,47 @@ foreach {check delay} {setup max hold min} {
     report_checks -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack \
         -format full_clock_expanded -fields {fanout cap slew input_pins} -digits 1 >> $report
 }
+
+# =====================================================================
+# Outputs against a reference register
+# =====================================================================
+
+# The constraints as read give the reference register of each output.
+# Slacks are those of the port, whatever path is worst there.
+set constraints [file rootname $report]_read.sdc
+write_sdc $constraints
+set outputs {}
+set handle [open $constraints]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^set_output_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+             $line -> clock pin port]} {
+        dict set outputs $port [list $clock $pin]
+    }
+}
+close $handle
+if {![dict size $outputs]} {
+    error "path_report: no output is timed against a reference register"
+}
+
+set channel [open $report a]
+puts $channel "\n==== outputs\n"
+set references {}
+dict for {port reference} $outputs {
+    lassign $reference clock pin
+    if {[dict exists $references $clock $pin]} continue
+    dict set references $clock $pin 1
+    sta::redirect_string_begin
+    report_arrival -digits 3 [get_pins $pin]
+    set text [sta::redirect_string_end]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "path_report: no rising arrival of $clock at $pin: $text"
+    }
+    puts $channel "reference $clock $pin $early $late"
+}
+foreach port [lsort -dictionary [dict keys $outputs]] {
+    lassign [dict get $outputs $port] clock pin
+    set object [get_ports $port]
+    puts $channel [format "output %s %s %s %s %s" $port $clock $pin \
+                       [get_property $object slack_max] [get_property $object slack_min]]
+}
+close $channel

@@ -8,6 +8,13 @@ set corner  $::env(VIEW_CORNER)
 set mode    $::env(VIEW_MODE)
 set task    $::env(VIEW_TASK)
 
+# The func views keep the names that a parent already reads.
+if {$mode eq "func"} {
+    set view ${design}_$corner
+} else {
+    set view ${design}_${mode}_$corner
+}
+
 # One corner a session. With both corners loaded the fast view took the
 # slow corner's clock-to-output, which hides hold at the parent.
 foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -47,7 +54,7 @@ report_worst_slack -min
 
 # The constraints as read, whose reference registers give the clock
 # arrival that every port budget counts from.
-set constraints $folder/timing/${design}_${corner}_model.sdc
+set constraints $folder/timing/${view}_model.sdc
 write_sdc $constraints
 
 set references {}
@@ -59,7 +66,7 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-set report [open $folder/timing/${design}_${corner}_ports.txt w]
+set report [open $folder/timing/${view}_ports.txt w]
 puts $report "# $design port timing, corner $corner ($extraction), mode $mode, ps"
 dict for {clock pins} $references {
     foreach pin [dict keys $pins] {
@@ -80,8 +87,8 @@ close $report
 # Timing model and abstract
 # =====================================================================
 
-write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
+write_timing_model -library_name $view $folder/$view.lib
 
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }

@@ -14,16 +14,27 @@ from check_floorplan import read_north_order
 from check_report import Report, run
 from layout_reader import ReadError
 
-# Port budgets of func (interface specification, sections 1 and 5), in
-# ps from the mean clock arrival at the registers, with the clock
-# uncertainty and port load of the constraints.
+# Port budgets of each mode (interface specification, sections 1 and 5),
+# in ps from the mean clock arrival at the registers, with the clock
+# uncertainty and port load of the constraints. The shift views are
+# judged at the scan ports, whose last chain runs on ring_clk.
 PORT_GROUPS = {
-    "stream_in":  {"clock": "clk",      "direction": "input",  "max": 500.0,  "min": 0.0},
-    "stream_out": {"clock": "clk",      "direction": "output", "max": 625.0,  "min": 0.0},
-    "ring_in":    {"clock": "ring_clk", "direction": "input",  "max": 4500.0, "min": 0.0},
-    "ring_out":   {"clock": "ring_clk", "direction": "output", "max": 4500.0, "min": 0.0},
+    "func": {
+        "stream_in":     {"clock": "clk",      "direction": "input",  "max": 500.0,  "min": 0.0},
+        "stream_out":    {"clock": "clk",      "direction": "output", "max": 625.0,  "min": 0.0},
+        "ring_in":       {"clock": "ring_clk", "direction": "input",  "max": 4500.0, "min": 0.0},
+        "ring_out":      {"clock": "ring_clk", "direction": "output", "max": 4500.0, "min": 0.0},
+    },
+    "shift": {
+        "scan_in":       {"clock": "clk",      "direction": "input",  "max": 2000.0, "min": 0.0},
+        "scan_in_ring":  {"clock": "ring_clk", "direction": "input",  "max": 2000.0, "min": 0.0},
+        "scan_out":      {"clock": "clk",      "direction": "output", "max": 2000.0, "min": 0.0},
+        "scan_out_ring": {"clock": "ring_clk", "direction": "output", "max": 2000.0, "min": 0.0},
+    },
 }
-PERIODS             = {"clk": 1250.0, "ring_clk": 10000.0}
+PERIODS             = {"func":  {"clk": 1250.0,  "ring_clk": 10000.0},
+                       "shift": {"clk": 10000.0, "ring_clk": 10000.0}}
+RING_CHAIN          = 7
 SETUP_UNCERTAINTY   = 38.0
 HOLD_UNCERTAINTY    = 8.0
 PORT_LOAD_FF        = 10.0
@@ -55,13 +66,20 @@ def parse_arguments():
     parser.add_argument("--lef")
     parser.add_argument("--lib-slow")
     parser.add_argument("--lib-fast")
+    parser.add_argument("--lib-shift-slow")
+    parser.add_argument("--lib-shift-fast")
     parser.add_argument("--gds")
     parser.add_argument("--manifest")
     parser.add_argument("--pending")
     return parser.parse_args()
 
 
-def group_of(name, direction):
+def group_of(name, direction, mode):
+    if mode == "shift":
+        match = re.fullmatch(r"scan_(in|out)\[(\d+)\]", name)
+        if match is None:
+            return None
+        return f"scan_{match.group(1)}" + ("_ring" if int(match.group(2)) == RING_CHAIN else "")
     if name.startswith("s_axis_"):
         return "stream_in" if direction == "input" else "stream_out"
     if name.startswith("m_axis_"):
@@ -315,12 +333,17 @@ def read_port_timing(path):
 # Files and provenance
 # =====================================================================
 
+def view_stems():
+    """Timing views by mode and corner. The func views carry no mode in their names."""
+    return [corner if mode == "func" else f"{mode}_{corner}" for mode in MODES for corner in CORNERS]
+
+
 def view_files(design):
     names = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}.def", f"{design}.odb"]
-    names += [f"{design}_{corner}.lib" for corner in CORNERS]
+    names += [f"{design}_{stem}.lib" for stem in view_stems()]
     names += [f"{design}_{mode}.sdc" for mode in MODES]
     names += [f"{design}_{corner}.spef" for corner in EXTRACTIONS]
-    names += [f"timing/{design}_{corner}_ports.txt" for corner in CORNERS]
+    names += [f"timing/{design}_{stem}_ports.txt" for stem in view_stems()]
     return names
 
 
@@ -352,7 +375,7 @@ def check_files(report, folder, design):
             with open(path) as handle:
                 text = handle.read()
             modes[mode] = sorted(set(re.findall(r"create_clock -name (\S+)", text)))
-    wrong = [f"{mode} creates {clocks}" for mode, clocks in modes.items() if clocks != sorted(PERIODS)]
+    wrong = [f"{mode} creates {clocks}" for mode, clocks in modes.items() if clocks != sorted(PERIODS[mode])]
     report.item("sdc_modes", len(modes) == len(MODES) and not wrong,
                 f"constraints for modes {', '.join(modes) or 'none'} of {', '.join(MODES)}"
                 + (f", {listed(wrong)}" if wrong else ", each creating clk and ring_clk"))
@@ -525,11 +548,11 @@ def check_gds(report, design_name, gds_path, master):
 # Liberty pins and timing
 # =====================================================================
 
-def check_liberty_pins(report, corner, ports, netlist):
+def check_liberty_pins(report, stem, ports, netlist):
     missing = sorted(set(netlist) - set(ports))
     extra = sorted(set(ports) - set(netlist))
     turned = sorted(name for name in set(ports) & set(netlist) if ports[name].direction != netlist[name])
-    report.item(f"lib_{corner}_pins", not missing and not extra and not turned,
+    report.item(f"lib_{stem}_pins", not missing and not extra and not turned,
                 f"{len(ports)} pins in the model, {len(netlist)} ports in the netlist"
                 + (f", {len(missing)} missing ({listed(missing)})" if missing else "")
                 + (f", {len(extra)} extra ({listed(extra)})" if extra else "")
@@ -565,11 +588,11 @@ def clock_to_output(port, clock, early):
     return min(values) if early else max(values)
 
 
-def model_slack(port, group, reference, check):
+def model_slack(port, mode, group, reference, check):
     """Slack of a port at its budget, from the model and the reference register's early and late arrival."""
-    budget = PORT_GROUPS[group]
+    budget = PORT_GROUPS[mode][group]
     clock = budget["clock"]
-    period = PERIODS[clock]
+    period = PERIODS[mode][clock]
     _, early, late = reference
     constraint = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
     if budget["direction"] == "input":
@@ -585,11 +608,11 @@ def model_slack(port, group, reference, check):
     return None if delay is None else EARLY_DERATE * delay - late + budget["min"] - HOLD_UNCERTAINTY
 
 
-def check_liberty_latency(report, corner, ports, references):
-    for clock in sorted(PERIODS):
+def check_liberty_latency(report, stem, mode, ports, references):
+    for clock in sorted(PERIODS[mode]):
         port = ports.get(clock)
         if clock not in references:
-            report.item(f"lib_{corner}_latency_{clock}", False, f"the port timing report gives no reference register for {clock}")
+            report.item(f"lib_{stem}_latency_{clock}", False, f"the port timing report gives no reference register for {clock}")
             continue
         pin, early, late = references[clock]
         point = {"input_net_transition": 0.0}
@@ -604,17 +627,17 @@ def check_liberty_latency(report, corner, ports, references):
                         high = LATE_DERATE * value
         inside = (low is not None and high is not None
                   and low - ROUNDING_PS <= early and late <= high + ROUNDING_PS)
-        report.item(f"lib_{corner}_latency_{clock}", inside,
+        report.item(f"lib_{stem}_latency_{clock}", inside,
                     f"reference register {pin} at {early:.1f} to {late:.1f} ps, the model's derated clock tree "
                     + (f"{low:.1f} to {high:.1f} ps" if low is not None and high is not None else "path missing"))
 
 
-def check_liberty_timing(report, corner, ports, references, timing):
+def check_liberty_timing(report, stem, corner, mode, ports, references, timing):
     check = "setup" if corner == "slow" else "hold"
-    for group, budget in PORT_GROUPS.items():
-        key = f"lib_{corner}_{check}_{group}"
+    for group, budget in PORT_GROUPS[mode].items():
+        key = f"lib_{stem}_{check}_{group}"
         names = sorted(name for name, (direction, _, _) in timing.items()
-                       if group_of(name, direction) == group and direction == budget["direction"])
+                       if group_of(name, direction, mode) == group and direction == budget["direction"])
         if not names:
             report.item(key, False, f"no {group.replace('_', ' ')} port in the port timing report")
             continue
@@ -627,7 +650,7 @@ def check_liberty_timing(report, corner, ports, references, timing):
         rows = []
         for name in names:
             port = ports.get(name)
-            slack = model_slack(port, group, reference, check) if port else None
+            slack = model_slack(port, mode, group, reference, check) if port else None
             block = timing[name][1] if check == "setup" else timing[name][2]
             if slack is None:
                 no_arc.append(name)
@@ -636,7 +659,9 @@ def check_liberty_timing(report, corner, ports, references, timing):
             else:
                 rows.append((slack, block, name))
         if not rows:
-            report.item(key, False, f"{len(names)} ports, none with both an arc and a constrained path")
+            report.item(key, False, f"{len(names)} port{'' if len(names) == 1 else 's'}, none with both an arc and a "
+                        f"constrained path" + (f", {len(no_arc)} without an arc from {budget['clock']} ({listed(no_arc)})"
+                                               if no_arc else ""))
             continue
         worst = min(rows)
         missed = [name for slack, _, name in rows if slack < 0]
@@ -647,7 +672,7 @@ def check_liberty_timing(report, corner, ports, references, timing):
         agree = below[0] >= -allowed and above[0] <= ROUNDING_PS
         edge = "setup" if budget["direction"] == "input" and check == "setup" else \
                "clock-to-output" if check == "setup" else "hold"
-        text = (f"{len(names)} ports, worst {edge} slack {worst[0]:+.1f} ps at {worst[2]} by the model "
+        text = (f"{len(names)} port{'' if len(names) == 1 else 's'}, worst {edge} slack {worst[0]:+.1f} ps at {worst[2]} by the model "
                 f"(block {worst[1]:+.1f} ps), model minus block {below[0]:+.1f} to {above[0]:+.1f} ps "
                 f"(allowed {-allowed:+.1f} to {ROUNDING_PS:+.1f})")
         if missed:
@@ -682,13 +707,15 @@ def main():
     check_gds(report, design, view(f"{design}.gds", arguments.gds), master)
 
     netlist = netlist_ports(view(f"{design}.v"), design)
-    for corner in CORNERS:
-        library = read_liberty(view(f"{design}_{corner}.lib", getattr(arguments, f"lib_{corner}")))
-        ports = liberty_cell(library, design)
-        references, timing = read_port_timing(view(f"timing/{design}_{corner}_ports.txt"))
-        check_liberty_pins(report, corner, ports, netlist)
-        check_liberty_latency(report, corner, ports, references)
-        check_liberty_timing(report, corner, ports, references, timing)
+    for mode in MODES:
+        for corner in CORNERS:
+            stem = corner if mode == "func" else f"{mode}_{corner}"
+            library = read_liberty(view(f"{design}_{stem}.lib", getattr(arguments, f"lib_{stem}")))
+            ports = liberty_cell(library, design)
+            references, timing = read_port_timing(view(f"timing/{design}_{stem}_ports.txt"))
+            check_liberty_pins(report, stem, ports, netlist)
+            check_liberty_latency(report, stem, mode, ports, references)
+            check_liberty_timing(report, stem, corner, mode, ports, references, timing)
     return report.finish()
 
 

@@ -256,6 +256,7 @@ command = "make check-views CHECK_PENDING="
 says    = "FAIL  views_lef_pin_positions"
 needs   = ["build/flow/views/bsd_slice.gds", "build/flow/views/bsd_slice.v", "build/flow/views/bsd_slice.def",
            "build/flow/views/bsd_slice.odb", "build/flow/views/bsd_slice_slow.lib", "build/flow/views/bsd_slice_fast.lib",
+           "build/flow/views/bsd_slice_shift_slow.lib", "build/flow/views/bsd_slice_shift_fast.lib",
            "build/flow/views/bsd_slice_SS.spef", "build/flow/views/bsd_slice_TT.spef", "build/flow/views/bsd_slice_FF.spef"]
 
 [[fault]]
@@ -265,6 +266,7 @@ command = "make check-views CHECK_PENDING="
 says    = "FAIL  views_lib_fast_pins"
 needs   = ["build/flow/views/bsd_slice.gds", "build/flow/views/bsd_slice.v", "build/flow/views/bsd_slice.def",
            "build/flow/views/bsd_slice.odb", "build/flow/views/bsd_slice_slow.lib", "build/flow/views/bsd_slice_fast.lib",
+           "build/flow/views/bsd_slice_shift_slow.lib", "build/flow/views/bsd_slice_shift_fast.lib",
            "build/flow/views/bsd_slice_SS.spef", "build/flow/views/bsd_slice_TT.spef", "build/flow/views/bsd_slice_FF.spef"]
 
 [[fault]]
@@ -274,6 +276,7 @@ command = "make check-views CHECK_PENDING="
 says    = "FAIL  views_lib_slow_setup_stream_in"
 needs   = ["build/flow/views/bsd_slice.gds", "build/flow/views/bsd_slice.v", "build/flow/views/bsd_slice.def",
            "build/flow/views/bsd_slice.odb", "build/flow/views/bsd_slice_slow.lib", "build/flow/views/bsd_slice_fast.lib",
+           "build/flow/views/bsd_slice_shift_slow.lib", "build/flow/views/bsd_slice_shift_fast.lib",
            "build/flow/views/bsd_slice_SS.spef", "build/flow/views/bsd_slice_TT.spef", "build/flow/views/bsd_slice_FF.spef"]
 
 [[fault]]
@@ -283,6 +286,7 @@ command = "make check-views CHECK_PENDING="
 says    = "FAIL  views_gds_bbox"
 needs   = ["build/flow/views/bsd_slice.gds", "build/flow/views/bsd_slice.v", "build/flow/views/bsd_slice.def",
            "build/flow/views/bsd_slice.odb", "build/flow/views/bsd_slice_slow.lib", "build/flow/views/bsd_slice_fast.lib",
+           "build/flow/views/bsd_slice_shift_slow.lib", "build/flow/views/bsd_slice_shift_fast.lib",
            "build/flow/views/bsd_slice_SS.spef", "build/flow/views/bsd_slice_TT.spef", "build/flow/views/bsd_slice_FF.spef"]
 
 [[fault]]
@@ -292,4 +296,15 @@ command = "make check-views CHECK_PENDING="
 says    = "FAIL  views_manifest"
 needs   = ["build/flow/views/bsd_slice.gds", "build/flow/views/bsd_slice.v", "build/flow/views/bsd_slice.def",
            "build/flow/views/bsd_slice.odb", "build/flow/views/bsd_slice_slow.lib", "build/flow/views/bsd_slice_fast.lib",
+           "build/flow/views/bsd_slice_shift_slow.lib", "build/flow/views/bsd_slice_shift_fast.lib",
+           "build/flow/views/bsd_slice_SS.spef", "build/flow/views/bsd_slice_TT.spef", "build/flow/views/bsd_slice_FF.spef"]
+
+[[fault]]
+name    = "views_shift_scan_arc_dropped"
+build   = "python3 tests/cases/faults/views_shift_scan_arc_dropped.py build/flow/views/bsd_slice_shift_slow.lib build/flow/views/bsd_slice_shift_slow.lib"
+command = "make check-views CHECK_PENDING="
+says    = "FAIL  views_lib_shift_slow_setup_scan_out_ring"
+needs   = ["build/flow/views/bsd_slice.gds", "build/flow/views/bsd_slice.v", "build/flow/views/bsd_slice.def",
+           "build/flow/views/bsd_slice.odb", "build/flow/views/bsd_slice_slow.lib", "build/flow/views/bsd_slice_fast.lib",
+           "build/flow/views/bsd_slice_shift_slow.lib", "build/flow/views/bsd_slice_shift_fast.lib",
            "build/flow/views/bsd_slice_SS.spef", "build/flow/views/bsd_slice_TT.spef", "build/flow/views/bsd_slice_FF.spef"]
