@@ -722,6 +722,27 @@ at 3.0 mW for each 256x128 macro and 2.0 mW for each two-port macro, 31 mW
 for all 13. The limit covers the drop inside the block alone, and a chip
 top budgets the drop up to the block's supply pins separately.
 
+The sign-off power figure counts each macro twice. It takes the power
+tables of the kit's memory views, which are placeholders, and adds the
+estimates above to each instance. Both terms are kept in the figure and
+in the drop, which is conservative. The block's power for a chip budget
+is the power of its cells (clock, sequential and combinational) plus the
+31 mW of macro estimates. The terms of the release 1.1 layout at the
+workload, TT, from the sign-off report of its release run (record of
+release 1.1), are given in the following table.
+
+=========================================== ============
+Term                                        Power (mW)
+=========================================== ============
+Macros, placeholder tables of the views     46.9
+Macros, the estimates of this section       31.0
+Cells, clock tree and clock gates           3.11
+Cells, flops                                7.67
+Cells, combinational                        5.88
+Sign-off figure                             94.6
+Block power for a chip budget               47.7
+=========================================== ============
+
 10.5 Threshold voltages
 -----------------------
 

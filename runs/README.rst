@@ -41,6 +41,10 @@ Run   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2) Ins
 014D  sign-off     failed    n/a       n/a       n/a        0     n/a        not counted a63bb03
 014E  sign-off     failed    n/a       n/a       n/a        0     n/a        not counted 091051c
 014   sign-off     +122.9    0         +11.0     n/a        0     16,939     55,208      ed836b5
+015A  power        +101.1 E  0         +8.2 E    0          0     n/a        not counted 1a164bd
+015B  power        +101.1 E  0         +8.2 E    0          0     n/a        not counted 1a164bd
+015C  power        +58.8 E   0         +10.1 E   0          0     n/a        not counted 1a164bd
+015D  power        +71.2 E   0         +8.6 E    0          0     n/a        not counted 1a164bd
 ===== ============ ========= ========= ========= ========== ===== ========== =========== =======
 
 Runs 001 to 010 were built from the work tree that the commit named then
@@ -67,3 +71,8 @@ incremental route reports no overflow figure, so that column reads n/a.
 Runs 014D and 014E were stopped after ``equiv`` and ``rtl`` failed, and
 their timing was not kept. The commit of each ECO trial is that of its
 stage's scripts.
+
+Runs 015A to 015D are layouts of release 1.1's RTL by the whole flow,
+signed off for power alone, to measure the spread of the power analysis
+(run 015). Their setup and hold (E) are the flow's own at the ECO stage,
+before its repair, and not sign-off figures.
