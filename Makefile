@@ -294,6 +294,7 @@ equivalence: $(PLACED_NET)
 OWN_CHECKS ?=
 include checks.mk
 include tests.mk
+include equiv.mk
 include verif.mk
 include ci.mk
 include rc.mk

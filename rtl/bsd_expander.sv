@@ -27,11 +27,15 @@ module bsd_expander #(
   output logic [RB-1:0]                 candidate_parent
 );
 
-  localparam int W = BEAM_WIDTH;
+  localparam int W            = BEAM_WIDTH;
+  localparam int BANK_ENTRIES = 4;
+  localparam int BANKS        = (W + BANK_ENTRIES - 1) / BANK_ENTRIES;
 
   localparam logic [3:0][23:0] HASH_CONSTANT = {24'hA1F04B, 24'h369D72, 24'hC3A5E1, 24'h5A3C90};
 
   localparam logic [2:0] ROOT_STATE = 3'd4;
+
+  localparam logic [W-1:0][2:0] ROOT_LIST_STATE = {{(W-1){3'd0}}, ROOT_STATE};
 
   // pin position of the score of lane 5 s + j
   function automatic int pin_of_lane(int lane);
@@ -91,16 +95,21 @@ module bsd_expander #(
   // counted in beam_rank, and the best score is kept apart.
 
   logic                 issue;
+  logic                 list_load_any;
   logic                 list_enable;
   logic                 list_clock;
   logic [W-1:0]         beam_valid;
   logic [W-1:0][15:0]   beam_score;
   logic [W-1:0][23:0]   beam_hash;
   logic [W-1:0][2:0]    beam_state;
+  logic [W-1:0][15:0]   shifted_score;
+  logic [W-1:0][23:0]   shifted_hash;
+  logic [W-1:0][2:0]    shifted_state;
   logic [15:0]          best_score;
   logic [RB-1:0]        beam_rank;
 
-  assign list_enable = core_reset | list_load | root_load | issue;
+  assign list_load_any = core_reset | list_load | root_load;
+  assign list_enable   = list_load_any | issue;
 
   bsd_clock_gate list_gate (
     .clk         (clk),
@@ -112,35 +121,99 @@ module bsd_expander #(
   always_ff @(posedge list_clock) begin
     if (core_reset) begin
       beam_valid <= '0;
-      beam_score <= '0;
-      beam_hash  <= '0;
-      beam_state <= '0;
-      best_score <= '0;
       beam_rank  <= '0;
     end
     else if (root_load) begin
       beam_valid <= W'(1);
-      beam_score <= '0;
-      beam_hash  <= '0;
-      beam_state <= {{(W-1){3'd0}}, ROOT_STATE};
-      best_score <= '0;
       beam_rank  <= '0;
     end
     else if (list_load) begin
       beam_valid <= list_valid;
-      beam_score <= list_score;
-      beam_hash  <= list_hash;
-      beam_state <= list_state;
-      best_score <= list_score[0];
       beam_rank  <= '0;
     end
     else begin
       beam_valid <= beam_valid >> 1;
-      beam_score <= beam_score >> 16;
-      beam_hash  <= beam_hash >> 24;
-      beam_state <= beam_state >> 3;
       beam_rank  <= beam_rank + 1'b1;
     end
+  end
+
+  // Best score, once a timestep
+  logic best_clock;
+
+  bsd_clock_gate best_gate (
+    .clk         (clk),
+    .enable      (list_load_any),
+    .test_enable (scan_en),
+    .gated_clock (best_clock)
+  );
+
+  always_ff @(posedge best_clock) begin
+    if (core_reset | root_load) begin
+      best_score <= '0;
+    end
+    else begin
+      best_score <= list_score[0];
+    end
+  end
+
+  // Entry banks
+  assign shifted_score = beam_score >> 16;
+  assign shifted_hash  = beam_hash >> 24;
+  assign shifted_state = beam_state >> 3;
+
+  // An issue clocks a bank only while the entry above its lowest one is
+  // valid. Valid entries lie from rank 0 up, so any other bank would only
+  // shift in entries that never issue.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    localparam int LOW  = bank * BANK_ENTRIES;
+    localparam int SIZE = (W - LOW < BANK_ENTRIES) ? W - LOW : BANK_ENTRIES;
+
+    logic                  bank_enable;
+    logic                  bank_clock;
+    logic [SIZE-1:0][15:0] score;
+    logic [SIZE-1:0][23:0] hash;
+    logic [SIZE-1:0][2:0]  state;
+
+    if (LOW + 1 < W) begin : g_shift
+      assign bank_enable = list_load_any | (issue & beam_valid[LOW+1]);
+    end
+    else begin : g_last
+      assign bank_enable = list_load_any;
+    end
+
+    bsd_clock_gate bank_gate (
+      .clk         (clk),
+      .enable      (bank_enable),
+      .test_enable (scan_en),
+      .gated_clock (bank_clock)
+    );
+
+    always_ff @(posedge bank_clock) begin
+      if (core_reset) begin
+        score <= '0;
+        hash  <= '0;
+        state <= '0;
+      end
+      else if (root_load) begin
+        score <= '0;
+        hash  <= '0;
+        state <= ROOT_LIST_STATE[LOW +: SIZE];
+      end
+      else if (list_load) begin
+        score <= list_score[LOW +: SIZE];
+        hash  <= list_hash[LOW +: SIZE];
+        state <= list_state[LOW +: SIZE];
+      end
+      else begin
+        score <= shifted_score[LOW +: SIZE];
+        hash  <= shifted_hash[LOW +: SIZE];
+        state <= shifted_state[LOW +: SIZE];
+      end
+    end
+
+    assign beam_score[LOW +: SIZE] = score;
+    assign beam_hash[LOW +: SIZE]  = hash;
+    assign beam_state[LOW +: SIZE] = state;
   end
 
   // =====================================================================
@@ -214,20 +287,41 @@ module bsd_expander #(
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      candidate_valid    <= 1'b0;
-      candidate_score    <= '0;
-      candidate_hash     <= '0;
-      stay_state         <= '0;
-      move_to_flop       <= '0;
-      candidate_parent   <= '0;
+      candidate_valid <= 1'b0;
     end
     else if (output_free) begin
-      candidate_valid    <= running & beam_valid[0];
-      candidate_score    <= next_score;
-      candidate_hash     <= next_hash;
-      stay_state         <= head_state;
-      move_to_flop       <= next_move_to_flop;
-      candidate_parent   <= beam_rank;
+      candidate_valid <= running & beam_valid[0];
+    end
+  end
+
+  // The candidates are clocked only for an issue. Their contents matter
+  // only while candidate_valid is high.
+  logic candidate_enable;
+  logic candidate_clock;
+
+  assign candidate_enable = core_reset | issue;
+
+  bsd_clock_gate candidate_gate (
+    .clk         (clk),
+    .enable      (candidate_enable),
+    .test_enable (scan_en),
+    .gated_clock (candidate_clock)
+  );
+
+  always_ff @(posedge candidate_clock) begin
+    if (core_reset) begin
+      candidate_score  <= '0;
+      candidate_hash   <= '0;
+      stay_state       <= '0;
+      move_to_flop     <= '0;
+      candidate_parent <= '0;
+    end
+    else begin
+      candidate_score  <= next_score;
+      candidate_hash   <= next_hash;
+      stay_state       <= head_state;
+      move_to_flop     <= next_move_to_flop;
+      candidate_parent <= beam_rank;
     end
   end
 
@@ -235,6 +329,27 @@ module bsd_expander #(
 
   for (genvar base = 0; base < 4; base++) begin : g_move_state
     assign candidate_state[base+1] = {move_to_flop[base], 2'(base)};
+  end
+
+  // =====================================================================
+  // Assertions
+  // =====================================================================
+
+  // The check starts after the first reset, because the reset synchronizer
+  // starts unknown in a four-state simulation.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // a loaded list holds its valid entries from rank 0 up, as the bank clocks need
+  always_ff @(posedge clk) begin
+    if (core_reset === 1'b0 && reset_seen === 1'b1 && list_load && !root_load) begin
+      assert ((list_valid & (list_valid + W'(1))) == '0);
+    end
   end
 
 endmodule

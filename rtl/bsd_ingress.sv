@@ -6,6 +6,7 @@ module bsd_ingress (
   input  logic         clk,
   input  logic         core_reset,
   input  logic         port_reset,
+  input  logic         scan_en,
 
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
@@ -32,6 +33,8 @@ module bsd_ingress (
   logic                capture_valid_q;
   logic                capture_valid_next;
   logic [ROW_BITS-1:0] capture_row_q;
+  logic                capture_enable;
+  logic                capture_clock;
   logic                tready_q;
   logic                read_now;
   logic                write_now;
@@ -56,11 +59,22 @@ module bsd_ingress (
     end
   end
 
+  // The row is clocked only for an accepted beat. Its contents matter
+  // only while capture_valid_q is high.
+  assign capture_enable = port_reset | (tready_q & s_axis_tvalid);
+
+  bsd_clock_gate capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clock (capture_clock)
+  );
+
   // Capture flops under the pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clock) begin
     if (port_reset) begin
       capture_row_q <= '0;
-    end else if (tready_q) begin
+    end else begin
       capture_row_q <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
     end
   end
@@ -88,17 +102,36 @@ module bsd_ingress (
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      held_q      <= '0;
-      stored_q    <= '0;
       available_q <= 1'b0;
       full_q      <= 1'b0;
       empty_q     <= 1'b1;
     end else begin
-      held_q      <= held_next;
-      stored_q    <= stored_next;
       available_q <= (stored_next != 9'd0);
       full_q      <= full_next;
       empty_q     <= ~capture_valid_next & (held_next == 9'd0);
+    end
+  end
+
+  // Counts and pointers move only on a write, a request or a read
+  logic queue_enable;
+  logic queue_clock;
+
+  assign queue_enable = core_reset | write_now | read_now | row_request;
+
+  bsd_clock_gate queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clock (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
+    if (core_reset) begin
+      held_q   <= '0;
+      stored_q <= '0;
+    end else begin
+      held_q   <= held_next;
+      stored_q <= stored_next;
     end
   end
 
@@ -133,19 +166,13 @@ module bsd_ingress (
 
   assign read_now = read_pending_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clock) begin
     if (core_reset) begin
       write_pointer_q <= '0;
-    end else if (write_now) begin
-      write_pointer_q <= write_pointer_q + 8'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      read_pointer_q <= '0;
-    end else if (read_now) begin
-      read_pointer_q <= read_pointer_q + 8'd1;
+      read_pointer_q  <= '0;
+    end else begin
+      write_pointer_q <= write_pointer_q + {7'd0, write_now};
+      read_pointer_q  <= read_pointer_q + {7'd0, read_now};
     end
   end
 
@@ -192,10 +219,22 @@ module bsd_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic row_enable;
+  logic row_clock;
+
+  assign row_enable = core_reset | read_data_valid_q;
+
+  bsd_clock_gate row_gate (
+    .clk         (clk),
+    .enable      (row_enable),
+    .test_enable (scan_en),
+    .gated_clock (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
     if (core_reset) begin
       row_data_q <= '0;
-    end else if (read_data_valid_q) begin
+    end else begin
       row_data_q <= macro_read_data[ROW_BITS-1:0];
     end
   end

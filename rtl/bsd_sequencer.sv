@@ -5,6 +5,7 @@
 module bsd_sequencer (
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        scan_en,
 
   // Posterior queue
   input  logic        row_available,
@@ -156,11 +157,23 @@ module bsd_sequencer (
   logic [23:0] chunk_user_q;
 
   // Flags of the loaded row
-  always_ff @(posedge clk) begin
+  logic next_enable;
+  logic next_clock;
+
+  assign next_enable = core_reset | row_valid;
+
+  bsd_clock_gate next_gate (
+    .clk         (clk),
+    .enable      (next_enable),
+    .test_enable (scan_en),
+    .gated_clock (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
     if (core_reset) begin
       next_last_q <= 1'b0;
       next_user_q <= '0;
-    end else if (row_valid) begin
+    end else begin
       next_last_q <= row_last;
       next_user_q <= row_user;
     end
@@ -191,11 +204,23 @@ module bsd_sequencer (
   end
 
   // Depth and user, once a chunk
-  always_ff @(posedge clk) begin
+  logic chunk_enable;
+  logic chunk_clock;
+
+  assign chunk_enable = core_reset | (launch & launch_first);
+
+  bsd_clock_gate chunk_gate (
+    .clk         (clk),
+    .enable      (chunk_enable),
+    .test_enable (scan_en),
+    .gated_clock (chunk_clock)
+  );
+
+  always_ff @(posedge chunk_clock) begin
     if (core_reset) begin
       chunk_depth_q <= '0;
       chunk_user_q  <= '0;
-    end else if (launch & launch_first) begin
+    end else begin
       chunk_depth_q <= depth_register;
       chunk_user_q  <= next_user_q;
     end

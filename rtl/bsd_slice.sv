@@ -76,6 +76,7 @@ module bsd_slice #(
     .clk           (clk),
     .core_reset    (core_reset),
     .port_reset    (core_port_reset),
+    .scan_en       (scan_en),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),
@@ -117,6 +118,7 @@ module bsd_slice #(
   bsd_sequencer u_sequencer (
     .clk             (clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .row_available   (row_available),
     .queue_empty     (queue_empty),
     .row_request     (row_request),
