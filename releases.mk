@@ -33,7 +33,9 @@ release-tree:
 
 # Release 1.0 first, since release 1.1 is an ECO on its layout. The
 # flow's stages run one at a time, because one flow call there makes
-# several stages that follow each other, and the rest in parallel.
+# several stages that follow each other, and the rest of release 1.0 in
+# parallel. Release 1.1's targets run one at a time, because its views
+# and their faults stand side by side among them.
 release-1.0: release-tree
 	$(RELEASE_SERIAL) eco > $(RELEASE_BUILD)/release_1.0_layout.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.0_layout.log; exit 1; }
 	$(RELEASE_MAKE) signoff > $(RELEASE_BUILD)/release_1.0.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.0.log; exit 1; }
@@ -41,7 +43,7 @@ release-1.0: release-tree
 
 release-1.1: release-1.0
 	$(RELEASE_SERIAL) eco-timesteps > $(RELEASE_BUILD)/release_1.1_layout.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.1_layout.log; exit 1; }
-	$(RELEASE_MAKE) signoff-1.1 > $(RELEASE_BUILD)/release_1.1.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.1.log; exit 1; }
+	$(RELEASE_SERIAL) signoff-1.1 > $(RELEASE_BUILD)/release_1.1.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.1.log; exit 1; }
 	grep -h "^SIGNOFF \|^CHECK " $(RELEASE_BUILD)/release_1.1.log
 
 release-views:
