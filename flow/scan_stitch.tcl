@@ -16,18 +16,21 @@ proc driver_of {net} {
     return ""
 }
 
-# The port at the root of a clock pin, through buffers and clock gates.
+# The port at the root of a clock pin, through buffers and clock gates,
+# and the first clock gate on the way, if any.
 proc clock_root {iterm} {
     set net [$iterm getNet]
+    set gate ""
     while {$net ne "NULL"} {
-        foreach port [$net getBTerms] { return [$port getName] }
+        foreach port [$net getBTerms] { return [list [$port getName] $gate] }
         set driver [driver_of $net]
         if {$driver eq ""} break
         set inst [$driver getInst]
-        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-        set net [[$inst findITerm $input] getNet]
+        set is_gate [string match ICG* [[$inst getMaster] getName]]
+        if {$is_gate && $gate eq ""} { set gate [$inst getName] }
+        set net [[$inst findITerm [expr {$is_gate ? "CLK" : "A"}]] getNet]
     }
-    return ""
+    return [list "" $gate]
 }
 
 proc centre {inst} {
@@ -52,11 +55,11 @@ proc port_net {name} {
 set flops [dict create clk {} ring_clk {}]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set root [clock_root [$inst findITerm CLK]]
+    lassign [clock_root [$inst findITerm CLK]] root gate
     if {![dict exists $flops $root]} {
         error "scan_stitch: [$inst getName] is clocked from '$root'"
     }
-    dict lappend flops $root [list {*}[centre $inst] $inst]
+    dict lappend flops $root [list {*}[centre $inst] $inst $gate]
 }
 
 # =====================================================================
@@ -75,7 +78,40 @@ dict for {clock numbers} $chains_of {
         set path [concat \
             [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]] \
             [lsort -integer -decreasing -index 1 [lrange $members $half end]]]
-        dict set chains $chain [lmap entry $path {lindex $entry 2}]
+
+        # The flops of one clock gate follow each other, at the mean of
+        # their places along the band, so that a shift path leaves a gated
+        # branch about once per gate. Shift paths between branches of
+        # different insertion delay otherwise each need hold buffers.
+        # Ungated flops keep their own places.
+        set place_sum [dict create]
+        set place_count [dict create]
+        set index 0
+        foreach entry $path {
+            dict incr place_sum [lindex $entry 3] $index
+            dict incr place_count [lindex $entry 3]
+            incr index
+        }
+        set keyed {}
+        set index 0
+        foreach entry $path {
+            set gate [lindex $entry 3]
+            set mean $index
+            if {$gate ne ""} {
+                set mean [expr {double([dict get $place_sum $gate]) / [dict get $place_count $gate]}]
+            }
+            lappend keyed [list $mean $gate $index [lindex $entry 2]]
+            incr index
+        }
+        set keyed [lsort -real -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]]
+        dict set chains $chain [lmap entry $keyed {lindex $entry 3}]
+        set changes 0
+        set previous_gate -
+        foreach entry $keyed {
+            if {[lindex $entry 1] ne $previous_gate} { incr changes }
+            set previous_gate [lindex $entry 1]
+        }
+        puts "scan_stitch: chain $chain changes clock branch $changes times"
         incr band
     }
 }
