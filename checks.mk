@@ -146,3 +146,36 @@ check-faults:
 	$(call expect_miss,xcheck_skid_reset,xcheck_both_result) \
 	    $(MAKE) --no-print-directory check-xcheck XCHECK_RTL="$(addprefix $(FAULT_DIR)/,$(RTL))" CHECK_DIR=$(FAULT_DIR) \
 	    CHECK_PENDING=
+
+# =====================================================================
+# Clock gates
+# =====================================================================
+
+# Every gate of the layout is an instance of the RTL's wrapper, and the
+# macros' clock pins hang on ungated branches. The RTL's gates are those
+# of the elaborated design, with the kit cells and macros as black boxes.
+CLOCK_GATE_DIR  := $(CHECK_DIR)/clock_gates
+CLOCK_GATE_LIST := $(CLOCK_GATE_DIR)/rtl_gates.txt
+
+OWN_CHECKS += check-clock-gates
+
+.PHONY: check-clock-gates check-clock-gates-fault
+
+$(CLOCK_GATE_LIST): $(RTL) $(CELL_MODELS)
+	mkdir -p $(CLOCK_GATE_DIR)
+	yosys -q -p "read_verilog -lib $(CELL_MODELS); read_liberty -lib $(MACRO_LIBS); \
+	  read_slang --ignore-assertions $(RTL) --top $(DESIGN); hierarchy -top $(DESIGN); flatten; \
+	  select -write $@.new t:ICG*" > $(CLOCK_GATE_DIR)/elaborate.log 2>&1 || { tail $(CLOCK_GATE_DIR)/elaborate.log; exit 1; }
+	mv $@.new $@
+
+clock_gates_check = $(call CHECK,check_clock_gates.py) --rtl-gates $(1) --def $(2) --lef $(CHECK_LEFS)
+
+check-clock-gates: check-clock-gates-fault $(CLOCK_GATE_LIST)
+	$(call clock_gates_check,$(CLOCK_GATE_LIST),$(FINAL_DEF)) $(CHECK_PENDING)
+
+# The check must miss when the RTL lists one gate fewer than the layout.
+check-clock-gates-fault: $(CLOCK_GATE_LIST)
+	mkdir -p $(FAULT_DIR)
+	sed '1d' $(CLOCK_GATE_LIST) > $(FAULT_DIR)/clock_gates_unlisted.txt
+	$(call CHECK,expect_miss.py) --fault clock_gate_unlisted --key clock_gates_count --log $(FAULT_DIR)/clock_gates.log \
+	  -- $(call clock_gates_check,$(FAULT_DIR)/clock_gates_unlisted.txt,$(FINAL_DEF))
