@@ -8,6 +8,7 @@ module bsd_merge #(
 ) (
   input  logic                clk,
   input  logic                core_reset,
+  input  logic                scan_en,
   input  logic                candidate_valid,
   output logic                candidate_ready,
   input  logic [4:0][15:0]    candidate_score,
@@ -80,9 +81,9 @@ module bsd_merge #(
 
   // A non-empty queue issues its head every cycle, so the entries shift
   // by one whenever the head is valid and new entries join behind them.
-  // Free slots load the candidates whether or not they are accepted, to
-  // keep the handshake off the wide data enables. Only the valid bits wait
-  // for the handshake.
+  // A slot's data is clocked only when the slot holds an entry in the
+  // next cycle, that is on a shift or an accepted push. Every slot has its
+  // own gate, whose enable is the slot's next valid bit.
   logic   [3:0][DEPTH-1:0]  queue_valid;
   entry_t [3:0][DEPTH-1:0]  queue_entry;
   logic   [3:0]             queue_full;
@@ -91,30 +92,40 @@ module bsd_merge #(
     logic   [DEPTH-1:0] remaining;
     logic   [DEPTH-1:0] first_slot;
     logic   [DEPTH-1:0] second_slot;
+    logic   [DEPTH-1:0] next_valid;
+    logic   [DEPTH-1:0] slot_clock;
     entry_t [DEPTH-1:0] behind;
 
     assign remaining   = queue_valid[bank] >> 1;
     assign behind      = queue_entry[bank] >> $bits(entry_t);
     assign first_slot  = ~remaining & {remaining[DEPTH-2:0], 1'b1};
     assign second_slot = {first_slot[DEPTH-2:0], 1'b0} & {DEPTH{stay_here[bank]}};
+    assign next_valid  = remaining | ({DEPTH{accept}} & (first_slot | second_slot));
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
         queue_valid[bank] <= '0;
       end else begin
-        queue_valid[bank] <= remaining | ({DEPTH{accept}} & (first_slot | second_slot));
+        queue_valid[bank] <= next_valid;
       end
     end
 
     for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
-      always_ff @(posedge clk) begin
+      bsd_clock_gate slot_gate (
+        .clk         (clk),
+        .enable      (core_reset | next_valid[slot]),
+        .test_enable (scan_en),
+        .gated_clock (slot_clock[slot])
+      );
+
+      always_ff @(posedge slot_clock[slot]) begin
         if (core_reset) begin
           queue_entry[bank][slot] <= '0;
         end else if (remaining[slot]) begin
           queue_entry[bank][slot] <= behind[slot];
         end else if (first_slot[slot]) begin
           queue_entry[bank][slot] <= first_entry[bank];
-        end else if (second_slot[slot]) begin
+        end else begin
           queue_entry[bank][slot] <= move_entry[bank];
         end
       end
@@ -137,11 +148,20 @@ module bsd_merge #(
   logic [1:0]      sweep_valid;
   logic [1:0][6:0] sweep_address;
 
-  always_ff @(posedge clk) begin
+  logic epoch_clock;
+
+  bsd_clock_gate epoch_gate (
+    .clk         (clk),
+    .enable      (core_reset | fill_start),
+    .test_enable (scan_en),
+    .gated_clock (epoch_clock)
+  );
+
+  always_ff @(posedge epoch_clock) begin
     if (core_reset) begin
       fill_set <= 1'b1;
       epoch    <= '0;
-    end else if (fill_start) begin
+    end else begin
       fill_set         <= ~fill_set;
       epoch[~fill_set] <= epoch[~fill_set] + 8'd1;
     end
@@ -186,6 +206,7 @@ module bsd_merge #(
     ) u_lane (
       .clk           (clk),
       .core_reset    (core_reset),
+      .scan_en       (scan_en),
       .issue_valid   (queue_valid[bank][0]),
       .issue_score   (queue_entry[bank][0].score),
       .issue_hash    (queue_entry[bank][0].hash),

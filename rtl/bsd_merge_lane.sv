@@ -9,6 +9,7 @@ module bsd_merge_lane #(
 ) (
   input  logic                clk,
   input  logic                core_reset,
+  input  logic                scan_en,
   input  logic                issue_valid,
   input  logic [15:0]         issue_score,
   input  logic [23:2]         issue_hash,
@@ -148,16 +149,34 @@ module bsd_merge_lane #(
   // Read stage
   // =====================================================================
 
+  // Each stage's data registers load only with the candidate that
+  // qualifies them, behind a gate of their own. The valid bits run on the
+  // free clock.
+  logic read_clock;
+
+  bsd_clock_gate read_gate (
+    .clk         (clk),
+    .enable      (core_reset | issue_valid),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      read_valid  <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge read_clock) begin
+    if (core_reset) begin
       read_score  <= '0;
       read_hash   <= '0;
       read_state  <= '0;
       read_parent <= '0;
       read_move   <= '0;
     end else begin
-      read_valid  <= issue_valid;
       read_score  <= issue_score;
       read_hash   <= issue_hash;
       read_state  <= issue_state;
@@ -194,10 +213,30 @@ module bsd_merge_lane #(
   end
 
   // Read data is captured straight from the macro pins, with no reset and
-  // no enable, to keep logic off the macro's late output. It is used only
-  // when the compare stage selects it.
+  // no select, to keep logic off the macro's late output. Each set's copy
+  // is clocked only in the cycle after that bank was read, since the
+  // macro holds its output between reads. It is used only when the
+  // compare stage selects it.
+  logic [1:0] read_bank;
+  logic [1:0] stored_clock;
+
   always_ff @(posedge clk) begin
-    for (int set = 0; set < 2; set++) begin
+    if (core_reset) begin
+      read_bank <= '0;
+    end else begin
+      read_bank <= bank_read_enable;
+    end
+  end
+
+  for (genvar set = 0; set < 2; set++) begin : g_stored
+    bsd_clock_gate stored_gate (
+      .clk         (clk),
+      .enable      (read_bank[set]),
+      .test_enable (scan_en),
+      .gated_clock (stored_clock[set])
+    );
+
+    always_ff @(posedge stored_clock[set]) begin
       stored_valid[set]  <= bank_read_data[set][VALID_BIT];
       stored_epoch[set]  <= bank_read_data[set][EPOCH_LSB +: 8];
       stored_hash[set]   <= bank_read_data[set][HASH_LSB + 9 +: 15];
@@ -212,9 +251,25 @@ module bsd_merge_lane #(
   // Compare stage
   // =====================================================================
 
+  logic compare_clock;
+
+  bsd_clock_gate compare_gate (
+    .clk         (clk),
+    .enable      (core_reset | read_valid),
+    .test_enable (scan_en),
+    .gated_clock (compare_clock)
+  );
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      compare_valid  <= 1'b0;
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge compare_clock) begin
+    if (core_reset) begin
       compare_score  <= '0;
       compare_hash   <= '0;
       compare_state  <= '0;
@@ -222,7 +277,6 @@ module bsd_merge_lane #(
       compare_move   <= '0;
       compare_source <= '0;
     end else begin
-      compare_valid  <= read_valid;
       compare_score  <= read_score;
       compare_hash   <= read_hash;
       compare_state  <= read_state;
@@ -328,46 +382,93 @@ module bsd_merge_lane #(
   // Write stage
   // =====================================================================
 
+  logic write_clock;
+
+  bsd_clock_gate write_gate (
+    .clk         (clk),
+    .enable      (core_reset | compare_valid),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       write_valid   <= 1'b0;
       write_changed <= 1'b0;
-      write_score   <= '0;
-      write_hash    <= '0;
-      write_state   <= '0;
-      write_parent  <= '0;
-      write_move    <= '0;
     end else begin
       write_valid   <= compare_valid;
       write_changed <= compare_valid & changed;
-      write_score   <= new_score;
-      write_hash    <= {take ? compare_hash[23:9] : old_hash, compare_hash[8:2]};
-      write_state   <= take ? compare_state : old_state;
-      write_parent  <= take ? compare_parent : old_parent;
-      write_move    <= take ? compare_move : old_move;
     end
   end
 
+  always_ff @(posedge write_clock) begin
+    if (core_reset) begin
+      write_score  <= '0;
+      write_hash   <= '0;
+      write_state  <= '0;
+      write_parent <= '0;
+      write_move   <= '0;
+    end else begin
+      write_score  <= new_score;
+      write_hash   <= {take ? compare_hash[23:9] : old_hash, compare_hash[8:2]};
+      write_state  <= take ? compare_state : old_state;
+      write_parent <= take ? compare_parent : old_parent;
+      write_move   <= take ? compare_move : old_move;
+    end
+  end
+
+  // Hold stages
+  logic hold1_clock;
+  logic hold2_clock;
+
+  bsd_clock_gate hold1_gate (
+    .clk         (clk),
+    .enable      (core_reset | write_valid),
+    .test_enable (scan_en),
+    .gated_clock (hold1_clock)
+  );
+
+  bsd_clock_gate hold2_gate (
+    .clk         (clk),
+    .enable      (core_reset | hold1_valid),
+    .test_enable (scan_en),
+    .gated_clock (hold2_clock)
+  );
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      hold1_valid  <= 1'b0;
+      hold1_valid <= 1'b0;
+    end else begin
+      hold1_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge hold1_clock) begin
+    if (core_reset) begin
       hold1_score  <= '0;
       hold1_hash   <= '0;
       hold1_state  <= '0;
       hold1_parent <= '0;
       hold1_move   <= '0;
+    end else begin
+      hold1_score  <= write_score;
+      hold1_hash   <= write_hash;
+      hold1_state  <= write_state;
+      hold1_parent <= write_parent;
+      hold1_move   <= write_move;
+    end
+  end
+
+  // hold2 has no valid bit of its own. It is read only in the cycle after
+  // hold1_valid, so it loads behind that bit.
+  always_ff @(posedge hold2_clock) begin
+    if (core_reset) begin
       hold2_score  <= '0;
       hold2_hash   <= '0;
       hold2_state  <= '0;
       hold2_parent <= '0;
       hold2_move   <= '0;
     end else begin
-      hold1_valid  <= write_valid;
-      hold1_score  <= write_score;
-      hold1_hash   <= write_hash;
-      hold1_state  <= write_state;
-      hold1_parent <= write_parent;
-      hold1_move   <= write_move;
       hold2_score  <= hold1_score;
       hold2_hash   <= hold1_hash[23:9];
       hold2_state  <= hold1_state;

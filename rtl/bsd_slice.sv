@@ -205,6 +205,7 @@ module bsd_slice #(
   ) u_merge (
     .clk              (clk),
     .core_reset       (core_reset),
+    .scan_en          (scan_en),
     .candidate_valid  (candidate_valid),
     .candidate_ready  (candidate_ready),
     .candidate_score  (candidate_score),
