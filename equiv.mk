@@ -12,10 +12,17 @@ EQUIV_ROOT    ?= $(PROJECT_DIR)
 EQUIV_OUT     ?= $(EQUIV_DIR)
 
 # SBY tasks of each unit's job, from tests/equiv/UNIT.sby
-EQUIV_UNITS               := bsd_ingress bsd_sequencer bsd_expander
-EQUIV_TASKS_bsd_ingress   ?= bmc prove
-EQUIV_TASKS_bsd_sequencer ?= bmc prove
-EQUIV_TASKS_bsd_expander  ?= bmc prove prove_w24 prove_w36 prove_w40
+EQUIV_UNITS                := bsd_ingress bsd_sequencer bsd_expander bsd_merge_lane bsd_merge bsd_sorter \
+                              bsd_traceback bsd_ring_node bsd_ring_node_hold
+EQUIV_TASKS_bsd_ingress    ?= bmc prove
+EQUIV_TASKS_bsd_sequencer  ?= bmc prove
+EQUIV_TASKS_bsd_expander   ?= bmc prove prove_w24 prove_w36 prove_w40
+EQUIV_TASKS_bsd_merge_lane ?= bmc prove prove_w40
+EQUIV_TASKS_bsd_merge      ?= prove prove_w40
+EQUIV_TASKS_bsd_sorter     ?= prove8 bmc8 bmc32
+EQUIV_TASKS_bsd_traceback  ?= bmc
+EQUIV_TASKS_bsd_ring_node  ?= bmc
+EQUIV_TASKS_bsd_ring_node_hold ?= prove
 
 .PHONY: equiv equiv-faults $(addprefix equiv-,$(EQUIV_UNITS))
 

@@ -21,7 +21,10 @@ module bsd_ring_node #(
   input  logic       core_idle,
   input  logic       queue_full,
   input  logic       timestep_done,
-  output logic [6:0] depth
+  output logic [6:0] depth,
+
+  // Test
+  input  logic       scan_en
 );
 
   localparam int ROWS_PER_READ = (BEAM_WIDTH <= 32) ? 1 : 2;
@@ -327,8 +330,19 @@ module bsd_ring_node #(
   end
 
   // A timestep that finishes in the cycle of a clearing write is counted
-  // before the write, so the register holds 0 after it.
-  always_ff @(posedge clk) begin
+  // before the write, so the register holds 0 after it. The gate opens on
+  // any performed access, to keep the held transfer registers, which
+  // cross from the ring clock, out of the gate enable.
+  logic timesteps_clock;
+
+  bsd_clock_gate u_timesteps_gate (
+    .clk         (clk),
+    .enable      (core_reset | perform | timestep_done),
+    .test_enable (scan_en),
+    .gated_clock (timesteps_clock)
+  );
+
+  always_ff @(posedge timesteps_clock) begin
     if (core_reset) begin
       timesteps_q <= '0;
     end else if (perform & transfer_write_q & transfer_timesteps_q) begin
@@ -341,10 +355,18 @@ module bsd_ring_node #(
   // Read data for READBACK
   // No reset: the ring samples this register once it sees the acknowledge,
   // and a core reset at that moment must not change it under the sampling.
-  always_ff @(posedge clk) begin
-    if (access) begin
-      core_read_data_q <= stale_q ? 16'd0 : core_register_value;
-    end
+  // For the same reason core_reset stays out of its gate enable.
+  logic read_data_clock;
+
+  bsd_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clock (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
+    core_read_data_q <= stale_q ? 16'd0 : core_register_value;
   end
 
   assign depth = depth_q;

@@ -297,7 +297,8 @@ module bsd_slice #(
     .core_idle       (core_idle),
     .queue_full      (queue_full),
     .timestep_done   (row_write),
-    .depth           (depth_register)
+    .depth           (depth_register),
+    .scan_en         (scan_en)
   );
 
   // =====================================================================

@@ -93,12 +93,41 @@ module bsd_sorter #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       group_valid <= '0;
-      group_entry <= '0;
     end
     else begin
       group_valid <= next_group_valid;
-      group_entry <= next_group_entry;
     end
+  end
+
+  // A slot of the group loads only with a valid update, so that the
+  // compares behind it hold still otherwise. Its enable counts the valid
+  // bits rather than waiting for the ranks, which come from the key
+  // compares.
+  logic [2:0] update_count;
+
+  assign update_count = 3'(update_valid[0]) + 3'(update_valid[1]) + 3'(update_valid[2]) + 3'(update_valid[3]);
+
+  for (genvar k = 0; k < 4; k++) begin : g_group_slot
+    logic                  group_clock;
+    logic [ENTRY_BITS-1:0] slot_entry;
+
+    bsd_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (core_reset | (update_count > 3'(k))),
+      .test_enable (scan_en),
+      .gated_clock (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      if (core_reset) begin
+        slot_entry <= '0;
+      end
+      else begin
+        slot_entry <= next_group_entry[k];
+      end
+    end
+
+    assign group_entry[k] = slot_entry;
   end
 
   assign busy = |group_valid;
@@ -224,27 +253,67 @@ module bsd_sorter #(
   // List register
   // =====================================================================
 
-  logic list_enable;
-  logic list_clock;
+  // Slot s takes entry s-d (d = 1 to 4) only when d candidates are
+  // valid, and a candidate lands there only below a valid entry s-d with
+  // d-1 valid candidates ahead of it, or at the top when more than s
+  // candidates are valid. The group's valid bits are a prefix, so an
+  // empty slot out of that reach stays empty. An empty slot holds zeros,
+  // which the merge would write again. The enable comes from registers
+  // alone, because the merge's compares are the slowest path of the
+  // design. The list is gated in blocks of four slots.
+  localparam int BLOCKS = (W + 3) / 4;
 
-  assign list_enable = core_reset | clear | busy;
+  logic [W-1:0] slot_open;
 
-  bsd_clock_gate list_gate (
-    .clk         (clk),
-    .enable      (list_enable),
-    .test_enable (scan_en),
-    .gated_clock (list_clock)
-  );
+  for (genvar s = 0; s < W; s++) begin : g_slot_open
+    logic [4:0] reach;
 
-  always_ff @(posedge list_clock) begin
-    if (core_reset | clear) begin
-      list_valid <= '0;
-      list_entry <= '0;
+    assign reach[0] = busy & list_valid[s];
+    for (genvar e = 1; e <= 4; e++) begin : g_reach
+      if (s >= e) begin : g_entry
+        assign reach[e] = group_valid[e-1] & list_valid[s-e];
+      end
+      else if (s == e - 1) begin : g_top
+        assign reach[e] = group_valid[s];
+      end
+      else begin : g_none
+        assign reach[e] = 1'b0;
+      end
     end
-    else begin
-      list_valid <= next_valid;
-      list_entry <= next_entry;
+    assign slot_open[s] = |reach;
+  end
+
+  for (genvar block = 0; block < BLOCKS; block++) begin : g_list_block
+    localparam int FIRST = 4 * block;
+    localparam int LAST  = (4 * block + 3 < W) ? 4 * block + 3 : W - 1;
+
+    logic                                list_enable;
+    logic                                list_clock;
+    logic [LAST-FIRST:0]                 block_valid;
+    logic [LAST-FIRST:0][ENTRY_BITS-1:0] block_entry;
+
+    assign list_enable = core_reset | clear | (|slot_open[LAST:FIRST]);
+
+    bsd_clock_gate list_gate (
+      .clk         (clk),
+      .enable      (list_enable),
+      .test_enable (scan_en),
+      .gated_clock (list_clock)
+    );
+
+    always_ff @(posedge list_clock) begin
+      if (core_reset | clear) begin
+        block_valid <= '0;
+        block_entry <= '0;
+      end
+      else begin
+        block_valid <= next_valid[LAST:FIRST];
+        block_entry <= next_entry[LAST:FIRST];
+      end
     end
+
+    assign list_valid[LAST:FIRST] = block_valid;
+    assign list_entry[LAST:FIRST] = block_entry;
   end
 
   for (genvar i = 0; i < W; i++) begin : g_list_out

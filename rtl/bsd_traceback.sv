@@ -60,8 +60,16 @@ module bsd_traceback #(
 
   logic [6:0] final_count;
   logic       commit;
+  logic       history_clock;
 
-  always_ff @(posedge clk) begin
+  bsd_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (core_reset || row_write || commit),
+    .test_enable (scan_en),
+    .gated_clock (history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
     if (core_reset) begin
       unfinished  <= '0;
       head_slot   <= '0;
@@ -76,7 +84,7 @@ module bsd_traceback #(
       walk_end    <= chunk_last;
       walk_force  <= (unfinished_next >= depth);
       chunk_open  <= !chunk_last;
-    end else if (commit) begin
+    end else begin
       unfinished  <= unfinished - final_count;
       walk_active <= 1'b0;
     end
@@ -105,29 +113,49 @@ module bsd_traceback #(
       mem_enable <= 1'b0;
       mem_write  <= 1'b0;
       mem_half   <= 1'b0;
-      mem_slot   <= '0;
-      read_slot  <= '0;
-      reads_left <= '0;
     end else if (row_write) begin
       mem_enable <= 1'b1;
       mem_write  <= 1'b1;
       mem_half   <= 1'b0;
-      mem_slot   <= head_slot;
-      read_slot  <= head_slot - 1'b1;
-      reads_left <= unfinished_next - 7'd1;
     end else if (second_half) begin
       mem_half   <= 1'b1;
     end else if (reads_left != 0) begin
       mem_enable <= 1'b1;
       mem_write  <= 1'b0;
       mem_half   <= 1'b0;
-      mem_slot   <= read_slot;
-      read_slot  <= read_slot - 1'b1;
-      reads_left <= reads_left - 7'd1;
     end else begin
       mem_enable <= 1'b0;
       mem_write  <= 1'b0;
       mem_half   <= 1'b0;
+    end
+  end
+
+  // slot registers
+  logic slot_load;
+  logic slot_clock;
+
+  assign slot_load = row_write || (!second_half && reads_left != 0);
+
+  bsd_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (core_reset || slot_load),
+    .test_enable (scan_en),
+    .gated_clock (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
+    if (core_reset) begin
+      mem_slot   <= '0;
+      read_slot  <= '0;
+      reads_left <= '0;
+    end else if (row_write) begin
+      mem_slot   <= head_slot;
+      read_slot  <= head_slot - 1'b1;
+      reads_left <= unfinished_next - 7'd1;
+    end else begin
+      mem_slot   <= read_slot;
+      read_slot  <= read_slot - 1'b1;
+      reads_left <= reads_left - 7'd1;
     end
   end
 
@@ -272,40 +300,73 @@ module bsd_traceback #(
   assign single    = any_live[1] && !several_live[1];
   assign final_row = walk_end || single || (walk_force && offset == 7'd0);
 
+  logic       buffer_load;
   logic       buffer_write;
   logic [6:0] buffer_slot;
   logic [3:0] buffer_data;
   logic [7:0] write_pointer;
 
+  assign buffer_load = row_full && final_row;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      live         <= '0;
-      best         <= '0;
-      offset       <= '0;
-      first_row    <= 1'b0;
-      final_count  <= '0;
       commit       <= 1'b0;
       buffer_write <= 1'b0;
-      buffer_slot  <= '0;
-      buffer_data  <= '0;
     end else begin
       commit       <= row_full && offset == 7'd0;
-      buffer_write <= row_full && final_row;
-      buffer_slot  <= write_pointer[6:0] + offset;
-      buffer_data  <= {walk_end && first_row, best_move};
-      if (row_write) begin
-        live        <= row_valid;
-        best        <= '0;
-        offset      <= unfinished_next - 7'd1;
-        first_row   <= 1'b1;
-        final_count <= '0;
-      end else if (row_full) begin
-        live        <= live_next;
-        best        <= best_parent;
-        offset      <= offset - 7'd1;
-        first_row   <= 1'b0;
-        final_count <= final_count + 7'(final_row);
-      end
+      buffer_write <= buffer_load;
+    end
+  end
+
+  // walk state
+  logic step_clock;
+
+  bsd_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (core_reset || row_write || row_full),
+    .test_enable (scan_en),
+    .gated_clock (step_clock)
+  );
+
+  always_ff @(posedge step_clock) begin
+    if (core_reset) begin
+      live        <= '0;
+      best        <= '0;
+      offset      <= '0;
+      first_row   <= 1'b0;
+      final_count <= '0;
+    end else if (row_write) begin
+      live        <= row_valid;
+      best        <= '0;
+      offset      <= unfinished_next - 7'd1;
+      first_row   <= 1'b1;
+      final_count <= '0;
+    end else begin
+      live        <= live_next;
+      best        <= best_parent;
+      offset      <= offset - 7'd1;
+      first_row   <= 1'b0;
+      final_count <= final_count + 7'(final_row);
+    end
+  end
+
+  // final row's slot and code
+  logic final_clock;
+
+  bsd_clock_gate u_final_gate (
+    .clk         (clk),
+    .enable      (core_reset || buffer_load),
+    .test_enable (scan_en),
+    .gated_clock (final_clock)
+  );
+
+  always_ff @(posedge final_clock) begin
+    if (core_reset) begin
+      buffer_slot <= '0;
+      buffer_data <= '0;
+    end else begin
+      buffer_slot <= write_pointer[6:0] + offset;
+      buffer_data <= {walk_end && first_row, best_move};
     end
   end
 
@@ -375,15 +436,22 @@ module bsd_traceback #(
 
   assign head_load = (!head_valid || take) && !buffer_empty;
 
-  always_ff @(posedge clk) begin
+  // pointers and head
+  logic pointer_clock;
+
+  bsd_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (core_reset || commit || head_load || take),
+    .test_enable (scan_en),
+    .gated_clock (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock) begin
     if (core_reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       head_valid    <= 1'b0;
       head          <= '0;
-      beat          <= '0;
-      count         <= '0;
-      flush         <= 1'b0;
     end else begin
       if (commit)
         write_pointer <= write_pointer + 8'(final_count);
@@ -395,23 +463,39 @@ module bsd_traceback #(
       end else if (take) begin
         head_valid   <= 1'b0;
       end
+    end
+  end
 
-      if (emit) begin
-        beat  <= '0;
-        count <= '0;
-        flush <= 1'b0;
-      end else if (take) begin
-        // One decoded slot per base, not beat[2*count +: 2]: the variable
-        // part-select reaches some simulators as a negative offset.
-        for (int slot = 0; slot < 32; slot++) begin
-          if (head_base && count == 6'(slot))
-            beat[2*slot +: 2] <= head[1:0];
-        end
-        if (head_base)
-          count <= count + 6'd1;
-        if (head_last)
-          flush <= 1'b1;
+  // beat assembly
+  logic beat_clock;
+
+  bsd_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (core_reset || emit || take),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    if (core_reset) begin
+      beat  <= '0;
+      count <= '0;
+      flush <= 1'b0;
+    end else if (emit) begin
+      beat  <= '0;
+      count <= '0;
+      flush <= 1'b0;
+    end else begin
+      // One decoded slot per base, not beat[2*count +: 2]: the variable
+      // part-select reaches some simulators as a negative offset.
+      for (int slot = 0; slot < 32; slot++) begin
+        if (head_base && count == 6'(slot))
+          beat[2*slot +: 2] <= head[1:0];
       end
+      if (head_base)
+        count <= count + 6'd1;
+      if (head_last)
+        flush <= 1'b1;
     end
   end
 
@@ -426,10 +510,19 @@ module bsd_traceback #(
   logic             user_push;
   logic             user_pop;
 
+  logic             user_clock;
+
   assign user_push = row_write && chunk_first;
   assign user_pop  = emit && flush;
 
-  always_ff @(posedge clk) begin
+  bsd_clock_gate u_user_gate (
+    .clk         (clk),
+    .enable      (core_reset || user_push || user_pop),
+    .test_enable (scan_en),
+    .gated_clock (user_clock)
+  );
+
+  always_ff @(posedge user_clock) begin
     if (core_reset) begin
       users      <= '0;
       user_write <= 1'b0;
@@ -468,20 +561,47 @@ module bsd_traceback #(
   always_ff @(posedge clk) begin
     if (output_reset) begin
       m_axis_tvalid <= 1'b0;
-      m_axis_tlast  <= 1'b0;
-      m_axis_tuser  <= '0;
-      m_axis_tdata  <= '0;
       skid_valid    <= 1'b0;
-      skid          <= '0;
     end else begin
       if (output_load)
         m_axis_tvalid <= skid_valid || emit;
-      if (output_load)
-        {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= skid_valid ? skid : push_beat;
-      if (!skid_valid)
-        skid <= push_beat;
       skid_valid <= !output_load && (skid_valid || emit);
     end
+  end
+
+  // The output data is clocked only while a beat is pushed or waits, and
+  // keeps the last beat while m_axis_tvalid is low. m_axis_tready stays
+  // out of the gate enable, because it arrives late from the port.
+  logic output_clock;
+  logic skid_clock;
+
+  bsd_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_reset || skid_valid || emit),
+    .test_enable (scan_en),
+    .gated_clock (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    if (output_reset)
+      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= '0;
+    else if (output_load)
+      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= skid_valid ? skid : push_beat;
+  end
+
+  // A push always finds the second entry empty.
+  bsd_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (output_reset || emit),
+    .test_enable (scan_en),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    if (output_reset)
+      skid <= '0;
+    else
+      skid <= push_beat;
   end
 
   // =====================================================================
