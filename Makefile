@@ -84,7 +84,7 @@ $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,cts,$(STAMPS)/place flow/clock_tree.tcl flow/clock_repair.tcl,)
 
 $(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,grt,$(STAMPS)/cts flow/route_repair.tcl,)
+	$(call stamp,grt,$(STAMPS)/cts flow/route_layers.tcl flow/route_repair.tcl,)
 
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,route,$(STAMPS)/grt,)

@@ -111,6 +111,7 @@ export SETUP_SLACK_MARGIN        = 5
 # chose. The repair after global routing is the project's own.
 export SKIP_BUFFER_REMOVAL       = 1
 export SKIP_INCREMENTAL_REPAIR   = 1
+export PRE_GLOBAL_ROUTE_TCL      = $(PROJECT_DIR)/flow/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL     = $(PROJECT_DIR)/flow/route_repair.tcl
 
 # =====================================================================
