@@ -5,14 +5,24 @@
 CI_DIR      := $(PROJECT_DIR)/build/ci
 SIGNOFF_CFG := signoff/bsd_slice.toml
 
-.PHONY: ci ci-function ci-layout check-placed check-placed-fault
+.PHONY: ci ci-function ci-equiv ci-layout check-placed check-placed-fault
 
-ci: ci-function ci-layout
+ci: ci-function ci-equiv ci-layout
 
 # Testbench, coverage and mutants on the RTL, with the lock.
 ci-function:
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
+
+# The changed units against release 1.1's RTL by induction, and the
+# judge's faults. The bounded runs from reset and the traceback's proof
+# take over an hour, and make equiv runs them.
+CI_EQUIV_UNITS := bsd_ingress bsd_sequencer bsd_expander bsd_merge_lane bsd_merge bsd_sorter bsd_ring_node_hold
+
+ci-equiv:
+	$(MAKE) --no-print-directory -j 3 equiv-faults $(addprefix equiv-,$(CI_EQUIV_UNITS)) EQUIV_OUT=$(CI_DIR)/equiv \
+	  EQUIV_TASKS_bsd_ingress=prove EQUIV_TASKS_bsd_sequencer=prove EQUIV_TASKS_bsd_expander=prove \
+	  EQUIV_TASKS_bsd_merge_lane=prove EQUIV_TASKS_bsd_merge=prove EQUIV_TASKS_bsd_sorter=prove8
 
 # The flow through global placement, its equivalence with the RTL, the
 # early sign-off of its constraints, and the floorplan and scan targets.

@@ -7,6 +7,8 @@
 
 TESTS_BUILD := $(PROJECT_DIR)/build/tests
 
+OWN_CHECKS += row-gate
+
 .PHONY: row-gate row-gate-fault
 
 # =====================================================================
