@@ -175,7 +175,57 @@ DR-18  medium   At power-up with both resets released    ``rst_n`` is released n
                 unknown.
 ====== ======== ======================================== ======================================== ==============================
 
-5 Figures found sound
+5 Review of the power plan
+==========================
+
+The power plan of release 1.2 (specification, section 8.3, and the run
+record of run 015) was reviewed in the same way before its RTL was
+changed. Its findings are given in the following table.
+
+====== ======== ======================================== ======================================== ==============================
+Case   Severity Failing case                             Fix                                      Cover
+====== ======== ======================================== ======================================== ==============================
+DR-19  high     The lane stages, the merge hold          Data registers load only on the valid    ``make equiv``: a bounded
+                registers and the sorter's group entries that qualifies them, and the groups that equivalence of each changed
+                have no enable, queue slot 0 loads in    then hold are gated. Each changed unit   unit with release 1.1's RTL
+                every cycle, and the capture row loads   is compared with release 1.1's RTL, data under its valids. The locked
+                whenever ``tready_q`` is high. Gating    and held registers only under their      testbench with its cycle
+                them needs valid-based loading, which    valids (a lane's ``hold2`` under         figures unchanged. The load
+                changes register contents while the      ``hold1_valid`` of the cycle before),    rates of run 015.
+                valid is low, so a per-register hold     control and valid registers in every
+                proof fails by construction.             cycle.
+
+DR-20  medium   A TIMESTEPS read returns 360 into        The reset joins a gate's enable only     ``make equiv``: the ring
+                ``core_read_data_q``, the acknowledge    for registers that reset. The read data  node's equivalence with
+                passes the synchronizer and ``rst_n``    keeps its value through a core reset,    release 1.1, and the property
+                falls. With the reset in the gate enable so its gate opens on a core access alone that ``core_read_data_q``
+                and an unconditional load, the register  (specification, section 8.3).            changes only in a cycle with
+                takes 0 before the ring samples it, and                                           ``access``.
+                the locked testbench's read across a
+                core reset, which expects 0, cannot see
+                it.
+
+DR-21  medium   Placement's setup margin had 0.7 ps      The stage margins are fitted again on    Stage-margin check of release
+                left. A capture register behind a new    layouts of release 1.2 and committed     1.2's final run, with the
+                gate with a branch 10 ps earlier raises  before the layout that they judge        largest placement optimism
+                placement optimism on the worst SS path  (flow results, section 3).               printed.
+                to about 44 ps against a 35 ps margin.
+
+DR-22  medium   Clock gates inferred by synthesis would  Every gate is a ``bsd_clock_gate``       ``make check-clock-gates``:
+                stand outside the wrapper, as bare kit   instance in the RTL. Macro clock pins    the layout's gates against
+                cells in the netlist.                    join only ungated branches, and the      the elaborated RTL's, by count
+                                                         chains are stitched gate by gate         and name, and every macro
+                                                         (specification, sections 8.3 and 8.5).   clock pin ungated.
+====== ======== ======================================== ======================================== ==============================
+
+One point of the review was not taken. It held that the power analysis
+gives a gate no credit, from the plan's earlier figure of 0.6 to 0.9 uW
+for gated flops. The per-instance power shows 0.02 to 0.03 uW a flop for
+the score register and the reversal buffer, which are gated and loaded
+about once a timestep, so a gate is credited at its enable's rate. The
+higher figure belonged to gated groups enabled in most cycles.
+
+6 Figures found sound
 =====================
 
 The plan review also recomputed the macro area, the core outline at 52%

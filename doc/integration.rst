@@ -35,6 +35,8 @@ View                     Content                                   Serves
                          pins, obstructions                        routing
 ``bsd_slice_slow.lib``   timing model at the slow corner, func     chip synthesis and setup
 ``bsd_slice_fast.lib``   timing model at the fast corner, func     chip hold
+``bsd_slice_shift_*``    timing models of mode shift (``.lib``),   chip scan-shift timing
+                         slow and fast corners
 ``bsd_slice.v``          routed netlist, scan chains stitched      chip netlist, flat timing,
                                                                    gate-level simulation
 ``bsd_slice_*.spef``     parasitics of the routed block, one file  flat timing at the chip top
@@ -49,7 +51,9 @@ View                     Content                                   Serves
 The kit has one set of extraction rules, so the three SPEF files hold the
 same parasitics. The Liberty views are written one corner a session, from
 constraints without the driving cells, so that the chip's own drivers
-count once. They model mode ``func``, and shift is timed flat. Their
+count once. The ``func`` views model the functional mode, and from
+release 1.2 the ``shift`` views model scan shift, with the arcs of the
+scan ports. Their
 clock-to-output arcs carry no clock reconvergence credit, so they are up
 to 34 ps pessimistic at the outputs. Timing through the macros rests on
 their typical view, and the Liberty views are estimates to that extent

@@ -85,7 +85,10 @@ m_axis_tlast           the chunk's last beat
 ====================== ==================================================
 
 Every chunk gives at least one beat. A beat is not presented until its
-``tlast`` is known, and its contents never change while it waits.
+``tlast`` is known, and its contents never change while it waits. While
+``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tuser`` and
+``m_axis_tlast`` carry no beat. From release 1.2 they keep the last beat
+sent, where release 1.1 showed the base packer's partial beat.
 
 3 Register ring
 ===============

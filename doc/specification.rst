@@ -559,13 +559,41 @@ acknowledge is high, which is an open case (design review, case DR-14).
 -------------------
 
 The clock gates are the integrated clock-gate cell of the PDK behind
-``bsd_clock_gate``. They sit on four register groups of the ``clk``
-domain: the score register, the previous list, the reversal buffer and
-the sorter list. Every gate enable includes ``core_reset``, so that the
-synchronous reset reaches the gated registers while the logic that would
-enable them is held idle. The minimum reset length counts the latch cycle
-of the gate (interface specification, section 4.1). The test enable of
-every gate is ``scan_en``.
+``bsd_clock_gate``, each beside the register group that it clocks. Every
+register group of eight bits or more that holds in some cycles has a
+gate, and its data registers load only on the valid that qualifies them,
+so that a gate opens only for a load. There are 87 gates at W = 32, all
+on ``clk``, as given in the following table. The expander's previous
+list has one gate for each bank of four entries, so the count follows
+the beam width (6 banks at W = 24, 9 at 36 and 10 at 40).
+
+========== ===== ============================================================
+Unit       Gates Register groups
+========== ===== ============================================================
+ingress    3     capture row, queue pointers and counts, row register
+sequencer  2     next chunk's user field, current chunk's user field and depth
+expander   12    score register, previous list (rank and valid bits, and
+                 eight banks of entries), best score, candidates
+merge      17    each of the 16 queue slots, epochs
+lanes      28    in each lane the read, compare, write, hold 1 and hold 2
+                 stages and the two sets of stored words
+sorter     12    each of the four group slots, the list in eight blocks
+traceback  11    history, slot, row, step, final row, reversal buffer,
+                 pointers, beat, user fields, output and skid registers
+ring node  2     TIMESTEPS count, core read data
+========== ===== ============================================================
+
+A gate's enable is its group's load condition. The domain's reset
+(``core_reset``, or the port reset for the capture row) joins it only
+where the registers reset, so that the synchronous reset reaches them
+while the logic that would enable them is held idle. The core read data
+(``core_read_data_q``) keeps its value through a core reset (section 6.1),
+so its gate opens on a core access alone. The minimum reset length counts
+the latch cycle of the gate (interface specification, section 4.1). The
+test enable of every gate is ``scan_en``. An enable must arrive before
+its gate's own clock edge, which is earlier than the leaf flops' by the
+gated branch's insertion delay, so no enable is taken from the sorter's
+one-cycle merge.
 
 The macro clock pins are connected to the register tree after the tree has
 been built. Their clock can then arrive ahead of the registers that drive
@@ -592,8 +620,10 @@ Every flop of the slice is a scan flop except the stages of the two reset
 synchronizers, which are non-scan cells bypassed in ``test_mode``. Seven
 chains run on ``clk`` and one on ``ring_clk``, so that no chain crosses
 between clocks. The chains are stitched by location after the first global
-placement. The first stage of a synchronizer never ends a chain, because
-a metastable value there would reach ``scan_out`` with no further stage to
+placement, and the flops of one clock gate follow each other in their
+chain, so that a shift path leaves a gated branch about once per gate
+and few shift paths need hold repair between branches. The first stage
+of a synchronizer never ends a chain, because a metastable value there would reach ``scan_out`` with no further stage to
 settle it.
 
 9 Cycle budget
