@@ -237,6 +237,7 @@ class LibertyPort:
         self.direction = direction
         self.arcs = []
         self.clock = False
+        self.capacitance = 0.0
 
 
 def liberty_cell(library, design):
@@ -250,6 +251,10 @@ def liberty_cell(library, design):
         direction = group.attributes.get("direction", inherited)
         port = LibertyPort(group.name(), direction)
         port.clock = group.attributes.get("clock") == "true"
+        try:
+            port.capacitance = float(group.attributes.get("capacitance", 0.0))
+        except ValueError:
+            raise ReadError(f"pin {group.name()} has an unreadable capacitance")
         for timing in group.children("timing"):
             tables = {child.kind: Table(child, templates) for child in timing.groups}
             port.arcs.append({"type": timing.attributes.get("timing_type", "combinational"),
@@ -580,7 +585,10 @@ def clock_to_output(port, clock, early):
         return None
     if len(arcs) == 2 and arcs[0]["early"] != arcs[1]["early"]:
         arcs = [arc for arc in arcs if arc["early"] == early]
-    point = {"input_net_transition": 0.0, "total_output_net_capacitance": PORT_LOAD_FF}
+    # The timer reads an output's table at the net's whole load, the
+    # budget's load plus the pin's own capacitance, which is the part of
+    # the port net inside the block.
+    point = {"input_net_transition": 0.0, "total_output_net_capacitance": PORT_LOAD_FF + port.capacitance}
     values = [arc["tables"][name].at(point) for arc in arcs for name in ("cell_rise", "cell_fall")
               if name in arc["tables"]]
     if not values:
