@@ -45,6 +45,12 @@ Run   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2) Ins
 015B  power        +101.1 E  0         +8.2 E    0          0     n/a        not counted 1a164bd
 015C  power        +58.8 E   0         +10.1 E   0          0     n/a        not counted 1a164bd
 015D  power        +71.2 E   0         +8.6 E    0          0     n/a        not counted 1a164bd
+016A  power        +81.9 E   0         +9.6 E    9 edges    0     n/a        not counted b159a36
+016B  reports      +127.8 E  0         +9.3 E    2 edges    0     n/a        not counted f6befe8
+016C  reports      +120.5 E  0         +9.3 E    1 edge     0     n/a        not counted f6befe8
+016D  reports      +107.0 E  0         +9.8 E    0          0     n/a        not counted f6befe8
+016E  reports      +86.3 E   0         +10.0 E   3 edges    0     n/a        not counted f6befe8
+016   sign-off     +86.0     0         +9.6      0          0     16,906     53,298      cf8cf0a
 ===== ============ ========= ========= ========= ========== ===== ========== =========== =======
 
 Runs 001 to 010 were built from the work tree that the commit named then
@@ -76,3 +82,10 @@ Runs 015A to 015D are layouts of release 1.1's RTL by the whole flow,
 signed off for power alone, to measure the spread of the power analysis
 (run 015). Their setup and hold (E) are the flow's own at the ECO stage,
 before its repair, and not sign-off figures.
+
+Runs 016A to 016E are trials of release 1.2's gated RTL: 016A with the
+flow of release 1.1, 016B to 016E at placement densities of 0.54, 0.55,
+0.57 and 0.58 with the M6 routing reserve of the final flow. They set the
+routing reserve and the stage margins (run 016). Run 016 is the
+signed-off layout of release 1.2, and ``signoff.csv`` holds its figures
+under ``bsd_slice``.
