@@ -192,7 +192,7 @@ DR-19  high     The lane stages, the merge hold          Data registers load onl
                 whenever ``tready_q`` is high. Gating    and held registers only under their      testbench with its cycle
                 them needs valid-based loading, which    valids (a lane's ``hold2`` under         figures unchanged. The load
                 changes register contents while the      ``hold1_valid`` of the cycle before),    rates of run 015.
-                valid is low, so a per-register hold     control and valid registers in every
+                valid is low, so a per-register hold     control and valid registers in every     All pass (run 016).
                 proof fails by construction.             cycle.
 
 DR-20  medium   A TIMESTEPS read returns 360 into        The reset joins a gate's enable only     ``make equiv``: the ring
@@ -200,7 +200,7 @@ DR-20  medium   A TIMESTEPS read returns 360 into        The reset joins a gate'
                 passes the synchronizer and ``rst_n``    keeps its value through a core reset,    release 1.1, and the property
                 falls. With the reset in the gate enable so its gate opens on a core access alone that ``core_read_data_q``
                 and an unconditional load, the register  (specification, section 8.3).            changes only in a cycle with
-                takes 0 before the ring samples it, and                                           ``access``.
+                takes 0 before the ring samples it, and                                           ``access``. Both pass.
                 the locked testbench's read across a
                 core reset, which expects 0, cannot see
                 it.
@@ -209,13 +209,15 @@ DR-21  medium   Placement's setup margin had 0.7 ps      The stage margins are f
                 left. A capture register behind a new    layouts of release 1.2 and committed     1.2's final run, with the
                 gate with a branch 10 ps earlier raises  before the layout that they judge        largest placement optimism
                 placement optimism on the worst SS path  (flow results, section 3).               printed.
-                to about 44 ps against a 35 ps margin.
+                to about 44 ps against a 35 ps margin.                                            12 of 12 items, optimism
+                                                                                                  +50.8 ps against 55 (passes).
 
 DR-22  medium   Clock gates inferred by synthesis would  Every gate is a ``bsd_clock_gate``       ``make check-clock-gates``:
                 stand outside the wrapper, as bare kit   instance in the RTL. Macro clock pins    the layout's gates against
                 cells in the netlist.                    join only ungated branches, and the      the elaborated RTL's, by count
                                                          chains are stitched gate by gate         and name, and every macro
-                                                         (specification, sections 8.3 and 8.5).   clock pin ungated.
+                                                         (specification, sections 8.3 and 8.5).   clock pin ungated: 87 of 87
+                                                                                                  (passes).
 ====== ======== ======================================== ======================================== ==============================
 
 One point of the review was not taken. It held that the power analysis

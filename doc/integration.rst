@@ -291,3 +291,78 @@ and their worst setup slack fell by 76 ps. The insertion delay to the mean
 arrival at the registers is 216.9, 165.9 and 138.0 ps on ``clk`` and
 84.2, 63.0 and 50.8 ps on ``ring_clk`` at SS, TT and FF, within 0.4 ps of
 release 1.0's (section 5), so the chip's clock balance is unchanged.
+
+12 Release 1.2
+==============
+
+Release 1.2 has release 1.1's function at the ports, clocks, outline,
+pins and LEF, and draws less cell power. Its data registers load only on
+the valid that qualifies them, and 87 clock gates hold the groups that
+have no load (specification, section 8.3). One port field changes where
+it carries no beat: while ``m_axis_tvalid`` is low, the base-call data
+fields keep the last beat sent (interface specification, section 2.2).
+
+The power figures of releases 1.0 and 1.1, 94.6 mW at the workload,
+include the placeholder power tables of the kit's memory views, 46.9 mW,
+on top of the specification's macro estimates, 31.0 mW, so they count
+each macro twice. Release 1.2's sign-off figure, 90.8 mW, does the same.
+For a chip budget the block draws its cell power plus the macro
+estimates, as given in the following table, in mW (records of releases
+1.1 and 1.2).
+
+=================================== =========== ===========
+Term                                Release 1.1 Release 1.2
+=================================== =========== ===========
+cells: clock, flops, combinational  16.65       12.92
+macros, the specification's         31.0        31.0
+estimates
+block power for a chip budget       47.7        43.9
+sign-off figure, with the tables    94.6        90.8
+=================================== =========== ===========
+
+The differences between the views of the two releases are given in the
+following table (runs 014 and 016).
+
+======================== =====================================================
+View                     Release 1.2 against release 1.1
+======================== =====================================================
+``bsd_slice.lef``        the same file
+``bsd_slice.gds``,       a new layout of the same outline, pins and macro
+``bsd_slice.def``,       places, from synthesis on
+``bsd_slice.odb``
+``bsd_slice.v``          87 clock gates in place of 5, 8,233 flops in place
+                         of 8,225, 53,285 cells in place of 55,208; the scan
+                         chains run gate group by gate group
+``bsd_slice_*.spef``     the new layout's parasitics
+``bsd_slice_slow.lib``,  the same pins and arcs; port timing and clock
+``bsd_slice_fast.lib``   latency as in the tables below
+``bsd_slice_shift_*``    new: the views of mode shift
+``bsd_slice_*.sdc``      the same constraints
+======================== =====================================================
+
+The worst port slacks of the block, as the views check gives them from
+the slow and fast views, are given in the following table, in ps.
+
+=============================== =========== ===========
+Port group, check               Release 1.1 Release 1.2
+=============================== =========== ===========
+posterior stream in, setup      +262.4      +206.0
+base-call stream out, setup     +248.0      +177.8
+ring in, setup                  +4,766.9    +4,628.2
+ring out, setup                 +5,132.2    +5,132.8
+posterior stream in, hold       +14.1       +8.9
+base-call stream out, hold      +50.6       +46.0
+ring in, hold                   +38.7       +10.9
+ring out, hold                  +87.6       +52.5
+=============================== =========== ===========
+
+The mean clock arrival at the registers moved, which a chip top that
+balances its clocks to the block must take up. It is given in the
+following table, in ps, at SS, TT and FF.
+
+============ =================== ===================
+Clock        Release 1.1         Release 1.2
+============ =================== ===================
+``clk``      216.9, 165.9, 138.0 223.0, 167.5, 137.0
+``ring_clk`` 84.2, 63.0, 50.8    95.0, 72.3, 59.5
+============ =================== ===================

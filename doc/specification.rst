@@ -757,21 +757,21 @@ tables of the kit's memory views, which are placeholders, and adds the
 estimates above to each instance. Both terms are kept in the figure and
 in the drop, which is conservative. The block's power for a chip budget
 is the power of its cells (clock, sequential and combinational) plus the
-31 mW of macro estimates. The terms of the release 1.1 layout at the
-workload, TT, from the sign-off report of its release run (record of
-release 1.1), are given in the following table.
+31 mW of macro estimates. The terms at the
+workload, TT, from the sign-off reports of the release runs of releases
+1.1 and 1.2 (their records), are given in the following table, in mW.
 
-=========================================== ============
-Term                                        Power (mW)
-=========================================== ============
-Macros, placeholder tables of the views     46.9
-Macros, the estimates of this section       31.0
-Cells, clock tree and clock gates           3.11
-Cells, flops                                7.67
-Cells, combinational                        5.88
-Sign-off figure                             94.6
-Block power for a chip budget               47.7
-=========================================== ============
+=========================================== ============ ============
+Term                                        Release 1.1  Release 1.2
+=========================================== ============ ============
+Macros, placeholder tables of the views     46.9         46.9
+Macros, the estimates of this section       31.0         31.0
+Cells, clock tree and clock gates           3.11         2.89
+Cells, flops                                7.67         4.83
+Cells, combinational                        5.88         5.20
+Sign-off figure                             94.6         90.8
+Block power for a chip budget               47.7         43.9
+=========================================== ============ ============
 
 10.5 Threshold voltages
 -----------------------
