@@ -209,9 +209,22 @@ shift  FF     +5,122       +5,049       +11.0        +9.6
 ====== ====== ============ ============ ============ ============
 
 The setup slack fell by 37 ps at SS, as the gated branches' skew and the
-gate enables took some of the margin. The worst path and the worst
-output slacks under both timers are in ``build/flow/layout_paths`` after
-``make signoff`` (``make layout-paths``).
+gate enables took some of the margin. The worst setup path at SS is still
+the sorter's one-cycle merge, now from one list block to the next, whose
+clocks come through different gates. The worst-path reports of the
+layout tool (``make layout-paths``) give it as follows::
+
+    func SS setup: slack +85.9 ps, group clk
+      start  u_sorter.g_list_block[6].block_entry[165]$_DFF_P_/CLK (clk), launch 242.4 ps
+      end    u_sorter.g_list_block[7].block_entry[1]$_DFF_P_/D (clk), clock 1456.8 ps
+      data   arrival 1322.3 ps, 28 stages, cells 1059.7 ps, wires 19.7 ps
+
+At the outputs timed against a reference register, the layout tool's
+slack is 29.3 ps (SS), 21.6 ps (TT) and 16.9 ps (FF) below sign-off's on
+``clk`` and up to 6.7 ps below on ``ring_clk``, the difference of method
+that ``tools/README.rst``, section 4, describes. The worst output is
+``m_axis_tuser`` at +184.0 / +213.4 ps (SS) and +388.9 / +405.7 ps (FF),
+layout tool / sign-off.
 
 7 Sign-off
 ==========
