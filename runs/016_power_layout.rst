@@ -138,7 +138,18 @@ clock power of the gates and below them      2.022 mW (0.971 in 1.1)
 hold buffers at the tree and global route    1,051 and 1,419
 ============================================ ================================
 
-The arrivals are the same in both modes. The tree above the gates
+The arrivals are the same in both modes. The skew at the port registers
+of ``clk``, which the port budgets count from, is given in the following
+table, in ps, from sign-off's clock check (limit 62.5 ps in ``func``).
+
+====== ====== ====== ======
+Mode   SS     TT     FF
+====== ====== ====== ======
+func   23.7   14.1   10.7
+shift  23.7   15.6   11.5
+====== ====== ====== ======
+
+On ``ring_clk`` it is 2.4 to 2.8 ps at every corner. The tree above the gates
 shrank, because 8,029 of the 8,141 flops on ``clk`` now sit below a gate, and the
 branches below the gates run at their gates' rates. The skew rose with
 the gated branches, whose gates the tree builder balances coarsely, and
