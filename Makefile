@@ -8,6 +8,21 @@ DESIGN      := bsd_slice
 BEAM_WIDTH  ?= 32
 export FLOW_HOME ?= /opt/orfs/flow
 
+# Speed grades. The layout is built at the 1 GHz grade's period, and the
+# same layout is signed off at both grades. GRADE picks the sign-off
+# configuration and the period that the own checks time with; the flow
+# always takes FLOW_PERIOD_PS. The func constraints read CLK_PERIOD_PS.
+GRADE            ?= 1g
+GRADE_PERIOD_1g  := 1000
+GRADE_PERIOD_800 := 1250
+GRADE_CONFIG_1g  := bsd_slice_1g
+GRADE_CONFIG_800 := bsd_slice
+FLOW_PERIOD_PS   := $(GRADE_PERIOD_1g)
+export CLK_PERIOD_PS := $(GRADE_PERIOD_$(GRADE))
+ifeq ($(CLK_PERIOD_PS),)
+$(error GRADE must be 1g or 800)
+endif
+
 include tools/tools.mk
 
 RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -24,7 +39,7 @@ REPORTS     := $(FLOW_BUILD)/reports/stages
 VIEWS       := $(FLOW_BUILD)/views
 VIEWS_SIGNOFF := $(FLOW_BUILD)/views_signoff
 PICTURES    := $(FLOW_BUILD)/pictures
-SIGNOFF_TOML     := signoff/$(DESIGN).toml
+SIGNOFF_TOML     := signoff/$(GRADE_CONFIG_$(GRADE)).toml
 ROUTED_SIGNOFF   := $(FLOW_BUILD)/signoff/routed
 MACRO_LIBS  := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeregfile_128x64.lib
 
@@ -43,7 +58,7 @@ EQUIVALENCE_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF_$(vt)_SS_nl
                       SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(KIT_LIB)/asap7sc7p5t_$(group)))
 SCAN_OUTPUTS := scan_out
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = CLK_PERIOD_PS=$(FLOW_PERIOD_PS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
          PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD=$(FLOW_BUILD) $(ORFS_TOOLS)
 
@@ -71,11 +86,11 @@ $(STAMPS)/platform: FORCE
 	$(call stamp,platform,flow/platform.sh,$(FLOW_HOME))
 
 $(STAMPS)/synth: $(PLATFORM) FORCE
-	$(call stamp,synth,$(RTL) constraints/* tools/synth.tcl $(PLATFORM),$(BEAM_WIDTH) $(SYNTH_LIBS))
+	$(call stamp,synth,$(RTL) constraints/* tools/synth.tcl $(PLATFORM),$(BEAM_WIDTH) $(FLOW_PERIOD_PS) $(SYNTH_LIBS))
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
 	$(call stamp,floorplan,$(NETLIST) constraints/* flow/config.mk flow/floorplan.tcl \
-	  flow/north_pins.txt flow/scan_replace.tcl flow/pdn.tcl flow/rc/bsd_slice_rc.tcl $(PLATFORM),)
+	  flow/north_pins.txt flow/scan_replace.tcl flow/pdn.tcl flow/rc/bsd_slice_rc.tcl $(PLATFORM),$(FLOW_PERIOD_PS))
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,place,$(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl flow/skew_estimate.tcl,)
@@ -114,7 +129,7 @@ synth: $(NETLIST)
 
 $(NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	DESIGN_NAME=$(DESIGN) SYNTH_OUT=$(SYNTH_DIR) NUM_CORES=8 \
+	DESIGN_NAME=$(DESIGN) SYNTH_OUT=$(SYNTH_DIR) NUM_CORES=8 CLK_PERIOD_PS=$(FLOW_PERIOD_PS) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_PARAMETERS=BEAM_WIDTH=$(BEAM_WIDTH) \
 	SYNTH_RTL="$(addprefix $(PROJECT_DIR)/,$(RTL))" SDC_FILE=$(PROJECT_DIR)/constraints/bsd_slice_func.sdc \
 	SYNTH_DONT_USE_CELLS="$$(sed -n 's/^export SYNTH_DONT_USE_CELLS *= *//p' $(PLATFORM))" \

@@ -2,7 +2,14 @@
 # bsd_slice_func.sdc : functional mode constraints
 # =====================================================================
 
-set clk_period  1250
+# The period of clk is the speed grade's: 1000 ps at 1 GHz, 1250 ps at
+# 800 MHz. Each sign-off configuration gives it as a variable of the
+# func mode, and the Makefile exports it to the flow and the own checks.
+# A session without it stops here rather than time a grade by default.
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is double -strict $::env(CLK_PERIOD_PS)]} {
+    error "bsd_slice_func.sdc: CLK_PERIOD_PS (the clk period in ps of the speed grade) is not set"
+}
+set clk_period  $::env(CLK_PERIOD_PS)
 set test_value  0
 set data_slew   160
 
@@ -35,6 +42,6 @@ set_output_delay {*}$ring_edge -min 0    $ring_scan_out
 set_false_path -setup -from [get_ports scan_in*]
 
 # The scan outputs carry the last flop of each chain, which nobody reads
-# in func. Their shift budget of 2 ns exceeds the 1.25 ns clock, so they
-# are timed in shift only.
+# in func. Their shift budget of 2 ns exceeds the func period of either
+# speed grade, so they are timed in shift only.
 set_false_path -to [get_ports scan_out*]
