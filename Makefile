@@ -15,10 +15,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 GRADE            ?= 1g
 GRADE_PERIOD_1g  := 1000
 GRADE_PERIOD_800 := 1250
+GRADE_PERIOD_NS_1g  := 1.0
+GRADE_PERIOD_NS_800 := 1.25
 GRADE_CONFIG_1g  := bsd_slice_1g
 GRADE_CONFIG_800 := bsd_slice
 FLOW_PERIOD_PS   := $(GRADE_PERIOD_1g)
 export CLK_PERIOD_PS := $(GRADE_PERIOD_$(GRADE))
+CLK_PERIOD_NS    := $(GRADE_PERIOD_NS_$(GRADE))
 ifeq ($(CLK_PERIOD_PS),)
 $(error GRADE must be 1g or 800)
 endif
@@ -66,7 +69,7 @@ ORFS = CLK_PERIOD_PS=$(FLOW_PERIOD_PS) $(MAKE) --no-print-directory -f $(FLOW_HO
 FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: all platform synth floorplan place cts grt route final reports eco views \
-        picture pictures equivalence signoff own-checks clean FORCE
+        picture pictures equivalence signoff own-checks own-checks-by-grade clean FORCE
 all: place
 
 # =====================================================================
@@ -321,16 +324,25 @@ include power.mk
 # renews runs/signoff.csv is made with SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS ?=
 
-# The worst paths and output slacks follow, since they are set beside
-# sign-off's timing of the same layout.
+# The layout is signed off at 1 GHz and at 800 MHz, each run followed by
+# the own checks that read that grade's period or report. The worst
+# paths and output slacks follow, since they are set beside sign-off's
+# timing of the same layout.
+OWN_CHECKS_BY_GRADE := check-targets-final check-views
+
 signoff: eco views reports pictures unit-picture unit-picture-final $(PLACED_DEF)
-	signoff run $(SIGNOFF_TOML) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory layout-paths
+	signoff run signoff/$(GRADE_CONFIG_1g).toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory own-checks GRADE=1g
+	signoff run signoff/$(GRADE_CONFIG_800).toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory own-checks-by-grade GRADE=800
+	$(MAKE) --no-print-directory layout-paths GRADE=1g
 
 # An empty list would pass without checking anything.
 own-checks: $(OWN_CHECKS)
 	@test -n "$(strip $(OWN_CHECKS))" || { echo "own-checks: no checks listed in OWN_CHECKS"; exit 1; }
+
+own-checks-by-grade: $(OWN_CHECKS_BY_GRADE)
+	@test -n "$(filter $(OWN_CHECKS_BY_GRADE),$(OWN_CHECKS))" || { echo "own-checks-by-grade: not among OWN_CHECKS"; exit 1; }
 
 clean:
 	rm -rf $(FLOW_BUILD)

@@ -18,7 +18,7 @@ CELL_MODELS     := $(PROJECT_DIR)/tests/cases/cell_models.v
 # The chains are stitched in the placed layout, which is their reference.
 # The final layout is the ECO variant's where there is one.
 FINAL_DEF       ?= $(or $(ECO_RESULTS),$(RESULTS))/6_final.def
-SIGNOFF_REPORT  ?= build/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT  ?= build/signoff/$(GRADE_CONFIG_$(GRADE))/report.json
 SCAN_REFERENCE  ?= $(PLACED_DEF)
 
 CHECK = python3 $(PROJECT_DIR)/scripts/$(1)

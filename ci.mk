@@ -3,7 +3,7 @@
 # =====================================================================
 
 CI_DIR      := $(PROJECT_DIR)/build/ci
-SIGNOFF_CFG := signoff/bsd_slice.toml
+SIGNOFF_CFG := $(SIGNOFF_TOML)
 
 .PHONY: ci ci-function ci-equiv ci-layout check-placed check-placed-fault
 

@@ -1,5 +1,5 @@
 # =====================================================================
-# releases.mk : rebuild of releases 1.0 and 1.1
+# releases.mk : rebuild of releases 1.0, 1.1 and 1.2
 # =====================================================================
 
 # Releases 1.0 and 1.1 are built from the last commit that holds release
@@ -17,9 +17,10 @@ RELEASE_MAKE   := $(RELEASE_SERIAL) -j $(RELEASE_JOBS)
 RELEASE_VIEWS  := $(call CHECK,release_views.py)
 RELEASE_FAULTS := $(RELEASE_BUILD)/faults
 
-.PHONY: releases release-tree release-1.0 release-1.1 release-views release-views-faults
+.PHONY: releases release-tree release-1.0 release-1.1 release-views release-views-faults \
+        release-tree-1.2 release-1.2
 
-releases: release-1.1
+releases: release-1.1 release-1.2
 	$(MAKE) --no-print-directory release-views-faults release-views
 
 # The tree is a clone, because the views' manifest names its commit and
@@ -46,11 +47,32 @@ release-1.1: release-1.0
 	$(RELEASE_SERIAL) signoff-1.1 > $(RELEASE_BUILD)/release_1.1.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.1.log; exit 1; }
 	grep -h "^SIGNOFF \|^CHECK " $(RELEASE_BUILD)/release_1.1.log
 
+# Release 1.2 is built by make signoff at the last commit before the
+# speed grade, in a tree and build folder of its own.
+RELEASE_1_2_COMMIT := 05c35be7e100c4875715b54d1eb5871cac483455
+RELEASE_1_2_TREE   := $(RELEASE_BUILD)/src_1.2
+RELEASE_1_2_MAKE   := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE)
+
+release-tree-1.2:
+	if [ "$$(git -C $(RELEASE_1_2_TREE) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_2_COMMIT)" ]; then \
+	  rm -rf $(RELEASE_1_2_TREE) && mkdir -p $(RELEASE_BUILD)/build_1.2 && \
+	  git clone -q --no-checkout $(PROJECT_DIR) $(RELEASE_1_2_TREE) && \
+	  git -C $(RELEASE_1_2_TREE) checkout -q --detach $(RELEASE_1_2_COMMIT) && \
+	  ln -s ../build_1.2 $(RELEASE_1_2_TREE)/build; fi
+
+# The layout's stages run one at a time, and sign-off after them.
+release-1.2: release-tree-1.2
+	$(RELEASE_1_2_MAKE) eco > $(RELEASE_BUILD)/release_1.2_layout.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.2_layout.log; exit 1; }
+	$(RELEASE_1_2_MAKE) -j $(RELEASE_JOBS) signoff > $(RELEASE_BUILD)/release_1.2.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.2.log; exit 1; }
+	grep -h "^SIGNOFF \|^CHECK " $(RELEASE_BUILD)/release_1.2.log
+
 release-views:
 	$(RELEASE_VIEWS) --name release_1_0_views --record runs/release_1.0.rst --section "6 Views without dates" \
 	  --views $(RELEASE_BUILD)/build/flow/views
 	$(RELEASE_VIEWS) --name release_1_1_views --record runs/release_1.1.rst --section "4 Views" \
 	  --views $(RELEASE_BUILD)/build/eco/views
+	$(RELEASE_VIEWS) --name release_1_2_views --record runs/release_1.2.rst --section "4 Views" \
+	  --views $(RELEASE_BUILD)/build_1.2/flow/views
 
 # The comparison must miss on a record whose GDS hash was changed, and on
 # a section that the record does not hold. Both run on built views, so

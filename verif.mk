@@ -33,7 +33,7 @@ $(VERIF_BUILD)/widths/%/files.f: $(VERIF_BUILD)/widths/%/bsd_slice.sv design.jso
 .SECONDARY: $(foreach width,$(WIDTHS),$(VERIF_BUILD)/widths/$(width)/bsd_slice.sv)
 .SECONDEXPANSION:
 $(WIDTH_LOGS): %.log: $$(dir $$@)files.f $(RTL) $(BENCH_FILES) $(CELL_MODELS)
-	$(call simulate,$<,+test=$(notdir $*) +period_ns=1.25,$@)
+	$(call simulate,$<,+test=$(notdir $*) +period_ns=$(CLK_PERIOD_NS),$@)
 	@echo "$(notdir $(patsubst %/,%,$(dir $@)))/$(notdir $@): simulator exit status $$(cat $@.status)"
 
 # =====================================================================
@@ -78,7 +78,7 @@ $(VERIF_BUILD)/wrap/files.f: design.json verif.mk
 	printf '%s\n' $(CELL_MODELS) $(RTL) $(BENCH_FILES) > $@
 
 $(WRAP_LOG): $(VERIF_BUILD)/wrap/files.f $(RTL) $(BENCH_FILES) $(CELL_MODELS)
-	$(call simulate,$<,+test=$(WRAP_TEST) +period_ns=1.25,$@)
+	$(call simulate,$<,+test=$(WRAP_TEST) +period_ns=$(CLK_PERIOD_NS),$@)
 	@echo "$(WRAP_TEST): simulator exit status $$(cat $@.status)"
 
 # The judge must miss on the wrap run with its reads at the top and past

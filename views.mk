@@ -112,7 +112,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/.layout flow/views.tcl
 # and its slack at each output beside sign-off's. Sign-off's timing
 # folder of the same layout is named by LAYOUT_TIMING.
 LAYOUT_PATHS   := $(FLOW_BUILD)/layout_paths
-LAYOUT_TIMING  ?= $(PROJECT_DIR)/build/signoff/$(DESIGN)/timing
+LAYOUT_TIMING  ?= $(PROJECT_DIR)/build/signoff/$(GRADE_CONFIG_$(GRADE))/timing
 LAYOUT_REPORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_EXTRACTIONS),$(LAYOUT_PATHS)/$(mode)_$(corner).rpt))
 
 layout-paths: $(LAYOUT_PATHS)/outputs.txt

@@ -10,12 +10,14 @@ bsd_slice interface
 =======
 
 The slice has the ports below. Budgets are in mode ``func`` and count from
-the mean clock arrival at the registers.
+the mean clock arrival at the registers. The ``clk`` period in ``func`` is
+1.0 ns in the 1 GHz grade and 1.25 ns in the 800 MHz grade (specification,
+section 8.6), and the budgets are the same in both.
 
 =================== ===== ===== ========= ===== ==================================
 Port                Dir   Width Clock     Edge  Budget
 =================== ===== ===== ========= ===== ==================================
-clk                 in    1               south 1.25 ns (func), 10 ns (shift)
+clk                 in    1               south 1.0 or 1.25 ns (func), 10 ns (shift)
 rst_n               in    1     async     south core reset, active low
 s_axis_tvalid       in    1     clk       north input delay 500 ps
 s_axis_tready       out   1     clk       north output delay 625 ps

@@ -19,7 +19,8 @@ base-call stream.
 
 The beam width ``W`` is the parameter ``BEAM_WIDTH``. It is legal from 24
 to 40 and the timestep budget is ``2.5 W`` clock cycles, which is 80 cycles
-at ``W = 32`` and 10 M timesteps/s at 800 MHz. Configuration and status
+at ``W = 32``, or 12.5 M timesteps/s at 1 GHz and 10 M timesteps/s at
+800 MHz (8.6). Configuration and status
 pass over the chip's 8-bit register ring on ``ring_clk``. Ports, registers,
 resets and the outcome of colliding requests are given in the interface
 specification. This document gives the function, which
@@ -626,6 +627,40 @@ and few shift paths need hold repair between branches. The first stage
 of a synchronizer never ends a chain, because a metastable value there would reach ``scan_out`` with no further stage to
 settle it.
 
+8.6 Speed grades
+----------------
+
+The chip decodes 288 M timesteps/s, which is 48 flow cells of 3,000
+channels at 4 kHz with a stride of two. At 80 cycles a timestep a slice
+sustains 12.5 M timesteps/s at 1 GHz, so 24 slices carry the chip, or 32
+slices with 39% headroom. The same layout and GDS are signed off at two
+speed grades. The layout is built at the 1 GHz grade's period, and each
+grade has a sign-off configuration of its own, whose ``func`` mode gives
+the constraints their ``clk`` period. The grades differ in the items of
+the following table.
+
+============================== ====================== ======================
+Item                           800 MHz grade          1 GHz grade
+============================== ====================== ======================
+Sign-off configuration         ``bsd_slice``          ``bsd_slice_1g``
+``clk`` period in ``func``     1.25 ns                1.0 ns
+Timesteps/s at ``W = 32``      10.0 M                 12.5 M
+256x128 macro estimate         3.0 mW                 3.75 mW
+128x64 two-port estimate       2.0 mW                 2.5 mW
+Cell power at the workload, TT at most 14.156 mW      at most 17.69 mW
+============================== ====================== ======================
+
+The macro estimates follow the clock, because the macros take the same
+accesses a cycle, and the cell-power bounds are one energy a cycle. Every
+other limit is the same in both grades and is not eased. These are the
+uncertainties of 38 ps for setup and 8 ps for hold, the port budgets in
+absolute time (500 ps in and 625 ps out on the streams, 4.5 ns on the
+ring), ``ring_clk`` and scan shift at 10 ns, the SLVT share of 28%, the
+static IR drop of 3%, signals on M2 to M7, the die area of 30,900 um2 and
+its outline, the cycle budget of section 9 and eight scan chains. The
+port budgets stay in absolute time because the neighbours' own output and
+input times do not scale with the slice's clock.
+
 9 Cycle budget
 ==============
 
@@ -863,14 +898,14 @@ leaves 8 cycles of the budget for the row write, the read latency and the
 handover, and gives the walk the rest at R reads a row. Both are derived at
 four beam widths in the following table.
 
-==== ============ ================ ==== ====================== ================
-W    Budget       Rate at 800 MHz  R    D_MAX                  Walk at D_MAX
-==== ============ ================ ==== ====================== ================
-24   60 cycles    13.3 M/s         1    (60 - 8) / 1 = 52      52 + 8 = 60
-32   80 cycles    10.0 M/s         1    (80 - 8) / 1 = 72      72 + 8 = 80
-36   90 cycles    8.9 M/s          2    (90 - 8) / 2 = 41      82 + 8 = 90
-40   100 cycles   8.0 M/s          2    (100 - 8) / 2 = 46     92 + 8 = 100
-==== ============ ================ ==== ====================== ================
+==== ============ ================ ============== ==== ====================== ================
+W    Budget       Rate at 800 MHz  Rate at 1 GHz  R    D_MAX                  Walk at D_MAX
+==== ============ ================ ============== ==== ====================== ================
+24   60 cycles    13.3 M/s         16.7 M/s       1    (60 - 8) / 1 = 52      52 + 8 = 60
+32   80 cycles    10.0 M/s         12.5 M/s       1    (80 - 8) / 1 = 72      72 + 8 = 80
+36   90 cycles    8.9 M/s          11.1 M/s       2    (90 - 8) / 2 = 41      82 + 8 = 90
+40   100 cycles   8.0 M/s          10.0 M/s       2    (100 - 8) / 2 = 46     92 + 8 = 100
+==== ============ ================ ============== ==== ====================== ================
 
 At each of these widths the walk at ``D_MAX`` fills the budget exactly
 (9.3).

@@ -13,6 +13,7 @@ from check_floorplan import NON_LOGIC_CELLS, check_floorplan_utilization, check_
 from check_report import Report, run
 
 SLVT_SHARE       = 28.0
+SLVT_BUDGET      = 20.0
 PLANNED_PLACED   = 50000
 PLACED_BAND      = 0.15
 MACROS           = 13
@@ -59,6 +60,9 @@ def check_cells(report, design, library):
     report.item("slvt_share", share <= SLVT_SHARE,
                 f"{share:.1f}% SLVT of {len(logic)} cells (LVT {flavours.get('L', 0)}, RVT {flavours.get('R', 0)}, "
                 f"SLVT {flavours.get('SL', 0)}), at most {SLVT_SHARE:g}%")
+    report.item("slvt_budget", share <= SLVT_BUDGET,
+                f"{share:.1f}% SLVT, project budget {SLVT_BUDGET:g}%, which leaves room under the limit for hold "
+                f"repair and later changes")
 
     placed = len(logic) + macros
     low = PLANNED_PLACED * (1 - PLACED_BAND)

@@ -8,6 +8,7 @@ import hashlib
 import math
 import os
 import re
+import sys
 
 import layout_reader
 from check_floorplan import read_north_order
@@ -32,7 +33,11 @@ PORT_GROUPS = {
         "scan_out_ring": {"clock": "ring_clk", "direction": "output", "max": 2000.0, "min": 0.0},
     },
 }
-PERIODS             = {"func":  {"clk": 1250.0,  "ring_clk": 10000.0},
+# The func period of clk is the speed grade's, as the constraints take it.
+FUNC_PERIOD         = os.environ.get("CLK_PERIOD_PS")
+if FUNC_PERIOD is None:
+    sys.exit("check_views: CLK_PERIOD_PS (the speed grade's clk period in ps) is not set")
+PERIODS             = {"func":  {"clk": float(FUNC_PERIOD), "ring_clk": 10000.0},
                        "shift": {"clk": 10000.0, "ring_clk": 10000.0}}
 RING_CHAIN          = 7
 SETUP_UNCERTAINTY   = 38.0
