@@ -327,56 +327,136 @@ module bsd_merge_lane #(
                     | ({3{compare_source[FROM_SET_A]}} & stored_move[0])
                     | ({3{compare_source[FROM_SET_B]}} & stored_move[1]);
 
-  // Log-add. Both orders are built side by side and chosen at the end,
-  // and the distance limit applies after the adder. This keeps the wide
-  // compare and the top bits of each difference off the table and adder.
-  logic [15:0] rise;
-  logic [15:0] fall;
-  logic        higher;
-  logic        rise_near;
-  logic        fall_near;
-  logic [4:0]  rise_step;
-  logic [4:0]  fall_step;
-  logic [15:0] rise_sum;
-  logic [15:0] fall_sum;
-  logic [15:0] rise_score;
-  logic [15:0] fall_score;
-  logic [15:0] logadd_score;
+  // Log-add. Both orders are built side by side and chosen at the end:
+  // rise adds its step to compare_score and fall to old_score. Every
+  // carry comes from a Kogge-Stone network, each level of which is a kept
+  // net, so that synthesis cannot fold it back into a ripple chain.
+  localparam int RISE = 0;
+  localparam int FALL = 1;
 
-  assign rise      = compare_score - old_score;
-  assign fall      = old_score - compare_score;
-  assign higher    = $signed(compare_score) > $signed(old_score);
-  assign rise_near = rise[15:7] == 9'd0;
-  assign fall_near = fall[15:7] == 9'd0;
-  assign rise_step = LOGADD[rise[6:2]];
-  assign fall_step = LOGADD[fall[6:2]];
-  assign rise_sum  = compare_score + {11'd0, rise_step};
-  assign fall_sum  = old_score + {11'd0, fall_step};
+  logic [1:0][15:0] base_score;
+  logic [1:0][15:0] other_score;
+  logic [1:0][15:0] distance;
+  logic [1:0][15:0] distance_carry;
+  logic [1:0]       near;
+  logic [1:0][4:0]  step;
+  logic [1:0][15:0] merged_score;
+  logic             higher;
 
-  // Only a positive overflow is possible, since a step is at most 16.
-  always_comb begin
-    rise_score = compare_score;
-    if (rise_near) begin
-      rise_score = (~compare_score[15] & rise_sum[15]) ? SCORE_MAX : rise_sum;
+  assign base_score[RISE]  = compare_score;
+  assign other_score[RISE] = old_score;
+  assign base_score[FALL]  = old_score;
+  assign other_score[FALL] = compare_score;
+
+  for (genvar order = 0; order < 2; order++) begin : g_order
+    logic [3:0][15:0] difference_generate;
+    logic [3:0][15:0] difference_propagate;
+    logic [3:0][10:0] upper_propagate;
+    logic [15:0]      carry_generate;
+    logic [3:0][5:0]  group_sum;
+    logic [10:0]      upper_carry;
+    logic [4:0]       low;
+    logic [10:0]      upper_next;
+    logic [10:0]      upper_on_carry;
+    logic             carry_out;
+    logic             at_top;
+
+    (* keep *) logic [15:0] first_generate;
+
+    // Distance, base + ~other + 1 with the carry in folded into bit 0
+    assign first_generate          = {base_score[order][15:1] & ~other_score[order][15:1], base_score[order][0] | ~other_score[order][0]};
+    assign difference_generate[0]  = first_generate;
+    assign difference_propagate[0] = base_score[order] ^ ~other_score[order];
+
+    for (genvar level = 1; level < 4; level++) begin : g_difference
+      localparam int SPAN = 1 << (level - 1);
+      (* keep *) logic [15:SPAN] combined;
+      assign combined                    = difference_generate[level-1][15:SPAN] | (difference_propagate[level-1][15:SPAN] & difference_generate[level-1][15-SPAN:0]);
+      assign difference_generate[level]  = {combined, difference_generate[level-1][SPAN-1:0]};
+      assign difference_propagate[level] = difference_propagate[level-1] & ((difference_propagate[level-1] << SPAN) | 16'((1 << SPAN) - 1));
     end
-    fall_score = old_score;
-    if (fall_near) begin
-      fall_score = (~old_score[15] & fall_sum[15]) ? SCORE_MAX : fall_sum;
+
+    assign carry_generate        = difference_generate[3] | (difference_propagate[3] & (difference_generate[3] << 8));
+    assign distance_carry[order] = {carry_generate[14:0], 1'b1};
+    assign distance[order]       = difference_propagate[0] ^ distance_carry[order];
+    assign near[order]           = distance[order][15:7] == 9'd0;
+    assign step[order]           = LOGADD[distance[order][6:2]];
+
+    // Low sum, base[4:0] + step. The top two bits of the table index
+    // settle last, so a sum is built for each of their values from the
+    // earlier low bits and they pick one at the end. The steps of the
+    // last group are all 0.
+    for (genvar group = 0; group < 3; group++) begin : g_group
+      logic [2:0][4:0] sum_generate;
+      logic [2:0][4:0] sum_propagate;
+      logic [4:0]      group_step;
+      logic [4:0]      sum_carry;
+
+      assign group_step       = LOGADD[{2'(group), distance[order][4:2]}];
+      assign sum_generate[0]  = base_score[order][4:0] & group_step;
+      assign sum_propagate[0] = base_score[order][4:0] ^ group_step;
+
+      for (genvar level = 1; level < 3; level++) begin : g_sum
+        localparam int SPAN = 1 << (level - 1);
+        (* keep *) logic [4:SPAN] combined;
+        assign combined             = sum_generate[level-1][4:SPAN] | (sum_propagate[level-1][4:SPAN] & sum_generate[level-1][4-SPAN:0]);
+        assign sum_generate[level]  = {combined, sum_generate[level-1][SPAN-1:0]};
+        assign sum_propagate[level] = sum_propagate[level-1] & ((sum_propagate[level-1] << SPAN) | 5'((1 << SPAN) - 1));
+      end
+
+      assign sum_carry        = sum_generate[2] | (sum_propagate[2] & (sum_generate[2] << 4));
+      assign group_sum[group] = {sum_carry[4], sum_propagate[0] ^ {sum_carry[3:0], 1'b0}};
     end
+
+    assign group_sum[3]     = {1'b0, base_score[order][4:0]};
+    assign {carry_out, low} = group_sum[distance[order][6:5]];
+
+    // Upper increment, base[15:5] + 1
+    assign upper_propagate[0] = base_score[order][15:5];
+
+    for (genvar level = 1; level < 4; level++) begin : g_upper
+      localparam int SPAN = 1 << (level - 1);
+      (* keep *) logic [10:SPAN] combined;
+      assign combined               = upper_propagate[level-1][10:SPAN] & upper_propagate[level-1][10-SPAN:0];
+      assign upper_propagate[level] = {combined, upper_propagate[level-1][SPAN-1:0]};
+    end
+
+    assign upper_carry = upper_propagate[3] & ((upper_propagate[3] << 8) | 11'h0ff);
+    assign upper_next  = base_score[order][15:5] ^ {upper_carry[9:0], 1'b1};
+
+    // Only a positive overflow is possible, since a step is at most 16. It
+    // needs a carry out of bit 4 and base[15:5] at 0x3ff, where the upper
+    // bits already hold SCORE_MAX's. The upper bits for a carry are chosen
+    // ahead of it, so the carry itself is the last select.
+    assign at_top         = ~base_score[order][15] & upper_carry[9];
+    assign upper_on_carry = at_top ? base_score[order][15:5] : upper_next;
+
+    assign merged_score[order] = {carry_out ? upper_on_carry : base_score[order][15:5], low | {5{carry_out & at_top}}};
   end
 
-  assign logadd_score = higher ? rise_score : fall_score;
+  // Signed compare. With equal signs the borrow out of fall's low 15 bits
+  // decides it.
+  assign higher = (compare_score[15] == old_score[15]) ? ~distance_carry[FALL][15] : old_score[15];
 
   // Bucket rule
   logic          same_hash;
   logic          take;
   logic          changed;
+  logic          use_rise;
+  logic          use_fall;
+  logic [15:0]   taken_score;
   logic [15:0]   new_score;
 
   assign same_hash = old_hash == compare_hash[23:9];
   assign take      = ~old_live | higher;
-  assign changed   = take | (same_hash & fall_near & (fall_step != 5'd0) & (old_score != SCORE_MAX));
-  assign new_score = (old_live & same_hash) ? logadd_score : (take ? compare_score : old_score);
+  assign changed   = take | (same_hash & near[FALL] & (step[FALL] != 5'd0) & (old_score != SCORE_MAX));
+
+  // The selects settle before the sums, so the sums enter last, at one
+  // AND-OR level.
+  assign use_rise    = old_live & same_hash & higher & near[RISE];
+  assign use_fall    = old_live & same_hash & ~higher & near[FALL];
+  assign taken_score = take ? compare_score : old_score;
+  assign new_score   = ({16{use_rise}} & merged_score[RISE]) | ({16{use_fall}} & merged_score[FALL]) | ({16{~use_rise & ~use_fall}} & taken_score);
 
   // =====================================================================
   // Write stage
@@ -482,7 +562,9 @@ module bsd_merge_lane #(
   // =====================================================================
 
   assign busy          = read_valid | compare_valid | write_valid;
-  assign update_valid  = write_valid & write_changed;
+  // write_changed is set only with write_valid, so it drives the valid
+  // alone and the sorter's presort sees a register output.
+  assign update_valid  = write_changed;
   assign update_score  = write_score;
   assign update_hash   = {write_hash, 2'(BANK)};
   assign update_state  = write_state;
