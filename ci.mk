@@ -17,7 +17,8 @@ ci-function:
 # The changed units against release 1.1's RTL by induction, and the
 # judge's faults. The bounded runs from reset and the traceback's proof
 # take over an hour, and make equiv runs them.
-CI_EQUIV_UNITS := bsd_ingress bsd_sequencer bsd_expander bsd_merge_lane bsd_merge bsd_sorter bsd_ring_node_hold
+CI_EQUIV_UNITS := bsd_ingress bsd_sequencer bsd_expander bsd_merge_lane bsd_merge bsd_sorter bsd_ring_node_hold \
+                  bsd_reset_copies
 
 ci-equiv:
 	$(MAKE) --no-print-directory -j 3 equiv-faults $(addprefix equiv-,$(CI_EQUIV_UNITS)) EQUIV_OUT=$(CI_DIR)/equiv \

@@ -13,7 +13,7 @@ EQUIV_OUT     ?= $(EQUIV_DIR)
 
 # SBY tasks of each unit's job, from tests/equiv/UNIT.sby
 EQUIV_UNITS                := bsd_ingress bsd_sequencer bsd_expander bsd_merge_lane bsd_merge bsd_sorter \
-                              bsd_traceback bsd_ring_node bsd_ring_node_hold
+                              bsd_traceback bsd_ring_node bsd_ring_node_hold bsd_reset_copies
 EQUIV_TASKS_bsd_ingress    ?= bmc prove
 EQUIV_TASKS_bsd_sequencer  ?= bmc prove
 EQUIV_TASKS_bsd_expander   ?= bmc prove prove_w24 prove_w36 prove_w40
@@ -23,6 +23,7 @@ EQUIV_TASKS_bsd_sorter     ?= prove8 bmc8 bmc32
 EQUIV_TASKS_bsd_traceback  ?= bmc
 EQUIV_TASKS_bsd_ring_node  ?= bmc
 EQUIV_TASKS_bsd_ring_node_hold ?= prove
+EQUIV_TASKS_bsd_reset_copies   ?= prove
 
 .PHONY: equiv equiv-faults $(addprefix equiv-,$(EQUIV_UNITS))
 
@@ -91,3 +92,4 @@ equiv-faults: $(EQUIV_COPY)
 	$(call equiv_fault,equiv_ingress_capture_ready,bsd_ingress,bmc)
 	$(call equiv_fault,equiv_sequencer_chunk_first,bsd_sequencer,bmc)
 	$(call equiv_fault,equiv_expander_bank_enable,bsd_expander,bmc)
+	$(call equiv_fault,equiv_reset_copy_first_stage,bsd_reset_copies,prove)

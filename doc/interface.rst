@@ -215,8 +215,13 @@ about 3 ring cycles and 3 core cycles.
 ``bsd_reset_sync``, which synchronizes both its assertion and its release
 with two flops. The port flops of the domain are reset from the second
 flop, one cycle before the rest of the domain, which is reset from a third
-flop. Both resets must be held low for their minimum length with their
-clocks running, as given in the following table.
+flop. In the ``clk`` domain the third flop is copied once for each unit
+that takes ``core_reset`` (ingress, sequencer, expander, merge, sorter,
+traceback and the ring node's core side). Every copy loads the second
+flop on the same edge as the third, so the copies and the third flop hold
+the same value from the first edge on. Both resets must be held low for
+their minimum length with their clocks running, as given in the following
+table.
 
 ============ ======================= =====================================
 Reset        Minimum length          Reason

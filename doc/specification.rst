@@ -618,7 +618,8 @@ shift   1        1          scan load and unload, resets driven from the pins
 --------
 
 Every flop of the slice is a scan flop except the stages of the two reset
-synchronizers, which are non-scan cells bypassed in ``test_mode``. Seven
+synchronizers, with the seven copies of the core synchronizer's third
+stage, which are non-scan cells bypassed in ``test_mode``. Seven
 chains run on ``clk`` and one on ``ring_clk``, so that no chain crosses
 between clocks. The chains are stitched by location after the first global
 placement, and the flops of one clock gate follow each other in their

@@ -27,88 +27,31 @@ module bsd_ingress (
   localparam int DEPTH      = 256;
 
   // =====================================================================
-  // Capture stage
-  // =====================================================================
-
-  logic                capture_valid_q;
-  logic                capture_valid_next;
-  logic [ROW_BITS-1:0] capture_row_q;
-  logic                capture_enable;
-  logic                capture_clock;
-  logic                tready_q;
-  logic                read_now;
-  logic                write_now;
-
-  assign write_now = capture_valid_q & ~read_now;
-
-  // The stage reloads whenever tready is high, because a beat held there
-  // is always written in such a cycle. It holds only across a queue read.
-  always_comb begin
-    if (tready_q) begin
-      capture_valid_next = s_axis_tvalid;
-    end else begin
-      capture_valid_next = capture_valid_q & read_now;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (port_reset) begin
-      capture_valid_q <= 1'b0;
-    end else begin
-      capture_valid_q <= capture_valid_next;
-    end
-  end
-
-  // The row is clocked only for an accepted beat. Its contents matter
-  // only while capture_valid_q is high.
-  assign capture_enable = port_reset | (tready_q & s_axis_tvalid);
-
-  bsd_clock_gate capture_gate (
-    .clk         (clk),
-    .enable      (capture_enable),
-    .test_enable (scan_en),
-    .gated_clock (capture_clock)
-  );
-
-  // Capture flops under the pins
-  always_ff @(posedge capture_clock) begin
-    if (port_reset) begin
-      capture_row_q <= '0;
-    end else begin
-      capture_row_q <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
-    end
-  end
-
-  // =====================================================================
-  // Occupancy and ready
+  // Queue counts
   // =====================================================================
 
   // Held counts rows in the macros not yet read, stored those not yet
-  // requested. The full test compares registers alone, so the late tvalid
-  // only selects between two results.
+  // requested.
+  logic       capture_valid_q;
+  logic       tready_q;
+  logic       read_now;
+  logic       write_now;
   logic [8:0] held_q;
   logic [8:0] held_next;
   logic [8:0] stored_q;
   logic [8:0] stored_next;
-  logic       full_next;
-  logic       full_q;
-  logic       empty_q;
-  logic       read_pending_q;
   logic       available_q;
+  logic       read_pending_q;
 
+  assign write_now   = capture_valid_q & ~read_now;
   assign held_next   = held_q + {8'd0, write_now} - {8'd0, read_now};
   assign stored_next = stored_q + {8'd0, write_now} - {8'd0, row_request};
-  assign full_next   = capture_valid_next ? (held_next == 9'(DEPTH - 1)) : (held_next == 9'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       available_q <= 1'b0;
-      full_q      <= 1'b0;
-      empty_q     <= 1'b1;
     end else begin
       available_q <= (stored_next != 9'd0);
-      full_q      <= full_next;
-      empty_q     <= ~capture_valid_next & (held_next == 9'd0);
     end
   end
 
@@ -135,19 +78,82 @@ module bsd_ingress (
     end
   end
 
-  // Ready, low for a read
+  // =====================================================================
+  // Control flops at the stream pins
+  // =====================================================================
+
+  // Each flop below has two next values, for tvalid low (index 0) and
+  // high (index 1), computed from registers with the reset folded in.
+  // The pin selects between them at the flop, because it arrives half a
+  // period late. The keep attribute stops synthesis from merging the
+  // selection back into the cones, which it does while the estimate
+  // still meets the clock.
+  logic       capture_held;
+  logic [1:0] capture_valid_next;
+  logic [1:0] full_next;
+  logic       full_q;
+  logic       empty_q;
+
+  (* keep *) logic [1:0] capture_valid_d;
+  (* keep *) logic [1:0] full_d;
+  (* keep *) logic [1:0] empty_d;
+  (* keep *) logic [1:0] tready_d;
+
+  // The stage reloads whenever tready is high, because a beat held there
+  // is always written in such a cycle. It holds only across a queue read.
+  assign capture_held          = capture_valid_q & read_now;
+  assign capture_valid_next[0] = ~tready_q & capture_held;
+  assign capture_valid_next[1] = tready_q | capture_held;
+
+  // Ready is low for a read
+  for (genvar valid = 0; valid < 2; valid++) begin : g_next
+    assign full_next[valid] = capture_valid_next[valid] ? (held_next == 9'(DEPTH - 1)) : (held_next == 9'(DEPTH));
+
+    assign capture_valid_d[valid] = ~port_reset & capture_valid_next[valid];
+    assign full_d[valid]          = ~core_reset & full_next[valid];
+    assign empty_d[valid]         = core_reset | (~capture_valid_next[valid] & (held_next == 9'd0));
+    assign tready_d[valid]        = ~port_reset & ~row_request & ~full_next[valid];
+  end
+
   always_ff @(posedge clk) begin
-    if (port_reset) begin
-      tready_q <= 1'b0;
-    end else begin
-      tready_q <= ~row_request & ~full_next;
-    end
+    capture_valid_q <= s_axis_tvalid ? capture_valid_d[1] : capture_valid_d[0];
+    full_q          <= s_axis_tvalid ? full_d[1] : full_d[0];
+    empty_q         <= s_axis_tvalid ? empty_d[1] : empty_d[0];
+    tready_q        <= s_axis_tvalid ? tready_d[1] : tready_d[0];
   end
 
   assign s_axis_tready = tready_q;
   assign row_available = available_q;
   assign queue_empty   = empty_q;
   assign queue_full    = full_q;
+
+  // =====================================================================
+  // Capture row
+  // =====================================================================
+
+  logic [ROW_BITS-1:0] capture_row_q;
+  logic                capture_enable;
+  logic                capture_clock;
+
+  // The row is clocked only for an accepted beat. Its contents matter
+  // only while capture_valid_q is high.
+  assign capture_enable = port_reset | (tready_q & s_axis_tvalid);
+
+  bsd_clock_gate capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clock (capture_clock)
+  );
+
+  // Capture flops under the pins
+  always_ff @(posedge capture_clock) begin
+    if (port_reset) begin
+      capture_row_q <= '0;
+    end else begin
+      capture_row_q <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+    end
+  end
 
   // =====================================================================
   // Pointers

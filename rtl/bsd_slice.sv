@@ -40,12 +40,24 @@ module bsd_slice #(
   // Resets
   // =====================================================================
 
-  logic core_port_reset;
-  logic core_reset;
-  logic ring_port_reset;
-  logic ring_reset;
+  // Units that read a copy of the core reset's last stage
+  localparam int RESET_INGRESS   = 0;
+  localparam int RESET_SEQUENCER = 1;
+  localparam int RESET_EXPANDER  = 2;
+  localparam int RESET_MERGE     = 3;
+  localparam int RESET_SORTER    = 4;
+  localparam int RESET_TRACEBACK = 5;
+  localparam int RESET_RING_NODE = 6;
+  localparam int CORE_UNITS      = 7;
 
-  bsd_reset_sync u_core_reset_sync (
+  logic                  core_port_reset;
+  logic [CORE_UNITS-1:0] core_reset;
+  logic                  ring_port_reset;
+  logic                  ring_reset;
+
+  bsd_reset_sync #(
+    .UNITS (CORE_UNITS)
+  ) u_core_reset_sync (
     .clk        (clk),
     .reset_n_in (rst_n),
     .test_mode  (test_mode),
@@ -74,7 +86,7 @@ module bsd_slice #(
 
   bsd_ingress u_ingress (
     .clk           (clk),
-    .core_reset    (core_reset),
+    .core_reset    (core_reset[RESET_INGRESS]),
     .port_reset    (core_port_reset),
     .scan_en       (scan_en),
     .s_axis_tvalid (s_axis_tvalid),
@@ -117,7 +129,7 @@ module bsd_slice #(
 
   bsd_sequencer u_sequencer (
     .clk             (clk),
-    .core_reset      (core_reset),
+    .core_reset      (core_reset[RESET_SEQUENCER]),
     .scan_en         (scan_en),
     .row_available   (row_available),
     .queue_empty     (queue_empty),
@@ -169,7 +181,7 @@ module bsd_slice #(
     .BEAM_WIDTH (BEAM_WIDTH)
   ) u_expander (
     .clk              (clk),
-    .core_reset       (core_reset),
+    .core_reset       (core_reset[RESET_EXPANDER]),
     .scan_en          (scan_en),
     .scores_load      (scores_load),
     .row_tdata        (row_data[319:0]),
@@ -204,7 +216,7 @@ module bsd_slice #(
     .BEAM_WIDTH (BEAM_WIDTH)
   ) u_merge (
     .clk              (clk),
-    .core_reset       (core_reset),
+    .core_reset       (core_reset[RESET_MERGE]),
     .scan_en          (scan_en),
     .candidate_valid  (candidate_valid),
     .candidate_ready  (candidate_ready),
@@ -231,7 +243,7 @@ module bsd_slice #(
     .BEAM_WIDTH (BEAM_WIDTH)
   ) u_sorter (
     .clk           (clk),
-    .core_reset    (core_reset),
+    .core_reset    (core_reset[RESET_SORTER]),
     .scan_en       (scan_en),
     .update_valid  (update_valid),
     .update_score  (update_score),
@@ -257,7 +269,7 @@ module bsd_slice #(
     .BEAM_WIDTH (BEAM_WIDTH)
   ) u_traceback (
     .clk           (clk),
-    .core_reset    (core_reset),
+    .core_reset    (core_reset[RESET_TRACEBACK]),
     .port_reset    (core_port_reset),
     .scan_en       (scan_en),
     .row_write     (row_write),
@@ -292,7 +304,7 @@ module bsd_slice #(
     .ring_out_data   (ring_out_data),
     .ring_out_frame  (ring_out_frame),
     .clk             (clk),
-    .core_reset      (core_reset),
+    .core_reset      (core_reset[RESET_RING_NODE]),
     .core_ready      (core_ready),
     .core_idle       (core_idle),
     .queue_full      (queue_full),

@@ -21,6 +21,9 @@ ASPECT_BAND          = 0.02
 MIN_CHANNEL_UM       = 5.0
 EDGE_TOLERANCE_UM    = 0.5
 CHAINS_ON_CLOCK      = {"clk": 7, "ring_clk": 1}
+# Three stages in each synchronizer, and the core's last stage copied for
+# each of its seven units
+RESET_STAGES         = 3 + 3 + 7
 PIN_LAYERS           = {"north": "M5", "south": "M5", "west": "M4"}
 NON_LOGIC_CELLS      = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -447,8 +450,8 @@ def check_scan(report, design, library, settings):
                     if any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded)
                     and scan_chains.is_sequential(component.master)}
     scanned = [name for name, master in reset_stages.items() if scan_chains.is_scan_flop(master) or name in seen]
-    report.item("reset_sync_unscanned", len(reset_stages) == 6 and not scanned,
-                f"{len(reset_stages)} reset synchronizer stages ({' '.join(excluded)}), 6 expected, "
+    report.item("reset_sync_unscanned", len(reset_stages) == RESET_STAGES and not scanned,
+                f"{len(reset_stages)} reset synchronizer stages ({' '.join(excluded)}), {RESET_STAGES} expected, "
                 f"{len(scanned)} of them scanned")
 
     others = sorted(name for name, component in design.components.items()
