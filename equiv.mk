@@ -1,5 +1,5 @@
 # =====================================================================
-# equiv.mk : changed units against release 1.1's RTL
+# equiv.mk : changed units against earlier releases' RTL
 # =====================================================================
 
 EQUIV_DIR     := $(or $(realpath $(PROJECT_DIR)/build),$(PROJECT_DIR)/build)/equiv
@@ -93,3 +93,71 @@ equiv-faults: $(EQUIV_COPY)
 	$(call equiv_fault,equiv_sequencer_chunk_first,bsd_sequencer,bmc)
 	$(call equiv_fault,equiv_expander_bank_enable,bsd_expander,bmc)
 	$(call equiv_fault,equiv_reset_copy_first_stage,bsd_reset_copies,prove)
+
+# =====================================================================
+# Units against release 1.2's RTL, register by register
+# =====================================================================
+
+include tools/unit_proof.mk
+
+# Each unit of the working tree is synthesized alone, and its netlist is
+# proved against the unit's RTL of the working tree and of release 1.2,
+# with every register paired by name. Both proofs are complete, so they
+# need no bound and no invariant. A unit that adds, drops or renames a
+# register is out of their reach.
+EQUIV_R12_RELEASE := 05c35be
+EQUIV_R12_DIR     := $(EQUIV_DIR)/r12
+EQUIV_R12_SOURCE  := $(EQUIV_R12_DIR)/release_1_2
+EQUIV_R12_UNITS   := bsd_sorter bsd_merge_lane bsd_expander bsd_ingress
+EQUIV_R12_WIDTHS  ?= 24 32 36 40
+
+# the ingress has no BEAM_WIDTH, and the slice top has two clocks
+EQUIV_R12_WIDTHS_bsd_ingress := fixed
+EQUIV_R12_CLOCKS_bsd_slice   := clk ring_clk
+
+r12_widths = $(or $(EQUIV_R12_WIDTHS_$(1)),$(EQUIV_R12_WIDTHS))
+r12_clocks = $(or $(EQUIV_R12_CLOCKS_$(1)),clk)
+r12_judge  = $(call CHECK,check_paired.py) $(addprefix --allow ,$(UNIT_PROOF_LET_OFFS))
+
+.PHONY: equiv-r12 equiv-r12-faults
+
+equiv-r12: $(addprefix equiv-r12-,$(EQUIV_R12_UNITS))
+
+# Release 1.2's RTL files under their own names. Written here, never
+# committed.
+$(EQUIV_R12_SOURCE)/files: design.json equiv.mk
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	for file in $(RTL); do git show $(EQUIV_R12_RELEASE):$$file > $(dir $@)$$(basename $$file) || exit 1; done
+	echo "$(notdir $(RTL))" > $@
+
+# make equiv-r12-UNIT proves UNIT at each of its widths and judges them,
+# equiv-r12-UNIT-wWIDTH runs one width without the judge.
+define r12_width_rule
+.PHONY: equiv-r12-$(1)-w$(2)
+equiv-r12-$(1)-w$(2): $(EQUIV_R12_SOURCE)/files
+	$$(call unit_proof,$(EQUIV_R12_DIR)/$(1)_w$(2),$(1),$(2),$(PROJECT_DIR)/rtl,$(EQUIV_R12_SOURCE),$(call r12_clocks,$(1)))
+endef
+
+define r12_unit_rule
+.PHONY: equiv-r12-$(1)
+equiv-r12-$(1): $(foreach width,$(call r12_widths,$(1)),equiv-r12-$(1)-w$(width))
+	$$(r12_judge) $(foreach width,$(call r12_widths,$(1)),$(EQUIV_R12_DIR)/$(1)_w$(width))
+endef
+
+EQUIV_R12_ALL := $(EQUIV_R12_UNITS) bsd_sequencer bsd_merge bsd_traceback bsd_ring_node bsd_slice
+$(foreach unit,$(EQUIV_R12_ALL),$(foreach width,$(call r12_widths,$(unit)),$(eval $(call r12_width_rule,$(unit),$(width)))))
+$(foreach unit,$(EQUIV_R12_ALL),$(eval $(call r12_unit_rule,$(unit))))
+
+# A wrong copy of the sorter, with one key compare taken as greater or
+# equal, whose proof against release 1.2 must fail at W = 32.
+EQUIV_R12_FAULT := $(EQUIV_R12_DIR)/faults/equiv_r12_sorter_compare
+
+equiv-r12-faults: $(EQUIV_R12_SOURCE)/files
+	rm -rf $(EQUIV_R12_FAULT) && mkdir -p $(EQUIV_R12_FAULT)
+	cp -r rtl $(EQUIV_R12_FAULT)/rtl
+	patch -s -d $(EQUIV_R12_FAULT) -p1 < tests/cases/faults/equiv_r12_sorter_compare.patch
+	! diff -rq rtl $(EQUIV_R12_FAULT)/rtl > /dev/null
+	$(call unit_proof,$(EQUIV_R12_FAULT)/bsd_sorter_w32,bsd_sorter,32,$(EQUIV_R12_FAULT)/rtl,$(EQUIV_R12_SOURCE),clk)
+	$(call CHECK,expect_miss.py) --fault equiv_r12_sorter_compare --key equiv_r12_bsd_sorter_w32_release_proof \
+	    --log $(EQUIV_R12_FAULT).log -- $(r12_judge) $(EQUIV_R12_FAULT)/bsd_sorter_w32
+

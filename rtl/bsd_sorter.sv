@@ -40,13 +40,55 @@ module bsd_sorter #(
   // unsigned compare gives the list order directly.
 
   // =====================================================================
+  // Compare terms
+  // =====================================================================
+
+  // Key compares are written as a parallel prefix over the bits, with a
+  // greater and an equal term for each span, so that their depth grows
+  // with the log of the key width. Synthesis keeps the tree. The plain
+  // operator was built as a ripple chain, which held the worst path of
+  // release 1.2's layout at 1 GHz.
+  localparam int KEY_SPAN = 1 << $clog2(KEY_BITS);
+
+  function automatic logic key_greater(input logic [KEY_BITS-1:0] left, input logic [KEY_BITS-1:0] right);
+    logic [KEY_SPAN-1:0] greater;
+    logic [KEY_SPAN-1:0] equal;
+    greater = '0;
+    equal   = '1;
+    for (int j = 0; j < KEY_BITS; j++) begin
+      greater[j] = left[j] & ~right[j];
+      equal[j]   = ~(left[j] ^ right[j]);
+    end
+    for (int span = 1; span < KEY_SPAN; span = 2 * span) begin
+      for (int j = 0; j < KEY_SPAN; j = j + 2 * span) begin
+        greater[j] = greater[j+span] | (equal[j+span] & greater[j]);
+        equal[j]   = equal[j+span] & equal[j];
+      end
+    end
+    return greater[0];
+  endfunction
+
+  // how many of four bits are set, one-hot from 0 to 4
+  function automatic logic [4:0] count_of_four(input logic [3:0] bits);
+    logic [2:0] low;
+    logic [2:0] high;
+    low  = {bits[1] & bits[0], bits[1] ^ bits[0], ~(bits[1] | bits[0])};
+    high = {bits[3] & bits[2], bits[3] ^ bits[2], ~(bits[3] | bits[2])};
+    return {low[2] & high[2],
+            (low[2] & high[1]) | (low[1] & high[2]),
+            (low[2] & high[0]) | (low[1] & high[1]) | (low[0] & high[2]),
+            (low[1] & high[0]) | (low[0] & high[1]),
+            low[0] & high[0]};
+  endfunction
+
+  // =====================================================================
   // Presort
   // =====================================================================
 
   logic [3:0][ENTRY_BITS-1:0] update_entry;
   logic [3:0][KEY_BITS-1:0]   update_key;
   logic [3:0][3:0]            update_ahead;
-  logic [3:0][1:0]            update_rank;
+  logic [3:0][4:0]            update_rank;
   logic [3:0]                 next_group_valid;
   logic [3:0][ENTRY_BITS-1:0] next_group_entry;
   logic [3:0]                 group_valid;
@@ -61,7 +103,7 @@ module bsd_sorter #(
   for (genvar p = 0; p < 4; p++) begin : g_ahead_row
     for (genvar q = 0; q < 4; q++) begin : g_ahead_column
       if (p < q) begin : g_upper
-        assign update_ahead[p][q] = update_valid[p] & (~update_valid[q] | (update_key[p] > update_key[q]));
+        assign update_ahead[p][q] = update_valid[p] & (~update_valid[q] | key_greater(update_key[p], update_key[q]));
       end
       else if (p > q) begin : g_lower
         assign update_ahead[p][q] = ~update_ahead[q][p];
@@ -72,8 +114,9 @@ module bsd_sorter #(
     end
   end
 
+  // rank of each update, one-hot; the diagonal term is 0, so it stays below 4
   for (genvar q = 0; q < 4; q++) begin : g_rank
-    assign update_rank[q] = 2'(update_ahead[0][q]) + 2'(update_ahead[1][q]) + 2'(update_ahead[2][q]) + 2'(update_ahead[3][q]);
+    assign update_rank[q] = count_of_four({update_ahead[3][q], update_ahead[2][q], update_ahead[1][q], update_ahead[0][q]});
   end
 
   // route each update to the slot of its rank
@@ -82,10 +125,8 @@ module bsd_sorter #(
     next_group_entry = '0;
     for (int slot = 0; slot < 4; slot++) begin
       for (int p = 0; p < 4; p++) begin
-        if (update_rank[p] == 2'(slot)) begin
-          next_group_valid[slot] = next_group_valid[slot] | update_valid[p];
-          next_group_entry[slot] = next_group_entry[slot] | update_entry[p];
-        end
+        next_group_valid[slot] = next_group_valid[slot] | (update_rank[p][slot] & update_valid[p]);
+        next_group_entry[slot] = next_group_entry[slot] | ({ENTRY_BITS{update_rank[p][slot]}} & update_entry[p]);
       end
     end
   end
@@ -153,7 +194,7 @@ module bsd_sorter #(
   // compare every candidate with every entry
   for (genvar k = 0; k < 4; k++) begin : g_compare_group
     for (genvar i = 0; i < W; i++) begin : g_compare_entry
-      assign group_above[k][i] = group_valid[k] & (group_key[k] > list_key[i]);
+      assign group_above[k][i] = group_valid[k] & key_greater(group_key[k], list_key[i]);
       assign group_match[k][i] = group_valid[k] & list_valid[i] & (group_entry[k][HASH_LSB +: 9] == list_entry[i][HASH_LSB +: 9]);
     end
   end
@@ -172,16 +213,18 @@ module bsd_sorter #(
 
   // Entry i moves down by the candidates above it less the replaced
   // entries above it. Each replaced entry above i has its candidate
-  // above i too, so the difference is a count of four single bits.
+  // above i too, so the difference is a count of four single bits, kept
+  // one-hot so that each slot decodes only the shift that brings entry i
+  // to it.
   logic [W-1:0]      entry_keep;
-  logic [W-1:0][2:0] entry_shift;
+  logic [W-1:0][4:0] entry_shift;
 
   for (genvar i = 0; i < W; i++) begin : g_shift
     logic [3:0] pushed;
     for (genvar k = 0; k < 4; k++) begin : g_pushed
       assign pushed[k] = group_above[k][i] & ~replaced_above[k][i];
     end
-    assign entry_shift[i] = 3'(pushed[0]) + 3'(pushed[1]) + 3'(pushed[2]) + 3'(pushed[3]);
+    assign entry_shift[i] = count_of_four(pushed);
     assign entry_keep[i]  = list_valid[i] & ~(group_match[0][i] | group_match[1][i] | group_match[2][i] | group_match[3][i]);
   end
 
@@ -191,18 +234,19 @@ module bsd_sorter #(
   // above candidate k, so their count at b is all that is needed.
   logic [3:0][W+1:0]      entry_ahead;
   logic [3:0][W:0]        group_boundary;
-  logic [3:0][W:0][1:0]   replaced_count;
+  logic [3:0][W:0][4:0]   replaced_count;
 
   for (genvar k = 0; k < 4; k++) begin : g_boundary
     assign entry_ahead[k]    = {1'b0, list_valid & ~group_above[k], 1'b1};
     assign group_boundary[k] = entry_ahead[k][W:0] & ~entry_ahead[k][W+1:1];
   end
 
+  // one-hot, from candidates 0 to k-1
   for (genvar b = 0; b <= W; b++) begin : g_replaced_count
-    assign replaced_count[0][b] = 2'd0;
-    assign replaced_count[1][b] = 2'(replaced_above[0][b]);
-    assign replaced_count[2][b] = 2'(replaced_above[0][b]) + 2'(replaced_above[1][b]);
-    assign replaced_count[3][b] = 2'(replaced_above[0][b]) + 2'(replaced_above[1][b]) + 2'(replaced_above[2][b]);
+    assign replaced_count[0][b] = count_of_four(4'b0000);
+    assign replaced_count[1][b] = count_of_four({3'b000, replaced_above[0][b]});
+    assign replaced_count[2][b] = count_of_four({2'b00, replaced_above[1][b], replaced_above[0][b]});
+    assign replaced_count[3][b] = count_of_four({1'b0, replaced_above[2][b], replaced_above[1][b], replaced_above[0][b]});
   end
 
   // slot s takes one of entries s-4 to s or one of the candidates
@@ -216,7 +260,7 @@ module bsd_sorter #(
 
     for (genvar d = 0; d < 5; d++) begin : g_take_entry
       if (s >= d) begin : g_in_range
-        assign take_entry[d] = entry_keep[s-d] & (entry_shift[s-d] == 3'(d));
+        assign take_entry[d] = entry_keep[s-d] & entry_shift[s-d][d];
         assign source[d]     = {ENTRY_BITS{take_entry[d]}} & list_entry[s-d];
       end
       else begin : g_out_of_range
@@ -229,7 +273,7 @@ module bsd_sorter #(
       logic [k:0] landed;
       for (genvar r = 0; r <= k; r++) begin : g_replaced
         if (s - k + r >= 0) begin : g_in_range
-          assign landed[r] = group_boundary[k][s-k+r] & (replaced_count[k][s-k+r] == 2'(r));
+          assign landed[r] = group_boundary[k][s-k+r] & replaced_count[k][s-k+r][r];
         end
         else begin : g_out_of_range
           assign landed[r] = 1'b0;
