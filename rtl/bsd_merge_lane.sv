@@ -562,9 +562,7 @@ module bsd_merge_lane #(
   // =====================================================================
 
   assign busy          = read_valid | compare_valid | write_valid;
-  // write_changed is set only with write_valid, so it drives the valid
-  // alone and the sorter's presort sees a register output.
-  assign update_valid  = write_changed;
+  assign update_valid  = write_valid & write_changed;
   assign update_score  = write_score;
   assign update_hash   = {write_hash, 2'(BANK)};
   assign update_state  = write_state;
