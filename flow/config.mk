@@ -110,6 +110,13 @@ export SETUP_SLACK_MARGIN        = 5
 # After placement, repairs keep the buffers and sizes that placement
 # chose. The repair after global routing is the project's own.
 export SKIP_BUFFER_REMOVAL       = 1
+
+# The repairs after the tree and after global routing leave out their
+# finish, which at 1 GHz gave the spare slack of 5,528 cells back as
+# slower thresholds and made placement slack up to 80 ps optimistic
+# (run 018). Without it the optimism fell to 34 ps, for 0.2 mW more cell
+# power at the workload.
+export SKIP_LAST_GASP            = 1
 export SKIP_INCREMENTAL_REPAIR   = 1
 export PRE_GLOBAL_ROUTE_TCL      = $(PROJECT_DIR)/flow/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL     = $(PROJECT_DIR)/flow/route_repair.tcl

@@ -23,13 +23,17 @@ puts [format "floorplan: core %.2f x %.2f um" [expr {$core_xh - $core_xl}] [expr
 # A channel beside each pin edge takes that macro's hold buffers, up to
 # five delay cells of about 0.1 um2 on every input. That is some 70 um2
 # in the 840 um2 beside a 256x128 macro, and 80 um2 for the two banks of
-# a lane in a 540 um2 channel that also holds the lane pipeline. The two
+# a lane in a 670 um2 channel that also holds the lane pipeline. The two
 # traceback rows share one channel with the traceback logic. The strip
 # under the north pins holds the 444 capture and output flops.
+#
+# At 16 um the lane channels of the 1 GHz netlist overflowed global
+# routing by up to four M6 tracks, and at 20 um by none at densities of
+# 0.54, 0.56 and 0.58 (run 018).
 set strip          8.0
 set ram_channel   10.0
 set row_channel   20.0
-set lane_channel  16.0
+set lane_channel  20.0
 set lane_gap       8.0
 
 proc macros_of {master pattern} {
