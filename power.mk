@@ -40,7 +40,7 @@ LOAD_RATE_LOG    := $(LOAD_RATE_DIR)/workload.log
 LOAD_RATE_FAULTS := $(POWER_BUILD)/load_rate_faults
 POWER_FAULTS     := $(POWER_BUILD)/power_faults
 
-.PHONY: load-rates load-rates-faults power-analysis power-analysis-faults
+.PHONY: load-rates load-rates-faults power-analysis power-analysis-faults speed-analysis speed-analysis-faults
 
 # =====================================================================
 # Load rates
@@ -120,3 +120,77 @@ power-analysis-faults: $(LOAD_RATE_LOG)
 	python3 scripts/expect_miss.py --fault power_group_wide --key power_analysis_group_flops \
 	    --log $(POWER_FAULTS)/group_wide.out -- \
 	    $(call power_tables,$(POWER_DIR),$(POWER_FAULTS)/wide.log,$(POWER_FAULTS)/group_wide)
+
+# =====================================================================
+# Speed analysis
+# =====================================================================
+
+# A sign-off run of the 1 GHz configuration on a layout, read beside the
+# 800 MHz release run of the same layout. The timer sessions run once
+# and are read again by later calls.
+SPEED_LAYOUT    ?= $(RELEASE_BUILD)/build_1.2/flow
+SPEED_RUN       ?= build/speed/run
+SPEED_REFERENCE ?= $(RELEASE_BUILD)/build_1.2/signoff/bsd_slice
+SPEED_DEF       ?= $(SPEED_LAYOUT)/results/asap7/bsd_slice/eco/6_final.def
+SPEED_BUILD     ?= $(PROJECT_DIR)/build/speed
+SPEED_FAULTS    := $(SPEED_BUILD)/faults
+SPEED_THREADS   ?= 3
+
+speed_tables = python3 $(PROJECT_DIR)/scripts/speed_analysis.py --run $(1) --reference $(SPEED_REFERENCE) \
+    --goals signoff/bsd_slice_1g.limits.toml --reference-goals signoff/bsd_slice.toml \
+    --def $(SPEED_DEF) --sdc $(PROJECT_DIR)/constraints/bsd_slice_func.sdc \
+    --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --flow-home $(FLOW_HOME) --threads $(SPEED_THREADS) \
+    --timer $(SPEED_BUILD)/timer --reuse --output $(2)
+
+# Release 1.2's layout, as make releases rebuilds it, signed off under the
+# 1 GHz configuration. Its slack check fails by design, so the run is
+# judged by the tables, which stop on a report that lacks a part.
+$(SPEED_RUN)/report.json:
+	test -f $(SPEED_DEF)
+	signoff run signoff/bsd_slice_1g.toml -D flow=$(SPEED_LAYOUT) --only timing,power,ir,goals -j 8 \
+	    --out $(SPEED_RUN) > $(SPEED_RUN).log 2>&1 || grep -q '^SIGNOFF FAIL' $(SPEED_RUN).log
+	test -f $@
+
+speed-analysis: speed-analysis-faults
+	$(call speed_tables,$(SPEED_RUN),$(SPEED_BUILD)/tables.txt)
+
+# The tables must miss on a failing endpoint in no class, on a list path
+# that runs upward, on a slack that the timer does not repeat, on a power
+# row that no longer adds up and on cell delays read at another corner. A
+# run cut short must stop them as an error.
+speed-analysis-faults: $(SPEED_RUN)/report.json
+	$(call speed_tables,$(SPEED_RUN),$(SPEED_BUILD)/tables.txt) > /dev/null
+	rm -rf $(SPEED_FAULTS) && mkdir -p $(SPEED_FAULTS)
+	for fault in unclassed upward shifted scaled cut; do \
+	    mkdir -p $(SPEED_FAULTS)/$$fault/timing/func && \
+	    for part in report.json parasitics ir; do ln -s $(abspath $(SPEED_RUN))/$$part $(SPEED_FAULTS)/$$fault/$$part; done && \
+	    ln -s $(abspath $(SPEED_RUN))/timing/func/FF $(SPEED_FAULTS)/$$fault/timing/func/FF && \
+	    mkdir -p $(SPEED_FAULTS)/$$fault/timing/func/SS $(SPEED_FAULTS)/$$fault/power && \
+	    cp $(SPEED_RUN)/timing/func/SS/sta.tsv $(SPEED_FAULTS)/$$fault/timing/func/SS/ && \
+	    cp $(SPEED_RUN)/power/instances.tsv $(SPEED_RUN)/power/clocks.log $(SPEED_FAULTS)/$$fault/power/ || exit 1; \
+	done
+	awk -F '\t' -v OFS='\t' '!done && $$1 == "slack" && $$2 == "max" && $$5 < 0 && $$6 ~ /^u_expander.candidate_hash/ \
+	    { sub(/^u_expander/, "u_unplaced", $$6); done = 1 } { print } END { exit !done }' \
+	    $(SPEED_RUN)/timing/func/SS/sta.tsv > $(SPEED_FAULTS)/unclassed/timing/func/SS/sta.tsv
+	awk -F '\t' -v OFS='\t' '!done && $$1 == "slack" && $$2 == "max" && $$5 < 0 && $$6 ~ /^u_sorter.g_list_block\[1\]/ \
+	    { $$7 = "u_sorter.g_list_block[6].block_entry[0]$$_DFF_P_/QN"; done = 1 } { print } END { exit !done }' \
+	    $(SPEED_RUN)/timing/func/SS/sta.tsv > $(SPEED_FAULTS)/upward/timing/func/SS/sta.tsv
+	awk -F '\t' -v OFS='\t' '!done && $$1 == "slack" && $$2 == "max" && $$5 < 0 { $$5 = $$5 - 0.002; done = 1 } { print } \
+	    END { exit !done }' $(SPEED_RUN)/timing/func/SS/sta.tsv > $(SPEED_FAULTS)/shifted/timing/func/SS/sta.tsv
+	awk -F '\t' -v OFS='\t' '$$2 ~ /^SDFHx1/ && !done { $$6 = $$6 * 1000; done = 1 } { print } END { exit !done }' \
+	    $(SPEED_RUN)/power/instances.tsv > $(SPEED_FAULTS)/scaled/power/instances.tsv
+	sed -i '/^end$$/d' $(SPEED_FAULTS)/cut/timing/func/SS/sta.tsv
+	python3 scripts/expect_miss.py --fault speed_unclassed --key speed_classes --log $(SPEED_FAULTS)/unclassed.out -- \
+	    $(call speed_tables,$(SPEED_FAULTS)/unclassed,$(SPEED_FAULTS)/unclassed.txt)
+	python3 scripts/expect_miss.py --fault speed_upward --key speed_list_forward --log $(SPEED_FAULTS)/upward.out -- \
+	    $(call speed_tables,$(SPEED_FAULTS)/upward,$(SPEED_FAULTS)/upward.txt)
+	python3 scripts/expect_miss.py --fault speed_shifted --key speed_timer_agrees --log $(SPEED_FAULTS)/shifted.out -- \
+	    $(call speed_tables,$(SPEED_FAULTS)/shifted,$(SPEED_FAULTS)/shifted.txt)
+	python3 scripts/expect_miss.py --fault speed_scaled --key speed_power_sum --log $(SPEED_FAULTS)/scaled.out -- \
+	    $(call speed_tables,$(SPEED_FAULTS)/scaled,$(SPEED_FAULTS)/scaled.txt)
+	python3 scripts/expect_miss.py --fault speed_corner --key speed_liberty_agrees --log $(SPEED_FAULTS)/corner.out -- \
+	    $(call speed_tables,$(SPEED_RUN),$(SPEED_FAULTS)/corner.txt) --ratio-corner FF
+	$(call speed_tables,$(SPEED_FAULTS)/cut,$(SPEED_FAULTS)/cut.txt) > $(SPEED_FAULTS)/cut.out 2>&1; status=$$?; \
+	    grep -q '^CHECK ERROR speed: .*no end line' $(SPEED_FAULTS)/cut.out && test $$status -eq 2 \
+	    && echo "PASS  fault_speed_cut               stopped as an error: exit status $$status" \
+	    || { echo "FAIL  fault_speed_cut               exit status $$status (see $(SPEED_FAULTS)/cut.out)"; exit 1; }

@@ -51,6 +51,7 @@ Run   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2) Ins
 016D  reports      +107.0 E  0         +9.8 E    0          0     n/a        not counted f6befe8
 016E  reports      +86.3 E   0         +10.0 E   3 edges    0     n/a        not counted f6befe8
 016   sign-off     +86.0     0         +9.6      0          0     16,906     53,298      cf8cf0a
+017   1 GHz timing -164.0    -173,524  +9.6      n/a        n/a   n/a        not counted 434ad5c
 ===== ============ ========= ========= ========= ========== ===== ========== =========== =======
 
 Runs 001 to 010 were built from the work tree that the commit named then
@@ -89,3 +90,7 @@ flow of release 1.1, 016B to 016E at placement densities of 0.54, 0.55,
 routing reserve and the stage margins (run 016). Run 016 is the
 signed-off layout of release 1.2, and ``signoff.csv`` holds its figures
 under ``bsd_slice``.
+
+Run 017 is the layout of run 016 signed off under the 1 GHz configuration
+for timing, power and IR alone, at commit 434ad5c, the speed analysis of
+the 1 GHz grade. Its TNS sums the slack of all 1,976 failing endpoints.
