@@ -5,9 +5,13 @@
 CI_DIR      := $(PROJECT_DIR)/build/ci
 SIGNOFF_CFG := $(SIGNOFF_TOML)
 
-.PHONY: ci ci-function ci-equiv ci-layout check-placed check-placed-fault
+.PHONY: ci ci-function ci-benches ci-equiv ci-layout check-placed check-placed-fault
 
-ci: ci-function ci-equiv ci-layout
+ci: ci-function ci-benches ci-equiv ci-layout
+
+# The project's own benches of single units and of the ingress ready,
+# each with its planted fault.
+ci-benches: row-gate ingress-ready sorter-merge lane-saturation
 
 # Testbench, coverage and mutants on the RTL, with the lock.
 ci-function:
