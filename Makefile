@@ -221,6 +221,17 @@ $(REPORTS)/%.rpt: flow/stage_report.tcl
 	  $(if $(filter eco,$*),FLOW_VARIANT=eco) > $(REPORTS)/$*.log 2>&1 || { tail -20 $(REPORTS)/$*.log; exit 1; }
 	@head -5 $@
 
+# Clock arrival at the sorter's group slots and list blocks, at the slow
+# and the fast corner, on the extracted ECO layout.
+.PHONY: list-clocks
+list-clocks: $(REPORTS)/list_clocks.txt
+
+$(REPORTS)/list_clocks.txt: $(REPORTS)/eco.rpt flow/list_clocks.tcl
+	LIST_CLOCKS_STAGE=6_final LIST_CLOCKS_SPEF=$(REPORTS)/eco.spef LIST_CLOCKS_REPORT=$@ \
+	  $(call FLOW_RUN,flow/list_clocks.tcl,list_clocks) FLOW_VARIANT=eco > $(REPORTS)/list_clocks.log 2>&1 \
+	  || { tail -20 $(REPORTS)/list_clocks.log; exit 1; }
+	@cat $@
+
 # =====================================================================
 # ECO
 # =====================================================================

@@ -45,9 +45,9 @@ switch $stage {
         # One extraction, read for each corner alone. Reading it once
         # for all corners left fast-corner hold a few ps off sign-off.
         extract_parasitics -ext_model_file $::env(RCX_RULES)
-        write_spef $folder/final.spef
+        write_spef $folder/$stage.spef
         foreach scene [sta::scenes] {
-            read_spef -corner [$scene name] $folder/final.spef
+            read_spef -corner [$scene name] $folder/$stage.spef
         }
     }
 }
