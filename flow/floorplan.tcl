@@ -29,12 +29,14 @@ puts [format "floorplan: core %.2f x %.2f um" [expr {$core_xh - $core_xl}] [expr
 #
 # At 16 um the lane channels of the 1 GHz netlist overflowed global
 # routing by up to four M6 tracks, and at 20 um by none at densities of
-# 0.54, 0.56 and 0.58 (run 018).
+# 0.54, 0.56 and 0.58 (run 018). The gaps between lane groups give up the
+# 4 um, so that the gaps' centres, and the south pins in them, stay where
+# the abstract has them.
 set strip          8.0
 set ram_channel   10.0
 set row_channel   20.0
 set lane_channel  20.0
-set lane_gap       8.0
+set lane_gap       4.0
 
 proc macros_of {master pattern} {
     set found {}
