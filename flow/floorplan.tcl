@@ -153,6 +153,16 @@ foreach gap {0 1 2} {
     $blockage setSoft
 }
 
+# Nets between the traceback channel and the sorter cross the upper row
+# macro on M6. With the sorter's cells standing against the macro's east
+# edge, global routing overflowed by a track on three M6 edges there, and
+# with this 3 um keep-out it overflowed nowhere (run 018).
+set row_keepout 3.0
+set row_east    [expr {$core_xl + 2 * $ram_width + $row_channel}]
+set blockage [odb::dbBlockage_create $block [expr {round($row_east * $dbu)}] [expr {round($ram_bottom * $dbu)}] \
+    [expr {round(($row_east + $row_keepout) * $dbu)}] [expr {round(($ram_bottom + $ram_height) * $dbu)}]]
+$blockage setSoft
+
 # The bank pins lie on M4 tracks only while the banks' base does.
 set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
 set pin_centre [expr {[$core yMin] + 60 - [lindex $m4_tracks 0]}]
