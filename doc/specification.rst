@@ -306,8 +306,18 @@ bsd_sram_sp_256x128 wrapper of fakeram_256x128
 bsd_sram_2p_128x64  wrapper of fakeregfile_128x64
 bsd_clock_gate      wrapper of the kit's integrated clock gate
 bsd_sync_2ff        two-flop synchronizer
-bsd_reset_sync      reset synchronizer with early port reset
+bsd_reset_sync      reset synchronizer with early port reset, and in the
+                    core domain a copy of its last stage for each unit
 =================== ========================================================
+
+The paths of one cycle are built for the 1 GHz grade. The sorter's key
+compares, in the presort and in the merge, are parallel-prefix trees of
+greater and equal terms, and each list slot decodes its select from
+one-hot counts of its own. The lane's log-add takes both distances from
+parallel-prefix subtractors and chooses its sum late. The ingress's control
+flops take their next value for each level of ``s_axis_tvalid`` from
+registers, and the pin selects between them at the flop. None of these
+changes a register or the cycle-by-cycle function of release 1.2.
 
 Inside the slice every control flop resets synchronously on the
 active-high ``core_reset`` or ``ring_reset`` of its domain. The exceptions
@@ -595,6 +605,14 @@ test enable of every gate is ``scan_en``. An enable must arrive before
 its gate's own clock edge, which is earlier than the leaf flops' by the
 gated branch's insertion delay, so no enable is taken from the sorter's
 one-cycle merge.
+
+The sorter's list takes its next value from the group slots and from the
+entries above each entry within one cycle, never from below. Its group
+slots must therefore be clocked no later than its list blocks, and the
+list blocks in index order or balanced, so that no gated branch of the
+list arrives before the branch that launches into it. The tree is built
+balanced, and ``make list-clocks`` gives the arrival of each group slot
+and list block at the slow and fast corners for the layout record.
 
 The macro clock pins are connected to the register tree after the tree has
 been built. Their clock can then arrive ahead of the registers that drive

@@ -279,31 +279,9 @@ module bsd_expander #(
   assign next_hash[0] = head_hash;
 
   // A move's state is flip or flop of its own base, so only the flop bit
-  // of a move is registered. The hash sum takes its carries from a
-  // Kogge-Stone network, each level of which is a kept net, so that
-  // synthesis cannot fold it back into a ripple chain.
+  // of a move is registered.
   for (genvar base = 0; base < 4; base++) begin : g_move
-    logic [4:0][23:0] hash_generate;
-    logic [4:0][23:0] hash_propagate;
-    logic [23:0]      rotated;
-    logic [23:0]      shifted;
-    logic [23:0]      hash_carry;
-
-    assign rotated           = {head_hash[17:0], head_hash[23:18]} ^ HASH_CONSTANT[base];
-    assign shifted           = {3'd0, head_hash[23:3]};
-    assign hash_generate[0]  = rotated & shifted;
-    assign hash_propagate[0] = rotated ^ shifted;
-
-    for (genvar level = 1; level < 5; level++) begin : g_level
-      localparam int SPAN = 1 << (level - 1);
-      (* keep *) logic [23:SPAN] combined;
-      assign combined              = hash_generate[level-1][23:SPAN] | (hash_propagate[level-1][23:SPAN] & hash_generate[level-1][23-SPAN:0]);
-      assign hash_generate[level]  = {combined, hash_generate[level-1][SPAN-1:0]};
-      assign hash_propagate[level] = hash_propagate[level-1] & ((hash_propagate[level-1] << SPAN) | 24'((1 << SPAN) - 1));
-    end
-
-    assign hash_carry              = hash_generate[4] | (hash_propagate[4] & (hash_generate[4] << 16));
-    assign next_hash[base+1]       = hash_propagate[0] ^ {hash_carry[22:0], 1'b0};
+    assign next_hash[base+1]       = ({head_hash[17:0], head_hash[23:18]} ^ HASH_CONSTANT[base]) + {3'd0, head_hash[23:3]};
     assign next_move_to_flop[base] = ~head_state[2] & (head_state[1:0] == 2'(base));
   end
 
