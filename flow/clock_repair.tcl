@@ -99,7 +99,11 @@ dict for {inst_name pins} $pins_of {
     foreach pin $pins {
         [$inst findITerm [lindex $pin 0]] connect $net
     }
-    $buffer setLocation $pin_x $pin_y
+    # Halfway between the leaf driver and the pins, so that neither wire
+    # is long. At the macro pins, 61 um from the nearest leaf driver, the
+    # buffer's input edge reached 186 ps against the 160 ps data limit.
+    lassign [centre [$best getInst]] leaf_x leaf_y
+    $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
     $buffer setPlacementStatus PLACED
     incr joined
     puts [format "clock_repair: %s on %s from %s, leaf driver %.1f um away" $inst_name $name [$parent getName] \
@@ -109,7 +113,7 @@ if {!$joined} {
     error "clock_repair: no macro clock pins were taken off before the tree"
 }
 
-# The new buffers stand on their macros' pins until they are legalized.
+# The new buffers stand where they were put until they are legalized.
 detailed_placement
 
 # =====================================================================
