@@ -113,7 +113,10 @@ if {!$joined} {
     error "clock_repair: no macro clock pins were taken off before the tree"
 }
 
-# The new buffers stand where they were put until they are legalized.
+# The macro buffers of one region share a register leaf's parent net,
+# whose far end then switched in 166 ps against the 160 ps data limit.
+# Long clock wires get repeaters before the buffers are legalized.
+repair_clock_nets
 detailed_placement
 
 # =====================================================================
