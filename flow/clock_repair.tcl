@@ -115,8 +115,9 @@ if {!$joined} {
 
 # The macro buffers of one region share a register leaf's parent net,
 # whose far end then switched in 166 ps against the 160 ps data limit.
-# Long clock wires get repeaters before the buffers are legalized.
-repair_clock_nets
+# Clock wires over 50 um get repeaters before the buffers are legalized;
+# the default length, 171 um, left that net as it was.
+repair_clock_nets -max_wire_length 50
 detailed_placement
 
 # =====================================================================
