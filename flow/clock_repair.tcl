@@ -99,11 +99,13 @@ dict for {inst_name pins} $pins_of {
     foreach pin $pins {
         [$inst findITerm [lindex $pin 0]] connect $net
     }
-    # Halfway between the leaf driver and the pins, so that neither wire
-    # is long. At the macro pins, 61 um from the nearest leaf driver, the
-    # buffer's input edge reached 186 ps against the 160 ps data limit.
+    # Beside the leaf driver, whose parent net already reaches there, so
+    # that the buffer drives the long wire to the pins. Standing on the
+    # macro pins, 61 um from the nearest leaf driver, and halfway, the
+    # buffer's input edge reached 186 and 166 ps against the 160 ps data
+    # limit, because one parent net feeds several macro buffers.
     lassign [centre [$best getInst]] leaf_x leaf_y
-    $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
+    $buffer setLocation $leaf_x $leaf_y
     $buffer setPlacementStatus PLACED
     incr joined
     puts [format "clock_repair: %s on %s from %s, leaf driver %.1f um away" $inst_name $name [$parent getName] \
@@ -113,11 +115,7 @@ if {!$joined} {
     error "clock_repair: no macro clock pins were taken off before the tree"
 }
 
-# The macro buffers of one region share a register leaf's parent net,
-# whose far end then switched in 166 ps against the 160 ps data limit.
-# Clock wires over 50 um get repeaters before the buffers are legalized;
-# the default length, 171 um, left that net as it was.
-repair_clock_nets -max_wire_length 50
+# The new buffers stand where they were put until they are legalized.
 detailed_placement
 
 # =====================================================================
