@@ -645,7 +645,19 @@ def check_liberty_latency(report, stem, mode, ports, references):
                     + (f"{low:.1f} to {high:.1f} ps" if low is not None and high is not None else "path missing"))
 
 
-def check_liberty_timing(report, stem, corner, mode, ports, references, timing):
+def views_periods(path, mode):
+    """Clock periods (ps) of the constraints that a mode's views were timed with."""
+    if not os.path.isfile(path):
+        raise ReadError(f"{path} does not exist")
+    with open(path) as handle:
+        found = {name: float(period)
+                 for name, period in re.findall(r"create_clock -name (\S+) -period ([0-9.]+)", handle.read())}
+    if sorted(found) != sorted(PERIODS[mode]):
+        raise ReadError(f"{path} creates {sorted(found)}, not {sorted(PERIODS[mode])}")
+    return found
+
+
+def check_liberty_timing(report, stem, corner, mode, ports, references, timing, timed_periods):
     check = "setup" if corner == "slow" else "hold"
     for group, budget in PORT_GROUPS[mode].items():
         key = f"lib_{stem}_{check}_{group}"
@@ -664,7 +676,10 @@ def check_liberty_timing(report, stem, corner, mode, ports, references, timing):
         for name in names:
             port = ports.get(name)
             slack = model_slack(port, mode, group, reference, check) if port else None
-            block = timing[name][1] if check == "setup" else timing[name][2]
+            # The block was timed at the period of the views' constraints,
+            # and its setup slack moves by the difference of the periods.
+            shift = PERIODS[mode][budget["clock"]] - timed_periods[budget["clock"]]
+            block = timing[name][1] + shift if check == "setup" else timing[name][2]
             if slack is None:
                 no_arc.append(name)
             elif not math.isfinite(block):
@@ -721,6 +736,7 @@ def main():
 
     netlist = netlist_ports(view(f"{design}.v"), design)
     for mode in MODES:
+        timed_periods = views_periods(view(f"{design}_{mode}.sdc"), mode)
         for corner in CORNERS:
             stem = corner if mode == "func" else f"{mode}_{corner}"
             library = read_liberty(view(f"{design}_{stem}.lib", getattr(arguments, f"lib_{stem}")))
@@ -728,7 +744,7 @@ def main():
             references, timing = read_port_timing(view(f"timing/{design}_{stem}_ports.txt"))
             check_liberty_pins(report, stem, ports, netlist)
             check_liberty_latency(report, stem, mode, ports, references)
-            check_liberty_timing(report, stem, corner, mode, ports, references, timing)
+            check_liberty_timing(report, stem, corner, mode, ports, references, timing, timed_periods)
     return report.finish()
 
 
