@@ -34,3 +34,21 @@ bsd_slice-timesteps,setup_slack_ns,0.122911
 bsd_slice-timesteps,synth_cells,41793
 bsd_slice-timesteps,timed_endpoints,35613
 bsd_slice-timesteps,wire_length_um,419175
+bsd_slice_1g,bench_beam_width,32
+bsd_slice_1g,bench_cycles_per_timestep,51.88
+bsd_slice_1g,bench_forced_cycles_per_timestep,65.96
+bsd_slice_1g,cell_area_um2,7811.23
+bsd_slice_1g,cell_power_mw,16.1923
+bsd_slice_1g,core_area_um2,29360.5
+bsd_slice_1g,cycles_per_beam,1.62125
+bsd_slice_1g,die_area_um2,30814.9
+bsd_slice_1g,excepted_endpoints,15998
+bsd_slice_1g,exceptions,10
+bsd_slice_1g,hold_slack_ns,0.009894
+bsd_slice_1g,max_delays_ns,11
+bsd_slice_1g,period_ns,1
+bsd_slice_1g,power_mw,113.168
+bsd_slice_1g,setup_slack_ns,0.042028
+bsd_slice_1g,synth_cells,44054
+bsd_slice_1g,timed_endpoints,35822
+bsd_slice_1g,wire_length_um,408506
