@@ -2,21 +2,21 @@ name,figure,value
 bsd_slice,bench_beam_width,32
 bsd_slice,bench_cycles_per_timestep,51.88
 bsd_slice,bench_forced_cycles_per_timestep,65.96
-bsd_slice,cell_area_um2,7636.11
-bsd_slice,cell_power_mw,12.9176
+bsd_slice,cell_area_um2,7811.23
+bsd_slice,cell_power_mw,13.0009
 bsd_slice,core_area_um2,29360.5
 bsd_slice,cycles_per_beam,1.62125
 bsd_slice,die_area_um2,30814.9
-bsd_slice,excepted_endpoints,16000
+bsd_slice,excepted_endpoints,15998
 bsd_slice,exceptions,10
-bsd_slice,hold_slack_ns,0.009638
+bsd_slice,hold_slack_ns,0.009894
 bsd_slice,max_delays_ns,11.25
 bsd_slice,period_ns,1.25
-bsd_slice,power_mw,90.8325
-bsd_slice,setup_slack_ns,0.085974
-bsd_slice,synth_cells,41276
-bsd_slice,timed_endpoints,35809
-bsd_slice,wire_length_um,422317
+bsd_slice,power_mw,90.9168
+bsd_slice,setup_slack_ns,0.292028
+bsd_slice,synth_cells,44054
+bsd_slice,timed_endpoints,35822
+bsd_slice,wire_length_um,408506
 bsd_slice-timesteps,bench_beam_width,32
 bsd_slice-timesteps,bench_cycles_per_timestep,51.88
 bsd_slice-timesteps,bench_forced_cycles_per_timestep,65.96
