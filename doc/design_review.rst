@@ -227,7 +227,63 @@ the score register and the reversal buffer, which are gated and loaded
 about once a timestep, so a gate is credited at its enable's rate. The
 higher figure belonged to gated groups enabled in most cycles.
 
-6 Figures found sound
+6 Review of the speed-grade plan
+================================
+
+The plan of the 1 GHz grade (specification, section 8.6) and its limits
+were reviewed against release 1.2's specification, run records and
+sign-off timing before any RTL was changed. Its findings are given in the
+following table, each with the test or run that covers it.
+
+====== ======== ======================================== ======================================== ==============================
+Case   Severity Failing case                             Fix                                      Cover
+====== ======== ======================================== ======================================== ==============================
+DR-23  high     Of the 1,613 failing list endpoints at   The key compares are parallel prefix     Run 017's lever budget. The
+                1 GHz, 1,181 start in a group slot and   trees and each slot's select is decoded  worst path of each class on the
+                391 in the block above, and only 41 in   from one-hot terms of its own. The group final layout and the clock
+                their own block. The worst path ends in  slots and list blocks are to be clocked  arrival by list block, at SS
+                a 101 ps buffer that drives one slot's   in index order, within the hold room at  and FF (run 018). Hold at FF
+                select into its 51-bit multiplexer, and  FF. No register is copied. The planned   on the release run. The list
+                its capture block's clock arrives 35.5   clock step was left out, because its     meets with +95.9 ps. Blocks 4
+                ps before its launch block's.            finest delay exceeds the scan paths'     to 7 arrive 11.4 ps before
+                                                         hold room (run 018, section 3).          block 3 (open).
+
+DR-24  high     212 failing endpoints had no lever: the  A prefix log-add in the lanes, prefix    Setup at SS in ``func`` of the
+                presort, the expander's hash,            compares in the presort, the hash        1 GHz release run, by class
+                ``s_axis_tvalid`` to the ingress's full  synthesized at 1 ns. The ingress's flops (run 018). The four-state
+                flag and the core reset's third stage,   select by ``s_axis_tvalid`` at the flop. reset check and the bench's
+                the worst start of 3,593 endpoints.      The reset's third stage is copied once   reset runs. ``make equiv-r12``
+                                                         per unit from the second stage.          and the reset copies' proof.
+                                                                                                  All pass (run 018).
+
+DR-25  medium   Copying the group slots into every list  One bound a cycle for both grades,       The cell-power goals of both
+                block adds 1,428 flops, about 2.4 mW at  14.156 mW at 800 MHz and 17.69 mW at 1   sign-off runs of the release.
+                1 GHz against 1.61 mW of room, and the   GHz. Every lever budgeted in slack and   Run 017's budgets beside run
+                two grades' goals disagreed.             power before the RTL, SLVT leakage       018's power by unit.
+                                                         counted.                                 16.192 mW of 17.69 and
+                                                                                                  13.00 of 14.156 (run 018).
+
+DR-26  medium   Copied registers would take the sorter   A copy is first proved equal to its      ``make equiv-r12`` and
+                out of its complete proof, into bounded  original by a one-step induction, and    ``make equiv-bsd_reset_copies``
+                runs that reached 14 steps at W = 32.    the copies are mapped onto the           with their planted wrong
+                                                         originals. The sorter keeps its          copies, all in CI.
+                                                         registers and is proved register for     All pass, faults caught.
+                                                         register at W = 24, 32, 36 and 40.
+
+DR-27  medium   The first clock of the design file is    A design file of the 1 GHz grade with    The bench at 1.0 ns before
+                1.25 ns, so a 1 GHz sign-off would run   ``clk`` at 1.0 ns, and the ``func``      the RTL changes, and both
+                the bench and the power at 800 MHz.      constraints take the period from each    release sign-off runs with
+                                                         mode's variables.                        bench and power at their own
+                                                                                                  periods. Both pass (run 018).
+====== ======== ======================================== ======================================== ==============================
+
+The review also recomputed the failing endpoints and their slack bins,
+the worst path's cells and clock arrivals, the slice count and headroom,
+the IR drop at 1 GHz, the port budgets in absolute time against the port
+skew limit, the bank macro paths at 1 GHz and the hold cost of a threshold
+swap, and found them sound.
+
+7 Figures found sound
 =====================
 
 The plan review also recomputed the macro area, the core outline at 52%

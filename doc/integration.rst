@@ -16,7 +16,8 @@ margin of 2 um on every side. Both streams enter and leave on the north
 edge, the register ring on the west edge, and the core clock, core reset
 and test pins on the south edge. Every figure below comes from the final
 layout of run 013 (built from commit 85a4147), which is the layout of
-release 1.0. Section 11 gives what release 1.1 changes.
+release 1.0. Sections 11, 12 and 13 give what releases 1.1, 1.2 and 1.3
+change.
 
 2 Views
 =======
@@ -122,7 +123,9 @@ own clock trees, which serve both modes.
 ========== ========== ===================== =====================================
 Pin        Edge       Source at the chip    Relation
 ========== ========== ===================== =====================================
-clk        south      core clock            1.25 ns in func, 10 ns in shift
+clk        south      core clock            1.0 ns (1 GHz grade) or 1.25 ns
+                                            (800 MHz grade) in func, 10 ns in
+                                            shift
 ring_clk   west       register ring clock   10 ns, asynchronous to clk
 ========== ========== ===================== =====================================
 
@@ -365,4 +368,82 @@ Clock        Release 1.1         Release 1.2
 ============ =================== ===================
 ``clk``      216.9, 165.9, 138.0 223.0, 167.5, 137.0
 ``ring_clk`` 84.2, 63.0, 50.8    95.0, 72.3, 59.5
+============ =================== ===================
+
+13 Release 1.3
+==============
+
+Release 1.3 has release 1.2's function at the ports, outline, pins and
+LEF, and one layout serves two speed grades. The chip may clock it at 1.0
+ns or at 1.25 ns, and the figures of both grades are given in the
+following table (run 018 and ``runs/release_1.3.rst``).
+
+======================================= ================ ================
+Figure                                  1 GHz grade      800 MHz grade
+======================================= ================ ================
+``clk`` period in ``func``              1.0 ns           1.25 ns
+setup and hold slack, SS / FF           +42.0, +9.9 ps   +292.0, +9.9 ps
+cell power at the workload, TT          16.19 mW         13.00 mW
+cell power bound                        17.69 mW         14.156 mW
+macro estimates, 256x128 and 128x64     3.75, 2.5 mW     3.0, 2.0 mW
+block power for a chip budget           54.94 mW         44.00 mW
+static drop, worst rail                 2.72%            2.18%
+timesteps/s a slice at W = 32           12.5 M           10.0 M
+slices for 288 M timesteps/s            24               29 (32 planned)
+======================================= ================ ================
+
+The port budgets are the same in absolute time in both grades, because
+the neighbours' output and input times do not scale with the slice's
+clock. The macros take the same accesses a cycle, so their estimates
+scale with the clock. At 1 GHz, 24 slices carry the chip's 288 M
+timesteps/s, or 32 slices with 39% headroom.
+
+The differences between the views of releases 1.2 and 1.3 are given in
+the following table (runs 016 and 018).
+
+======================== =====================================================
+View                     Release 1.3 against release 1.2
+======================== =====================================================
+``bsd_slice.lef``        the same file
+``bsd_slice.gds``,       a new layout of the same outline, pins and macro
+``bsd_slice.def``,       places, from synthesis at 1.0 ns on, with the lane
+``bsd_slice.odb``        channels 4 um wider and the gaps between lane
+                         groups 4 um narrower
+``bsd_slice.v``          55,816 cells in place of 53,285, 8,240 flops in
+                         place of 8,233 (seven copies of the core reset's
+                         last stage), 87 clock gates
+``bsd_slice_*.spef``     the new layout's parasitics
+``bsd_slice_slow.lib``,  the same pins and arcs, timed at 1.0 ns; port
+``bsd_slice_fast.lib``   timing and clock latency as in the tables below
+``bsd_slice_shift_*``    the same pins and arcs
+``bsd_slice_func.sdc``   ``clk`` at 1.0 ns in place of 1.25 ns
+``bsd_slice_shift.sdc``  the same constraints
+======================== =====================================================
+
+The worst port slacks of the block, as the views check gives them from
+the slow and fast views at each grade's period, are given in the
+following table, in ps.
+
+=============================== =========== =========== ===========
+Port group, check               Release 1.2 1.3, 1 GHz  1.3, 800 MHz
+=============================== =========== =========== ===========
+posterior stream in, setup      +206.0      +57.6       +307.6
+base-call stream out, setup     +177.8      +103.1      +353.1
+ring in, setup                  +4,628.2    +4,872.3    +4,872.3
+ring out, setup                 +5,132.8    +5,261.7    +5,261.7
+posterior stream in, hold       +8.9        +11.8       +11.8
+base-call stream out, hold      +46.0       +36.3       +36.3
+ring in, hold                   +10.9       +8.3        +8.3
+ring out, hold                  +52.5       +56.7       +56.7
+=============================== =========== =========== ===========
+
+The mean clock arrival at the registers moved, which a chip top that
+balances its clocks to the block must take up. It is given in the
+following table, in ps, at SS, TT and FF.
+
+============ =================== ===================
+Clock        Release 1.2         Release 1.3
+============ =================== ===================
+``clk``      223.0, 167.5, 137.0 218.6, 164.8, 135.3
+``ring_clk`` 95.0, 72.3, 59.5    61.5, 46.3, 37.7
 ============ =================== ===================

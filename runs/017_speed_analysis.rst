@@ -433,11 +433,16 @@ because the timing views are at the corner's supply.
 7 Spread between layouts
 ========================
 
-A second layout of the same netlist is being built for the 1 GHz
-configuration. Its failing endpoints by class, worst slack of each class,
-hold room at FF into each list block, static drop and cell power will be
-given here beside this layout's, as the spread that each lever's budget
-must clear.
+The spread was measured after this record's budgets, on four layouts of
+one netlist of release 1.3's RTL built with one flow (run 018, trials
+018C to 018F). Two share their placement and differ from the tree on by
+three resized list roots, and two were placed at densities of 0.54 and
+0.58 in place of 0.56. Their worst setup slack at SS on the flow's
+extracted final stage was +67.2 to +71.0 ps, a spread of 3.8 ps, and
+their hold at FF +6.0 to +10.1 ps. The spread is small against every
+lever's gain in section 6, so no budget here rests on it. Trials 018A and
+018B (release 1.2's RTL, one flow setting apart) are not a measure of
+spread.
 
 8 What was not measured
 =======================

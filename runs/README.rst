@@ -52,6 +52,14 @@ Run   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2) Ins
 016E  reports      +86.3 E   0         +10.0 E   3 edges    0     n/a        not counted f6befe8
 016   sign-off     +86.0     0         +9.6      0          0     16,906     53,298      cf8cf0a
 017   1 GHz timing -164.0    -173,524  +9.6      n/a        n/a   n/a        not counted 434ad5c
+018A  timing part  +43.4     0         +9.3      2 edges    0     n/a        not counted 434ad5c
+018B  timing part  +64.3     0         +9.6      1 edge     0     n/a        not counted 434ad5c
+018C  reports      +71.0 E   0         +9.5 E    3 edges    0     n/a        not counted c4bae85
+018D  reports      +67.2 E   0         +9.7 E    3 edges    0     n/a        not counted c4bae85
+018E  reports      +68.3 E   0         +10.1 E   0          0     n/a        not counted c4bae85
+018F  reports      +68.4 E   0         +6.0 E    0          0     n/a        not counted c4bae85
+018G  global route +81.8 GR  0         n/a       3 edges    n/a   n/a        not counted c4bae85
+018H  global route +67.4 GR  0         n/a       0          n/a   n/a        not counted 4d87e99
 ===== ============ ========= ========= ========= ========== ===== ========== =========== =======
 
 Runs 001 to 010 were built from the work tree that the commit named then
@@ -94,3 +102,13 @@ under ``bsd_slice``.
 Run 017 is the layout of run 016 signed off under the 1 GHz configuration
 for timing, power and IR alone, at commit 434ad5c, the speed analysis of
 the 1 GHz grade. Its TNS sums the slack of all 1,976 failing endpoints.
+
+Runs 018A to 018H are trials of the 1 GHz grade (run 018). 018A and 018B
+lay release 1.2's RTL out, synthesized at 1.0 ns, with and without the
+finish of the repairs after the tree and global route, and give sign-off
+timing and power alone at 1 GHz. 018C to 018H lay release 1.3's RTL out
+with lane channels of 20 um: 018C to 018F at densities of 0.56, 0.56 with
+three list roots resized, 0.54 and 0.58, with 8 um gaps between the lane
+groups, and 018G and 018H with 4 um gaps, without and with the keep-out
+beside the upper traceback row. 018C to 018F set the stage margins.
+
