@@ -101,6 +101,12 @@ Trial  Netlist and flow                           grt     final   overflow sign-
        upper traceback row
 ====== ========================================== ======= ======= ======== ========= ========= =======
 
+Trials 018C to 018H carry the expander's prefix hash, which was taken
+back before the final layout (section 2), and the macro clock buffers on
+the macros' pins, which the final flow moved beside their leaf drivers
+after three of them switched in 166 to 186 ps against the 160 ps data
+limit.
+
 Trial 018A showed that synthesis and repair at 1.0 ns close release 1.2's
 RTL with +43.4 ps at sign-off, for 16.090 mW. Its placement slack was up
 to 79.9 ps better than its final slack, because the repair after the tree
