@@ -68,7 +68,7 @@ ORFS = CLK_PERIOD_PS=$(FLOW_PERIOD_PS) $(MAKE) --no-print-directory -f $(FLOW_HO
 # Runs one flow script in a session that has loaded the libraries.
 FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: all platform synth floorplan place cts grt route final reports eco views \
+.PHONY: all platform synth floorplan place spares cts grt route final reports eco views \
         picture pictures equivalence signoff own-checks own-checks-by-grade clean FORCE
 all: place
 
@@ -98,8 +98,11 @@ $(STAMPS)/floorplan: $(NETLIST) FORCE
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,place,$(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl flow/skew_estimate.tcl,)
 
+$(STAMPS)/spares: $(RESULTS)/3_3_place_gp_bare.odb FORCE
+	$(call stamp,spares,$(STAMPS)/place flow/spares.tcl,)
+
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,cts,$(STAMPS)/place flow/clock_tree.tcl flow/clock_repair.tcl,)
+	$(call stamp,cts,$(STAMPS)/spares flow/clock_tree.tcl flow/clock_repair.tcl,)
 
 $(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,grt,$(STAMPS)/cts flow/route_layers.tcl flow/route_repair.tcl,)
@@ -155,8 +158,17 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 
 place: $(RESULTS)/3_3_place_gp.odb $(PLACED_DEF) $(FLOW_BUILD)/$(DESIGN)_placed.png
 
-$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place
+# Global placement, then the spare islands, fixed in place before the
+# tree. The flow's next step reads the database with the spares.
+$(RESULTS)/3_3_place_gp_bare.odb: $(STAMPS)/place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mv $(RESULTS)/3_3_place_gp.odb $@
+
+spares: $(RESULTS)/3_3_place_gp.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/spares
+	$(call FLOW_RUN,flow/spares.tcl,3_3_spares) > $(FLOW_BUILD)/spares.log 2>&1 || { tail -20 $(FLOW_BUILD)/spares.log; exit 1; }
+	@grep -E "^spares: ([0-9]+ islands|instances|utilization)" $(FLOW_BUILD)/spares.log
 
 $(PLACED_DEF) $(PLACED_NET): $(RESULTS)/3_3_place_gp.odb
 	$(call export_stage,$<,$(PLACED_DEF),$(PLACED_NET))

@@ -148,6 +148,36 @@ check-faults:
 	    CHECK_PENDING=
 
 # =====================================================================
+# Spare cells
+# =====================================================================
+
+# The islands against the specification's spare rules, on the placed and
+# the final layout. Each planted fault must miss on its item.
+SPARE_FAULTS := drives_net:spares_outputs_open input_open:spares_ties flop_gated:spares_clocks
+
+OWN_CHECKS += check-spares-final
+
+.PHONY: check-spares check-spares-final check-spares-faults
+
+spares_check = $(call CHECK,check_spares.py) --def $(1) --lef $(CHECK_LEFS) --settings $(CHECK_SETTINGS) $(CHECK_PENDING)
+
+check-spares:
+	$(call spares_check,$(PLACED_DEF))
+
+check-spares-final: check-spares-faults
+	$(call spares_check,$(FINAL_DEF))
+
+check-spares-faults: CHECK_PENDING :=
+check-spares-faults:
+	mkdir -p $(FAULT_DIR)
+	for entry in $(SPARE_FAULTS); do \
+	    fault=$${entry%%:*}; key=$${entry#*:}; \
+	    python3 tests/cases/faults/spare_faults.py $$fault $(FINAL_DEF) $(FAULT_DIR)/spare_$$fault.def || exit 1; \
+	    $(call CHECK,expect_miss.py) --fault spare_$$fault --key $$key --log $(FAULT_DIR)/spare_$$fault.log \
+	        -- $(call spares_check,$(FAULT_DIR)/spare_$$fault.def) || exit 1; \
+	done
+
+# =====================================================================
 # Clock gates
 # =====================================================================
 

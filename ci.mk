@@ -31,9 +31,12 @@ ci-equiv:
 	  EQUIV_TASKS_bsd_ingress=prove EQUIV_TASKS_bsd_sequencer=prove EQUIV_TASKS_bsd_expander=prove \
 	  EQUIV_TASKS_bsd_merge_lane=prove EQUIV_TASKS_bsd_merge=prove EQUIV_TASKS_bsd_sorter=prove8
 
-# The flow through global placement, its equivalence with the RTL, the
-# early sign-off of its constraints, and the floorplan and scan targets.
-ci-layout: place check-placed check-placed-fault equivalence check-floorplan check-scan check-xcheck check-faults
+# The flow through global placement and the spare islands, its
+# equivalence with the RTL, the early sign-off of its constraints, and the
+# floorplan, scan and spare targets.
+ci-layout: place check-placed check-placed-fault equivalence check-floorplan check-scan check-xcheck check-faults \
+           check-spares
+	$(MAKE) --no-print-directory check-spares-faults FINAL_DEF=$(PLACED_DEF)
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) --no-print-directory check-targets SIGNOFF_REPORT=$(CI_DIR)/function/report.json
 

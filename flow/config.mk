@@ -72,6 +72,19 @@ export BUFFER_PORTS_ARGS         = -buffer_cell BUFx2_ASAP7_75t_L
 export PLACE_DENSITY             = 0.56
 export POST_GLOBAL_PLACE_TCL     = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
+# =====================================================================
+# Spare cells
+# =====================================================================
+
+# Islands on a 30 um grid put every register within about 20 um of one.
+# The control islands sit beside the ring node (on ring_clk), the
+# sequencer, and the control of the ingress and the traceback, where
+# configuration and status changes land. Name, x and y in um, clock.
+export SPARE_PATTERN             = spare_*
+export SPARE_PITCH_UM            = 30
+export SPARE_CONTROL_ISLANDS     = ring_a 8 45 ring_clk  ring_b 16 49 ring_clk  sequencer 104 133 clk \
+                                   ingress 116 136 clk  traceback 54 141 clk
+
 # Setup is repaired once the placement is sized, against ideal clocks
 # with the tree's skew limit added, and judged there.
 export POST_RESIZE_TCL           = $(PROJECT_DIR)/flow/place_repair.tcl

@@ -48,19 +48,41 @@ proc port_net {name} {
     return $net
 }
 
+# A spare flop stays out of the chains only while SI, SE and D are on
+# tie cells and QN drives nothing. A spare that a change has put to use
+# is stitched like any other flop.
+proc is_idle_spare {inst} {
+    if {![string match $::env(SPARE_PATTERN) [$inst getName]]} { return 0 }
+    foreach pin {SI SE D} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} { return 0 }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    }
+    set output [[$inst findITerm QN] getNet]
+    expr {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)}
+}
+
 # =====================================================================
 # Flops by clock
 # =====================================================================
 
 set flops [dict create clk {} ring_clk {}]
+set idle_spares 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[is_idle_spare $inst]} {
+        incr idle_spares
+        continue
+    }
     lassign [clock_root [$inst findITerm CLK]] root gate
     if {![dict exists $flops $root]} {
         error "scan_stitch: [$inst getName] is clocked from '$root'"
     }
     dict lappend flops $root [list {*}[centre $inst] $inst $gate]
 }
+
+puts "scan_stitch: $idle_spares idle spare flops left out"
 
 # =====================================================================
 # Chains

@@ -429,7 +429,13 @@ def check_scan(report, design, library, settings):
                 f"chains by clock {dict(sorted((str(key), value) for key, value in tally.items()))}, "
                 f"{CHAINS_ON_CLOCK} expected")
 
-    scan_flops = {name for name, component in design.components.items() if scan_chains.is_scan_flop(component.master)}
+    # Idle spare flops stay out of the chains; a spare in use must be in one.
+    spare_pattern = settings.get("SPARE_PATTERN", "")
+    if not spare_pattern:
+        raise layout_reader.ReadError("SPARE_PATTERN is unset in the flow settings")
+    idle = scan_chains.idle_spares(connectivity, spare_pattern)
+    scan_flops = {name for name, component in design.components.items()
+                  if scan_chains.is_scan_flop(component.master) and name not in idle}
     seen = {}
     for chain in chains:
         for flop in chain.flops:
@@ -437,7 +443,8 @@ def check_scan(report, design, library, settings):
     missing = sorted(scan_flops - set(seen))
     repeated = sorted(flop for flop, number in seen.items() if number > 1)
     report.item("scan_membership", not missing and not repeated,
-                f"{len(scan_flops)} scan flops, {len(missing)} in no chain, {len(repeated)} in more than one"
+                f"{len(scan_flops)} scan flops and {len(idle)} idle spares, {len(missing)} in no chain, "
+                f"{len(repeated)} in more than one"
                 + (f" ({(missing + repeated)[0]})" if missing or repeated else ""))
 
     bad_ends = [f"chain {chain.number} ends on {chain.flops[-1]}" for chain in chains if chain.flops

@@ -2,6 +2,7 @@
 # scan_chains.py : scan chains and clock roots traced in a DEF
 # =====================================================================
 
+import fnmatch
 import re
 
 from layout_reader import ReadError
@@ -110,6 +111,27 @@ def clock_root(connectivity, instance, pin="CLK"):
         else:
             return f"({master} {owner})", inverted
     return "(loop)", inverted
+
+
+# =====================================================================
+# Idle spares
+# =====================================================================
+
+def idle_spares(connectivity, pattern):
+    """Spare scan flops whose SI, SE and D sit on tie cells and whose QN drives nothing."""
+    idle = set()
+    for name, component in connectivity.design.components.items():
+        if not is_scan_flop(component.master) or not fnmatch.fnmatchcase(name, pattern):
+            continue
+        tied = True
+        for pin in ("SI", "SE", "D"):
+            driver = connectivity.driver.get(connectivity.net_of(name, pin))
+            if driver is None or driver[0] == "PIN" or not connectivity.master_of(driver[0]).startswith("TIE"):
+                tied = False
+        output = connectivity.net_of(name, "QN")
+        if tied and (output is None or not connectivity.sinks.get(output)):
+            idle.add(name)
+    return idle
 
 
 # =====================================================================

@@ -209,6 +209,28 @@ command = "make check-placed -o \"$(pwd -P)/build/flow/results/asap7/bsd_slice/b
 says    = "orientation R90"
 needs   = ["build/flow/results/asap7/bsd_slice/base/3_3_place_gp.odb"]
 
+# Each spare fault wires one spare cell of the final layout wrong.
+[[fault]]
+name    = "spares_drive_net"
+build   = "mkdir -p build/faults && python3 tests/cases/faults/spare_faults.py drives_net build/flow/results/asap7/bsd_slice/eco/6_final.def build/faults/final.def && mv build/faults/final.def build/flow/results/asap7/bsd_slice/eco/6_final.def"
+command = "make check-spares PLACED_DEF=build/flow/results/asap7/bsd_slice/eco/6_final.def CHECK_PENDING="
+says    = "FAIL  spares_outputs_open"
+needs   = ["build/flow/results/asap7/bsd_slice/eco/6_final.def"]
+
+[[fault]]
+name    = "spares_input_open"
+build   = "mkdir -p build/faults && python3 tests/cases/faults/spare_faults.py input_open build/flow/results/asap7/bsd_slice/eco/6_final.def build/faults/final.def && mv build/faults/final.def build/flow/results/asap7/bsd_slice/eco/6_final.def"
+command = "make check-spares PLACED_DEF=build/flow/results/asap7/bsd_slice/eco/6_final.def CHECK_PENDING="
+says    = "FAIL  spares_ties"
+needs   = ["build/flow/results/asap7/bsd_slice/eco/6_final.def"]
+
+[[fault]]
+name    = "spares_flop_gated"
+build   = "mkdir -p build/faults && python3 tests/cases/faults/spare_faults.py flop_gated build/flow/results/asap7/bsd_slice/eco/6_final.def build/faults/final.def && mv build/faults/final.def build/flow/results/asap7/bsd_slice/eco/6_final.def"
+command = "make check-spares PLACED_DEF=build/flow/results/asap7/bsd_slice/eco/6_final.def CHECK_PENDING="
+says    = "FAIL  spares_clocks"
+needs   = ["build/flow/results/asap7/bsd_slice/eco/6_final.def"]
+
 # ---------------------------------------------------------------- views
 
 # Each fault damages one hand-off view in place; check-views must miss
