@@ -283,7 +283,55 @@ the IR drop at 1 GHz, the port budgets in absolute time against the port
 skew limit, the bank macro paths at 1 GHz and the hold cost of a threshold
 swap, and found them sound.
 
-7 Figures found sound
+7 Review of the spare-cell plan
+===============================
+
+The plan of the spare cells (specification, section 10.7) was reviewed
+against release 1.3's records, flow scripts and sign-off configurations
+before the spare stage was written. Its findings are given in the
+following table, each with the test or run that covers it.
+
+====== ======== ======================================== ======================================== ==============================
+Case   Severity Failing case                             Fix                                      Cover
+====== ======== ======================================== ======================================== ==============================
+DR-28  high     Stitching takes every scan flop after    Spares carry one name pattern.           The own spare check (out of the
+                global placement. A spare with a tied    Stitching and the scan-membership check  chains while tied), the scan
+                clock stops it, a spare on the tree is   leave out a flop of that pattern only    check and scan shift simulation
+                stitched and loses its tied SI and SE,   while SI, SE and D are tied and QN is    of the release, and the trial
+                and spares added after stitching leave   open. A change that uses a spare flop    change's scan shift through all
+                at least 36 scan flops in no chain. A    moves it into the nearest chain of its   eight chains.
+                spare that becomes a register stays out  clock in metal and reruns the scan
+                of every chain.                          shift simulation.
+
+DR-29  high     A flop with a tied clock is an           Every spare flop's clock is on the tree  Sign-off's constrained and
+                unclocked register, which sign-off's     from the start, on an ungated leaf of    clocks checks at both grades,
+                constrained check fails at both grades.  its own clock, with the ``ring_clk``     the own spare check (clocks on
+                A later join to the nearest leaf net     flops beside the ring node. A change     ungated leaves, with a planted
+                repeats release 1.1's trial 014C, which  uses a spare on a leaf of its register's flop behind a gate), and the
+                hung new flops behind a clock gate.      own clock.                               trial change's clock arrival
+                                                                                                  at the joined flop.
+
+DR-30  medium   Sign-off's structure check reports no    An item of the spares is listed as       The structure check of both
+                item for spares with tied inputs and     allowed only if the structure check      grades' sign-off.
+                open outputs, and an allow entry that    reports it. The own spare check holds
+                matches nothing fails at both grades.    their ties and open outputs.
+
+DR-31  medium   LVT spares cannot rebuild a 1 GHz        Spares serve local fixes (a few gates, a The trial change's spare
+                sorter path. A rebuild of a 28-stage     buffer or delay cell put into a path, a  buffer in a timing path,
+                cone from islands 20 um apart adds       stronger drive from the same island),    signed off at both grades.
+                hundreds of um of wire against 1.0 ns    and a deep cone needs new base layers.
+                less 38 ps of uncertainty.
+====== ======== ======================================== ======================================== ==============================
+
+The review also checked the budgets and found them sound. At about 1% of
+the cell area the placed instances stay inside the targets check's band,
+the layout's utilization stays near 58% against the check's 62%, cell
+power has 1.50 mW of room at 1 GHz and 1.16 mW at 800 MHz, the IR drop and
+the SLVT share are clear, and the synthesized netlist's utilization is
+unchanged because the spares are added in the layout. An island every
+15 um would have come to about 1,250 cells.
+
+8 Figures found sound
 =====================
 
 The plan review also recomputed the macro area, the core outline at 52%

@@ -644,7 +644,7 @@ placement, and the flops of one clock gate follow each other in their
 chain, so that a shift path leaves a gated branch about once per gate
 and few shift paths need hold repair between branches. The first stage
 of a synchronizer never ends a chain, because a metastable value there would reach ``scan_out`` with no further stage to
-settle it.
+settle it. Idle spare flops (10.7) are in no chain.
 
 8.6 Speed grades
 ----------------
@@ -846,6 +846,87 @@ built without the limit, 589 pins exceeded it at the slow corner, up to
 368 ps. The repair of global placement then added 673 um2 of cells
 (10.1%) against 352 um2 (5.3%) before, and the final layout of run 013
 has no pin over the limit at any corner.
+
+10.7 Spare cells
+----------------
+
+The layout holds spare cells, so that a later fix of the function or the
+timing can be made in M2 to M7 and their vias alone while every
+base-layer mask stays. The base layers hold the cells, their places and
+threshold implants, and the fill. The spares are sized from the one
+functional change that the block has had, the TIMESTEPS field of release
+1.1 (18 registers, 2 of them on ``ring_clk``, and 129 gates), and hold at
+least twice that by kind: at least 36 scan flops and 260 gates, in 300 to
+500 cells. They serve local fixes, such as a logic change of a few gates,
+a buffer or delay cell put into a path, or a stronger drive taken from the
+same island. A deep cone such as the sorter's merge cannot be rebuilt from
+islands 30 um apart and needs new base layers.
+
+The spares sit in islands. Each island is one run of cells in a row, with
+a TIEHI and a TIELO cell of its own, and holds the cells of the following
+table. Regular islands alternate between the two drives of inverter and
+buffer. Control islands hold more flops, both drives and the strongest
+buffer.
+
+============ ================ =========== ================== ===============
+Kind         Cell             Threshold   Regular island     Control island
+============ ================ =========== ================== ===============
+scan flop    SDFHx1           RVT         1                  3
+NAND         NAND2xp5         LVT         1                  1
+NOR          NOR2xp33         LVT         1                  1
+AOI          AOI21xp5         RVT         1                  1
+OAI          OAI21xp5         RVT         1                  1
+XOR          XOR2xp5          RVT         1                  1
+inverter     INVx1 or INVx3   RVT, LVT    1, by turns        1 of each
+buffer       BUFx2 or BUFx4f  LVT         1, by turns        BUFx2, BUFx6f
+delay        HB1xp67          RVT         1                  1
+tie          TIEHIx1, TIELOx1 RVT         1 of each          1 of each
+============ ================ =========== ================== ===============
+
+Regular islands stand on a 30 um grid over the core. Each grid point moves
+to the nearest free place in a row within 15 um, outside macros, taps and
+blockages, and a point that lands within 10 um of another island is
+dropped. The control islands stand beside the logic where configuration
+and status changes land, with their centres near the points of the
+following table.
+
+============ ============== =========== ======================================
+Island       Near (um)      Flop clock  Serves
+============ ============== =========== ======================================
+ring_a       (8, 45)        ring_clk    ring node, ring side
+ring_b       (16, 49)       ring_clk    ring node, ring side
+sequencer    (104, 133)     clk         sequencer
+ingress      (116, 136)     clk         ingress control
+traceback    (54, 141)      clk         traceback control and output
+============ ============== =========== ======================================
+
+Every register of the slice lies within 20 um of an island. The spares
+follow these rules:
+
+* Instances are named ``spare_ISLAND_KINDn``, and the tie cells
+  ``spare_ISLAND_tie_one`` and ``spare_ISLAND_tie_zero`` on the nets
+  ``spare_ISLAND_one`` and ``spare_ISLAND_zero``.
+* Every input but a flop's clock is tied through the island's own TIEHI or
+  TIELO cell, never to a rail, and every output is left open.
+* Every spare flop's clock pin is on the ungated net of its clock from
+  placement on, so that the tree gives it an ungated leaf of ``clk``, or
+  of ``ring_clk`` beside the ring node.
+* The islands are placed and fixed after global placement and before the
+  clock tree, so that the tree, hold repair and routing see them.
+* A spare flop stays out of the scan chains only while its SI, SE and D are
+  tied and its QN is open. The eight chains and their order do not change.
+
+A metal-only change may reconnect spare pins, move a spare input from one
+tie to the other or onto a signal net, take an input of a used cell off
+its driver, which is then left open, and route on M2 to M7. It keeps every
+cell with its master, place and orientation, the fill, the pins, their
+order and the outline. A spare flop that becomes a register uses a leaf
+of its register's own clock. Where the register is gated in the RTL, its
+enable is built as a hold multiplexer from spare gates, because the spare
+flop stays on its ungated leaf. The change also moves the flop into the
+nearest chain of its clock, in metal, and the scan shift simulation is
+run again. The spares add no function, and their leakage and clock pins
+count in the cell power of both grades.
 
 11 Sizes and margins
 ====================
