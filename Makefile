@@ -349,8 +349,8 @@ SIGNOFF_ARGS ?=
 
 # The layout is signed off at 1 GHz and at 800 MHz, each run followed by
 # the own checks that read that grade's period or report. The worst
-# paths and output slacks follow, since they are set beside sign-off's
-# timing of the same layout.
+# paths and output slacks of both grades come last, since each grade's
+# are set beside its own sign-off timing of the same layout.
 OWN_CHECKS_BY_GRADE := check-targets-final check-views
 
 signoff: eco views reports pictures unit-picture unit-picture-final $(PLACED_DEF)
@@ -358,7 +358,7 @@ signoff: eco views reports pictures unit-picture unit-picture-final $(PLACED_DEF
 	$(MAKE) --no-print-directory own-checks GRADE=1g
 	signoff run signoff/$(GRADE_CONFIG_800).toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks-by-grade GRADE=800
-	$(MAKE) --no-print-directory layout-paths GRADE=1g
+	$(MAKE) --no-print-directory layout-paths
 
 # An empty list would pass without checking anything.
 own-checks: $(OWN_CHECKS)

@@ -1,5 +1,5 @@
 # =====================================================================
-# releases.mk : rebuild of releases 1.0, 1.1 and 1.2
+# releases.mk : rebuild of releases 1.0 to 1.3
 # =====================================================================
 
 # Releases 1.0 and 1.1 are built from the last commit that holds release
@@ -18,9 +18,13 @@ RELEASE_VIEWS  := $(call CHECK,release_views.py)
 RELEASE_FAULTS := $(RELEASE_BUILD)/faults
 
 .PHONY: releases release-tree release-1.0 release-1.1 release-views release-views-faults \
-        release-tree-1.2 release-1.2
+        release-tree-1.2 release-1.2 release-tree-1.3 release-1.3
 
-releases: release-1.1 release-1.2
+# The releases are built one after another, even under -j, because each
+# makes whole sign-off runs, which should have the machine to themselves.
+.NOTPARALLEL: releases
+
+releases: release-1.1 release-1.2 release-1.3
 	$(MAKE) --no-print-directory release-views-faults release-views
 
 # The tree is a clone, because the views' manifest names its commit and
@@ -66,6 +70,25 @@ release-1.2: release-tree-1.2
 	$(RELEASE_1_2_MAKE) -j $(RELEASE_JOBS) signoff > $(RELEASE_BUILD)/release_1.2.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.2.log; exit 1; }
 	grep -h "^SIGNOFF \|^CHECK " $(RELEASE_BUILD)/release_1.2.log
 
+# Release 1.3 is built by make signoff at the commit that holds its
+# records, whose layout inputs are those of the release commit, 18337f6.
+# That tree's make signoff signs the layout off at both grades.
+RELEASE_1_3_COMMIT := 117db446f50d4bf93d38b18427cf0f9e7d78fe5e
+RELEASE_1_3_TREE   := $(RELEASE_BUILD)/src_1.3
+RELEASE_1_3_MAKE   := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_3_TREE)
+
+release-tree-1.3:
+	if [ "$$(git -C $(RELEASE_1_3_TREE) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_3_COMMIT)" ]; then \
+	  rm -rf $(RELEASE_1_3_TREE) && mkdir -p $(RELEASE_BUILD)/build_1.3 && \
+	  git clone -q --no-checkout $(PROJECT_DIR) $(RELEASE_1_3_TREE) && \
+	  git -C $(RELEASE_1_3_TREE) checkout -q --detach $(RELEASE_1_3_COMMIT) && \
+	  ln -s ../build_1.3 $(RELEASE_1_3_TREE)/build; fi
+
+release-1.3: release-tree-1.3
+	$(RELEASE_1_3_MAKE) eco > $(RELEASE_BUILD)/release_1.3_layout.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.3_layout.log; exit 1; }
+	$(RELEASE_1_3_MAKE) -j $(RELEASE_JOBS) signoff > $(RELEASE_BUILD)/release_1.3.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.3.log; exit 1; }
+	grep -h "^SIGNOFF \|^CHECK " $(RELEASE_BUILD)/release_1.3.log
+
 release-views:
 	$(RELEASE_VIEWS) --name release_1_0_views --record runs/release_1.0.rst --section "6 Views without dates" \
 	  --views $(RELEASE_BUILD)/build/flow/views
@@ -73,6 +96,8 @@ release-views:
 	  --views $(RELEASE_BUILD)/build/eco/views
 	$(RELEASE_VIEWS) --name release_1_2_views --record runs/release_1.2.rst --section "4 Views" \
 	  --views $(RELEASE_BUILD)/build_1.2/flow/views
+	$(RELEASE_VIEWS) --name release_1_3_views --record runs/release_1.3.rst --section "4 Views" \
+	  --views $(RELEASE_BUILD)/build_1.3/flow/views
 
 # The comparison must miss on a record whose GDS hash was changed, and on
 # a section that the record does not hold. Both run on built views, so

@@ -15,10 +15,17 @@ VIEW_RUN         ?=
 VIEW_VARIANT     ?= eco
 VIEW_STAMP       ?= $(STAMPS)/eco
 
+# The func constraints of each speed grade, by the stem of their name.
+# The 1 GHz grade's are at the layout's own period and keep the name of
+# the mode, which parents of release 1.3 already read.
+VIEW_GRADES        := 1g 800
+VIEW_GRADE_SDC_1g  := func
+VIEW_GRADE_SDC_800 := func_800
+
 VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).def $(DESIGN).odb \
               $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
               $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_shift_$(corner).lib) \
-              $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
+              $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_$(VIEW_GRADE_SDC_800).sdc \
               $(foreach corner,$(VIEW_EXTRACTIONS),$(DESIGN)_$(corner).spef)
 
 .PHONY: check-views check-views-faults layout-paths
@@ -95,37 +102,65 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_shift_$(corner).lib): $(VIEW
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 	test -s $@
 
-# The constraints of each mode as the slow session reads them, with the
-# driving cells and the reference registers of the port budgets.
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/.layout flow/views.tcl
-	VIEW_TASK=constraints VIEW_CORNER=slow VIEW_MODE=$* VIEW_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_$*.sdc \
-	  VIEW_DIR=$(VIEWS) $(call FLOW_RUN,flow/views.tcl,views_sdc_$*) FLOW_VARIANT=$(VIEW_VARIANT) \
-	  > $(VIEWS)/timing/views_sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/timing/views_sdc_$*.log; rm -f $@; exit 1; }
+# The constraints of mode $(1) at a clk period of $(2) ps as the slow
+# session reads them, with the driving cells and the reference registers
+# of the port budgets, into the view of stem $(3). The flow call gives
+# the session the layout's period, and CLK_PERIOD_PS on its command line
+# overrides that.
+define constraints_view
+	VIEW_TASK=constraints VIEW_CORNER=slow VIEW_MODE=$(1) VIEW_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_$(1).sdc \
+	  VIEW_DIR=$(VIEWS) VIEW_SDC_OUT=$@ $(call FLOW_RUN,flow/views.tcl,views_sdc_$(3)) FLOW_VARIANT=$(VIEW_VARIANT) \
+	  CLK_PERIOD_PS=$(2) > $(VIEWS)/timing/views_sdc_$(3).log 2>&1 \
+	  || { tail -20 $(VIEWS)/timing/views_sdc_$(3).log; rm -f $@; exit 1; }
 	test -s $@
+endef
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/.layout flow/views.tcl
+	$(call constraints_view,$*,$(FLOW_PERIOD_PS),$*)
+
+$(VIEWS)/$(DESIGN)_$(VIEW_GRADE_SDC_800).sdc: $(VIEWS)/.layout flow/views.tcl
+	$(call constraints_view,func,$(GRADE_PERIOD_800),$(VIEW_GRADE_SDC_800))
 
 # =====================================================================
 # Worst paths and output slacks
 # =====================================================================
 
-# The worst paths of each mode at each sign-off corner, timed by the
-# layout tool on the views' layout and parasitics, one corner a session,
-# and its slack at each output beside sign-off's. Sign-off's timing
-# folder of the same layout is named by LAYOUT_TIMING.
-LAYOUT_PATHS   := $(FLOW_BUILD)/layout_paths
-LAYOUT_TIMING  ?= $(PROJECT_DIR)/build/signoff/$(GRADE_CONFIG_$(GRADE))/timing
-LAYOUT_REPORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_EXTRACTIONS),$(LAYOUT_PATHS)/$(mode)_$(corner).rpt))
+# The worst paths of each mode at each sign-off corner and each speed
+# grade's clk period, timed by the layout tool on the views' layout and
+# parasitics, one corner a session, and the slack at each output beside
+# that of the grade's sign-off run. Each grade has a folder of its own,
+# and LAYOUT_TIMING_1g and LAYOUT_TIMING_800 name sign-off's timing
+# folders of the same layout.
+LAYOUT_PATHS      := $(FLOW_BUILD)/layout_paths
+LAYOUT_TIMING_1g  ?= $(PROJECT_DIR)/build/signoff/$(GRADE_CONFIG_1g)/timing
+LAYOUT_TIMING_800 ?= $(PROJECT_DIR)/build/signoff/$(GRADE_CONFIG_800)/timing
+layout_reports     = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_EXTRACTIONS), \
+                       $(LAYOUT_PATHS)/$(1)/$(mode)_$(corner).rpt))
 
-layout-paths: $(LAYOUT_PATHS)/outputs.txt
+# A report's stem is GRADE/MODE_CORNER.
+layout_grade       = $(patsubst %/,%,$(dir $(1)))
+layout_mode        = $(firstword $(subst _, ,$(notdir $(1))))
+layout_corner      = $(lastword $(subst _, ,$(notdir $(1))))
+
+layout-paths: $(foreach grade,$(VIEW_GRADES),$(LAYOUT_PATHS)/$(grade)/outputs.txt)
 
 $(LAYOUT_PATHS)/%.rpt: $(VIEWS_SIGNOFF)/parasitics/.done $(wildcard constraints/*) flow/path_report.tcl tools/paths.mk
-	mkdir -p $(LAYOUT_PATHS)
-	$(call path_report,$@,TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
-	  TIMING_SDC=constraints/$(DESIGN)_$(firstword $(subst _, ,$*)).sdc TIMING_DEF=$(ECO_RESULTS)/6_final.def \
-	  TIMING_SPEF=$(VIEWS_SIGNOFF)/parasitics/$(lastword $(subst _, ,$*)).spef)
+	mkdir -p $(dir $@)
+	$(call path_report,$@,CLK_PERIOD_PS=$(GRADE_PERIOD_$(call layout_grade,$*)) \
+	  TIMING_MODE=$(call layout_mode,$*) TIMING_CORNER=$(call layout_corner,$*) \
+	  TIMING_SDC=constraints/$(DESIGN)_$(call layout_mode,$*).sdc TIMING_DEF=$(ECO_RESULTS)/6_final.def \
+	  TIMING_SPEF=$(VIEWS_SIGNOFF)/parasitics/$(call layout_corner,$*).spef)
 
-$(LAYOUT_PATHS)/outputs.txt: $(LAYOUT_REPORTS) scripts/path_excerpt.py
-	python3 scripts/path_excerpt.py --output $(LAYOUT_PATHS)/excerpt.txt --outputs $@ --signoff $(LAYOUT_TIMING) \
-	  $(LAYOUT_REPORTS)
+define layout_outputs
+	python3 scripts/path_excerpt.py --output $(LAYOUT_PATHS)/$(1)/excerpt.txt --outputs $@ \
+	  --signoff $(LAYOUT_TIMING_$(1)) $(call layout_reports,$(1))
+endef
+
+$(LAYOUT_PATHS)/1g/outputs.txt: $(call layout_reports,1g) scripts/path_excerpt.py
+	$(call layout_outputs,1g)
+
+$(LAYOUT_PATHS)/800/outputs.txt: $(call layout_reports,800) scripts/path_excerpt.py
+	$(call layout_outputs,800)
 
 # =====================================================================
 # Provenance
@@ -153,6 +188,7 @@ $(VIEWS)/$(DESIGN).manifest: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 # =====================================================================
 
 views_check = $(call CHECK,check_views.py) --views $(VIEWS) --design $(DESIGN) --north flow/north_pins.txt \
+    $(foreach grade,$(VIEW_GRADES),--grade-sdc $(VIEW_GRADE_SDC_$(grade)) $(GRADE_PERIOD_$(grade))) \
     $(CHECK_PENDING) $(1)
 
 OWN_CHECKS += check-views
@@ -184,6 +220,9 @@ check-views-faults:
 	$(call view_fault,gds_grown,$(VIEWS)/$(DESIGN).gds)
 	$(call view_miss,gds_grown,views_gds_bbox) \
 	    $(call views_check,--gds $(VIEW_FAULT_DIR)/$(DESIGN).gds)
+	$(call view_fault,sdc_period_wrong,$(VIEWS)/$(DESIGN)_func_800.sdc)
+	$(call view_miss,sdc_period_wrong,views_sdc_func_800_period) \
+	    $(call views_check,--sdc func_800 $(VIEW_FAULT_DIR)/$(DESIGN)_func_800.sdc)
 	$(call view_fault,manifest_stale,$(VIEWS)/$(DESIGN).manifest)
 	$(call view_miss,manifest_stale,views_manifest) \
 	    $(call views_check,--manifest $(VIEW_FAULT_DIR)/$(DESIGN).manifest)

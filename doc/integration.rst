@@ -16,8 +16,7 @@ margin of 2 um on every side. Both streams enter and leave on the north
 edge, the register ring on the west edge, and the core clock, core reset
 and test pins on the south edge. Every figure below comes from the final
 layout of run 013 (built from commit 85a4147), which is the layout of
-release 1.0. Sections 11, 12 and 13 give what releases 1.1, 1.2 and 1.3
-change.
+release 1.0. Sections 11 to 14 give what releases 1.1 to 1.4 change.
 
 2 Views
 =======
@@ -28,26 +27,30 @@ signoff`` builds them too. They are not kept in the repository. The file
 tree and the run that built them, and gives a SHA-256 of every view. The
 views and the steps that they serve are given in the following table.
 
-======================== ========================================= ==============================
-View                     Content                                   Serves
-======================== ========================================= ==============================
-``bsd_slice.gds``        layout, with the kit's cells merged       chip GDS merge, DRC and LVS
-``bsd_slice.lef``        abstract: outline, signal pins, M9 supply chip floorplan, placement and
-                         pins, obstructions                        routing
-``bsd_slice_slow.lib``   timing model at the slow corner, func     chip synthesis and setup
-``bsd_slice_fast.lib``   timing model at the fast corner, func     chip hold
-``bsd_slice_shift_*``    timing models of mode shift (``.lib``),   chip scan-shift timing
-                         slow and fast corners
-``bsd_slice.v``          routed netlist, scan chains stitched      chip netlist, flat timing,
-                                                                   gate-level simulation
-``bsd_slice_*.spef``     parasitics of the routed block, one file  flat timing at the chip top
-                         for each extraction corner of sign-off,
-                         SS, TT and FF
-``bsd_slice_*.sdc``      the block's constraints, one file for     flat timing, block reruns
-                         each mode, func and shift
-``bsd_slice.def``        routed database as DEF                    ECOs and re-extraction
-``bsd_slice.odb``        routed database of the layout tool        ECOs in the layout tool
-======================== ========================================= ==============================
+========================== ========================================= ==============================
+View                       Content                                   Serves
+========================== ========================================= ==============================
+``bsd_slice.gds``          layout, with the kit's cells merged       chip GDS merge, DRC and LVS
+``bsd_slice.lef``          abstract: outline, signal pins, M9 supply chip floorplan, placement and
+                           pins, obstructions                        routing
+``bsd_slice_slow.lib``     timing model at the slow corner, func     chip synthesis and setup
+``bsd_slice_fast.lib``     timing model at the fast corner, func     chip hold
+``bsd_slice_shift_*``      timing models of mode shift (``.lib``),   chip scan-shift timing
+                           slow and fast corners
+``bsd_slice.v``            routed netlist, scan chains stitched      chip netlist, flat timing,
+                                                                     gate-level simulation
+``bsd_slice_*.spef``       parasitics of the routed block, one file  flat timing at the chip top
+                           for each extraction corner of sign-off,
+                           SS, TT and FF
+``bsd_slice_func.sdc``     the block's constraints in mode func,     flat timing and block reruns
+                           ``clk`` at 1.0 ns                         at 1 GHz
+``bsd_slice_func_800.sdc`` the block's constraints in mode func,     flat timing and block reruns
+                           ``clk`` at 1.25 ns                        at 800 MHz
+``bsd_slice_shift.sdc``    the block's constraints in mode shift     flat timing and block reruns
+                                                                     in scan shift
+``bsd_slice.def``          routed database as DEF                    ECOs and re-extraction
+``bsd_slice.odb``          routed database of the layout tool        ECOs in the layout tool
+========================== ========================================= ==============================
 
 The kit has one set of extraction rules, so the three SPEF files hold the
 same parasitics. The Liberty views are written one corner a session, from
@@ -60,6 +63,29 @@ to 34 ps pessimistic at the outputs. Timing through the macros rests on
 their typical view, and the Liberty views are estimates to that extent
 (specification, section 7.5). ``make check-views`` compares the views with
 the layout, the netlist and the port budgets.
+
+One layout serves both speed grades, and so do all views but the func
+constraints. The timing models are written at 1.0 ns, and their arcs do
+not depend on the clock period, so a chip of either grade times them
+against its own ``clk``. At 800 MHz the setup slack at the ports timed
+on ``clk`` is 250 ps larger than at 1 GHz. The func constraints carry the
+period of ``clk``, which also bounds the paths between ``clk`` and
+``ring_clk`` and those from the reset pins, so the chip must take the
+file of its grade. The views that serve each grade are given in the
+following table.
+
+========== ============ ================================ ==========================
+Grade      ``clk``      Constraints                      Other views
+========== ============ ================================ ==========================
+1 GHz      1.0 ns       ``bsd_slice_func.sdc``,          every other view, the
+                        ``bsd_slice_shift.sdc``          same files for both grades
+800 MHz    1.25 ns      ``bsd_slice_func_800.sdc``,      the same
+                        ``bsd_slice_shift.sdc``
+========== ============ ================================ ==========================
+
+``make check-views`` holds each grade's func constraints to its period of
+``clk`` and the 800 MHz file to the 1 GHz file in every other statement,
+at either grade.
 
 3 Pins
 ======
@@ -447,3 +473,28 @@ Clock        Release 1.2         Release 1.3
 ``clk``      223.0, 167.5, 137.0 218.6, 164.8, 135.3
 ``ring_clk`` 95.0, 72.3, 59.5    61.5, 46.3, 37.7
 ============ =================== ===================
+
+14 Release 1.4
+==============
+
+From release 1.4 the func constraints of each speed grade are a view of
+their own. Release 1.3 gave them at 1.0 ns alone, so a chip at 800 MHz
+had to set the period of ``clk`` and the bounds of the crossings itself.
+Every file name of release 1.3 is kept, and ``bsd_slice_func.sdc`` stays
+the 1 GHz grade's. The differences between the view sets of the two
+releases are given in the following table.
+
+========================== =================================================
+View                       Release 1.4 against release 1.3
+========================== =================================================
+``bsd_slice_func_800.sdc`` new: the func constraints at 1.25 ns, which
+                           differ from ``bsd_slice_func.sdc`` in the period
+                           of ``clk`` and in the three max delays set to it
+``bsd_slice_func.sdc``     the same name and period, 1.0 ns
+``bsd_slice.manifest``     a hash of the new file as well
+other views                the same names, written by the same sessions
+========================== =================================================
+
+Built by ``make views`` on release 1.3's layout, every view but the
+manifest and the new file equals release 1.3's record byte for byte, the
+LEF included (``runs/release_1.3.rst``, section 4).

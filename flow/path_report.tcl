@@ -81,6 +81,7 @@ read_spef $spef
 # derates of the SDC apply to both.
 set channel [open $report w]
 puts $channel "mode $mode corner $corner parasitics [file tail $spef]"
+puts $channel [format "clk period %.1f ps" [get_property [get_clocks clk] period]]
 puts $channel [format "worst setup slack %.1f ps" [worst_slack -max]]
 puts $channel [format "worst hold slack %.1f ps" [worst_slack -min]]
 close $channel

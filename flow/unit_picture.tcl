@@ -110,7 +110,7 @@ dict for {inst top} $unit {
 
 set left_out 0
 foreach inst [$block getInsts] {
-    if {[dict exists $unit $inst]} {
+    if {[dict exists $unit $inst] || [string match spare_* [$inst getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -155,6 +155,32 @@ foreach name {u_core_reset_sync u_ring_reset_sync} {
 }
 
 # =====================================================================
+# Spare islands
+# =====================================================================
+
+# The islands take no unit. A white cross marks the middle of each.
+set islands [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(.+?)_(tie_one|tie_zero|[a-z0-9]+)$} [$inst getName] -> island]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $islands $island]} {
+        dict set islands $island [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]
+    }
+    lassign [dict get $islands $island] x_low y_low x_high y_high cells
+    dict set islands $island [list [expr {min($x_low, [$box xMin])}] [expr {min($y_low, [$box yMin])}] \
+        [expr {max($x_high, [$box xMax])}] [expr {max($y_high, [$box yMax])}] [incr cells]]
+}
+set spare_cells 0
+dict for {island box} $islands {
+    lassign $box x_low y_low x_high y_high cells
+    gui::add_label [expr {($x_low + $x_high) / 2.0 / $scale}] [expr {($y_low + $y_high) / 2.0 / $scale}] \
+        "x" center white 10
+    incr spare_cells $cells
+}
+
+# =====================================================================
 # Legend and picture
 # =====================================================================
 
@@ -177,8 +203,11 @@ foreach {top group colour title} $units {
     set row [expr {$row - 7}]
     puts $caption [format "%-20s %-13s %8d" $title $colour $count]
 }
+gui::add_label [expr {$die_right + 4}] $row "x spare island ([dict size $islands])" "left center" white 11
+puts $caption [format "%-20s %-13s %8d" "spare cells" "white x" $spare_cells]
 puts $caption ""
 puts $caption "$named named cells, [expr {[dict size $unit] - $named}] numbered cells given a unit, $left_out connected cells left out."
+puts $caption "[dict size $islands] spare islands of $spare_cells cells, each marked by a white cross at its middle."
 close $caption
 puts "unit picture: $named named cells, [dict size $unit] coloured, $left_out connected cells left out"
 

@@ -41,7 +41,7 @@ read_sdc $::env(VIEW_SDC)
 read_spef $spef
 
 if {$task eq "constraints"} {
-    write_sdc $folder/${design}_$mode.sdc
+    write_sdc $::env(VIEW_SDC_OUT)
     exit
 }
 

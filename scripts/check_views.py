@@ -75,6 +75,10 @@ def parse_arguments():
     parser.add_argument("--lib-shift-fast")
     parser.add_argument("--gds")
     parser.add_argument("--manifest")
+    parser.add_argument("--grade-sdc", nargs=2, action="append", required=True, metavar=("STEM", "PERIOD_PS"),
+                        help="func constraints of a speed grade, by the stem of the view's name, and its clk period")
+    parser.add_argument("--sdc", nargs=2, action="append", default=[], metavar=("STEM", "PATH"),
+                        help="a copy that stands in for the constraints view of that stem")
     parser.add_argument("--pending")
     return parser.parse_args()
 
@@ -348,17 +352,22 @@ def view_stems():
     return [corner if mode == "func" else f"{mode}_{corner}" for mode in MODES for corner in CORNERS]
 
 
-def view_files(design):
+def sdc_stems(grades):
+    """Constraints views: one for each mode, and the func constraints of every speed grade."""
+    return list(MODES) + [stem for stem in grades if stem not in MODES]
+
+
+def view_files(design, grades):
     names = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}.def", f"{design}.odb"]
     names += [f"{design}_{stem}.lib" for stem in view_stems()]
-    names += [f"{design}_{mode}.sdc" for mode in MODES]
+    names += [f"{design}_{stem}.sdc" for stem in sdc_stems(grades)]
     names += [f"{design}_{corner}.spef" for corner in EXTRACTIONS]
     names += [f"timing/{design}_{stem}_ports.txt" for stem in view_stems()]
     return names
 
 
-def check_files(report, folder, design):
-    names = view_files(design) + [f"{design}.manifest"]
+def check_files(report, folder, design, grades):
+    names = view_files(design, grades) + [f"{design}.manifest"]
     missing = [name for name in names if not os.path.isfile(os.path.join(folder, name))]
     empty = [name for name in names if name not in missing and os.path.getsize(os.path.join(folder, name)) == 0]
     report.item("files", not missing and not empty,
@@ -378,20 +387,22 @@ def check_files(report, folder, design):
                 f"parasitics for {', '.join(spef_designs) or 'no corner'} of the extraction corners "
                 f"{', '.join(EXTRACTIONS)}" + (f", {listed(wrong)}" if wrong else f", each of {design}"))
 
+    stems = sdc_stems(grades)
     modes = {}
-    for mode in MODES:
-        path = os.path.join(folder, f"{design}_{mode}.sdc")
+    for stem in stems:
+        path = os.path.join(folder, f"{design}_{stem}.sdc")
         if os.path.isfile(path):
             with open(path) as handle:
                 text = handle.read()
-            modes[mode] = sorted(set(re.findall(r"create_clock -name (\S+)", text)))
-    wrong = [f"{mode} creates {clocks}" for mode, clocks in modes.items() if clocks != sorted(PERIODS[mode])]
-    report.item("sdc_modes", len(modes) == len(MODES) and not wrong,
-                f"constraints for modes {', '.join(modes) or 'none'} of {', '.join(MODES)}"
+            modes[stem] = sorted(set(re.findall(r"create_clock -name (\S+)", text)))
+    wrong = [f"{stem} creates {clocks}" for stem, clocks in modes.items()
+             if clocks != sorted(PERIODS[stem if stem in MODES else "func"])]
+    report.item("sdc_modes", len(modes) == len(stems) and not wrong,
+                f"constraints {', '.join(modes) or 'none'} of {', '.join(stems)}"
                 + (f", {listed(wrong)}" if wrong else ", each creating clk and ring_clk"))
 
 
-def check_manifest(report, folder, design, path):
+def check_manifest(report, folder, design, grades, path):
     if not os.path.isfile(path):
         report.item("manifest", False, f"{path} does not exist")
         return
@@ -413,7 +424,7 @@ def check_manifest(report, folder, design, path):
         problems.append(f"commit {fields['commit']} is no hash")
     if fields.get("design", design) != design:
         problems.append(f"design {fields['design']}")
-    unlisted = [name for name in view_files(design) if name not in hashes]
+    unlisted = [name for name in view_files(design, grades) if name not in hashes]
     differ = []
     for name, digest in sorted(hashes.items()):
         file = os.path.join(folder, name)
@@ -657,6 +668,66 @@ def views_periods(path, mode):
     return found
 
 
+def sdc_statements(path):
+    """The constraints' statements, continued lines joined, without comments."""
+    if not os.path.isfile(path):
+        raise ReadError(f"{path} does not exist")
+    statements = []
+    pending = ""
+    with open(path) as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            if not pending and (not line.strip() or line.lstrip().startswith("#")):
+                continue
+            if line.endswith("\\"):
+                pending += line[:-1].strip() + " "
+                continue
+            statements.append(pending + line.strip())
+            pending = ""
+    if pending:
+        raise ReadError(f"{path} ends inside a continued line")
+    return statements
+
+
+def period_free(statements, period):
+    """Statements with clk's period, in its clock and in the crossings' max delays, as a word."""
+    value = f"{period:.4f}"
+    return [re.sub(rf"(?<![\w.]){re.escape(value)}(?![\w.])", "PERIOD", statement)
+            if statement.startswith(("create_clock -name clk ", "set_max_delay ")) else statement
+            for statement in statements]
+
+
+def check_grade_constraints(report, grades, paths):
+    """Each speed grade's func constraints at its own clk period, and otherwise alike."""
+    bodies = {}
+    for stem, period in grades.items():
+        path = paths[stem]
+        found = views_periods(path, "func")
+        wanted = dict(PERIODS["func"], clk=period)
+        wrong = [f"{clock} at {wanted[clock]:g} ps" for clock in sorted(wanted)
+                 if abs(found[clock] - wanted[clock]) > 0.001]
+        report.item(f"sdc_{stem}_period", not wrong,
+                    f"{os.path.basename(path)} creates clk at {found['clk']:g} ps and ring_clk at "
+                    f"{found['ring_clk']:g} ps, " + (f"the grade runs {listed(wrong)}" if wrong else "as the grade runs them"))
+        bodies[stem] = period_free(sdc_statements(path), found["clk"])
+
+    # The other grades' constraints differ from the func view, at which the
+    # models are timed, in the clk period alone, which also bounds the
+    # crossings: the same ports, budgets and reference registers.
+    for stem in grades:
+        if stem == "func":
+            continue
+        own, other = bodies["func"], bodies[stem]
+        missing = sorted(set(own) - set(other))
+        extra = sorted(set(other) - set(own))
+        changed = sum(statement != plain for statement, plain in
+                      zip(other, sdc_statements(paths[stem])))
+        report.item(f"sdc_{stem}_alike", not missing and not extra and len(own) == len(other),
+                    f"{len(other)} statements, {len(own)} in the func view, alike but for clk's period in "
+                    f"{changed} of them" + (f", {len(missing)} missing ({listed(missing, 1)})" if missing else "")
+                    + (f", {len(extra)} not in the func view ({listed(extra, 1)})" if extra else ""))
+
+
 def check_liberty_timing(report, stem, corner, mode, ports, references, timing, timed_periods):
     check = "setup" if corner == "slow" else "hold"
     for group, budget in PORT_GROUPS[mode].items():
@@ -725,9 +796,26 @@ def main():
     def view(name, override=None):
         return override or os.path.join(folder, name)
 
+    grades = {}
+    for stem, period in arguments.grade_sdc:
+        try:
+            grades[stem] = float(period)
+        except ValueError:
+            raise ReadError(f"the clk period of grade constraints {stem} is no number: {period}")
+    if "func" not in grades:
+        raise ReadError("no speed grade is given the func constraints view")
+    if float(FUNC_PERIOD) not in grades.values():
+        raise ReadError(f"no speed grade runs clk at CLK_PERIOD_PS, {FUNC_PERIOD} ps")
+    overrides = dict(arguments.sdc)
+    unknown = sorted(set(overrides) - set(grades) - set(MODES))
+    if unknown:
+        raise ReadError(f"--sdc names constraints {', '.join(unknown)}, which are no view")
+
     print(f"views: {folder}", flush=True)
-    check_files(report, folder, design)
-    check_manifest(report, folder, design, view(f"{design}.manifest", arguments.manifest))
+    check_files(report, folder, design, grades)
+    check_manifest(report, folder, design, grades, view(f"{design}.manifest", arguments.manifest))
+    check_grade_constraints(report, grades,
+                            {stem: view(f"{design}_{stem}.sdc", overrides.get(stem)) for stem in grades})
 
     layout = layout_reader.read_def(view(f"{design}.def"))
     north = read_north_order(arguments.north)
@@ -736,7 +824,7 @@ def main():
 
     netlist = netlist_ports(view(f"{design}.v"), design)
     for mode in MODES:
-        timed_periods = views_periods(view(f"{design}_{mode}.sdc"), mode)
+        timed_periods = views_periods(view(f"{design}_{mode}.sdc", overrides.get(mode)), mode)
         for corner in CORNERS:
             stem = corner if mode == "func" else f"{mode}_{corner}"
             library = read_liberty(view(f"{design}_{stem}.lib", getattr(arguments, f"lib_{stem}")))

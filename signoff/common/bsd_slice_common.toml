@@ -296,3 +296,15 @@ needs   = ["build/flow/views/bsd_slice.gds", "build/flow/views/bsd_slice.v", "bu
            "build/flow/views/bsd_slice.odb", "build/flow/views/bsd_slice_slow.lib", "build/flow/views/bsd_slice_fast.lib",
            "build/flow/views/bsd_slice_shift_slow.lib", "build/flow/views/bsd_slice_shift_fast.lib",
            "build/flow/views/bsd_slice_SS.spef", "build/flow/views/bsd_slice_TT.spef", "build/flow/views/bsd_slice_FF.spef"]
+
+# The 800 MHz grade's func constraints at the 1 GHz period. The check
+# runs at the Makefile's default grade, 1 GHz, and must miss all the same.
+[[fault]]
+name    = "views_sdc_period_wrong"
+build   = "python3 tests/cases/faults/views_sdc_period_wrong.py build/flow/views/bsd_slice_func_800.sdc build/flow/views/bsd_slice_func_800.sdc"
+command = "make check-views CHECK_PENDING="
+says    = "FAIL  views_sdc_func_800_period"
+needs   = ["build/flow/views/bsd_slice.gds", "build/flow/views/bsd_slice.v", "build/flow/views/bsd_slice.def",
+           "build/flow/views/bsd_slice.odb", "build/flow/views/bsd_slice_slow.lib", "build/flow/views/bsd_slice_fast.lib",
+           "build/flow/views/bsd_slice_shift_slow.lib", "build/flow/views/bsd_slice_shift_fast.lib",
+           "build/flow/views/bsd_slice_SS.spef", "build/flow/views/bsd_slice_TT.spef", "build/flow/views/bsd_slice_FF.spef"]
