@@ -17,6 +17,8 @@ module bsd_slice_tb;
   localparam int RING_RESET_CYCLES = 6;
   localparam int WATCHDOG_CYCLES   = 400000;
   localparam int WRAP_WATCHDOG     = 1500000;
+  localparam int QUEUE_ROWS        = 256;
+  localparam int REPLAY_SEED       = 4;
 
   localparam bit [5:0] REG_STATUS    = 6'h00;
   localparam bit [5:0] REG_READBACK  = 6'h01;
@@ -195,7 +197,30 @@ module bsd_slice_tb;
   int          input_gaps = 0;
   bit          streams_on = 0;
 
+  // s_axis_tready may be low only in a cycle that reads the posterior
+  // queue, while the queue holds 256 rows and around a core reset. A row
+  // is read in a single cycle once a timestep, so two low cycles running
+  // break the rule unless the queue can be full. A row counts as queued
+  // from its transfer until the last base-call beat of its chunk is
+  // taken, which bounds the queue from above.
+  int          queued_rows = 0;
+  int          open_chunk_rows = 0;
+  int          closed_chunk_rows[$];
+  bit          ready_low_before = 0;
+  bit          ready_judged_before = 0;
+  bit          taken_before = 0;
+  int          read_corners = 0;
+
   always @(negedge clk) begin
+    bit taken;
+    bit ready_low;
+    bit judged;
+    taken = 0;
+    if (rst_n !== 1'b1) begin
+      queued_rows     = 0;
+      open_chunk_rows = 0;
+      closed_chunk_rows.delete();
+    end
     if (rst_n !== 1'b1 || !streams_on) begin
       presenting    = 0;
       s_axis_tvalid = 1'b0;
@@ -224,10 +249,30 @@ module bsd_slice_tb;
         beats_sent++;
         presenting     = 0;
         stalled_cycles = 0;
+        taken          = 1;
+        queued_rows++;
+        open_chunk_rows++;
+        if (current_beat.last) begin
+          closed_chunk_rows.push_back(open_chunk_rows);
+          open_chunk_rows = 0;
+        end
       end else if (presenting) begin
         stalled_cycles++;
       end
     end
+
+    // Ready rule
+    ready_low = s_axis_tready !== 1'b1;
+    judged    = core_reset_applied && rst_n === 1'b1 && core_release_edges > 3 && queued_rows < QUEUE_ROWS;
+    if (judged && ready_judged_before && ready_low && ready_low_before)
+      fail($sformatf("s_axis_tready low in two cycles running with at most %0d rows queued", queued_rows));
+
+    // A beat taken in the cycle of a row request, then a cycle without tvalid
+    if (judged && ready_low && taken_before && s_axis_tvalid === 1'b0)
+      read_corners++;
+    ready_low_before    = ready_low;
+    ready_judged_before = judged;
+    taken_before        = taken;
   end
 
   // =====================================================================
@@ -276,6 +321,8 @@ module bsd_slice_tb;
           beats_taken++;
           if (m_axis_tlast === 1'b1)
             chunks_taken++;
+          if (m_axis_tlast === 1'b1 && rst_n === 1'b1 && closed_chunk_rows.size() > 0)
+            queued_rows -= closed_chunk_rows.pop_front();
           waiting = 0;
         end else begin
           output_stalls++;
@@ -820,11 +867,11 @@ module bsd_slice_tb;
     // Test: random stalls on both streams
     // =====================================================================
 
-    task automatic test_stalls();
+    // Many short chunks, so that many beats meet the output stalls
+    task automatic stalled_chunks(input string what);
       bsd_chunk_builder builder;
       int               total;
 
-      // Many short chunks, so that many beats meet the output stalls
       builder = new(data_random, model);
       total = 0;
       while (total < 400) begin
@@ -835,12 +882,58 @@ module bsd_slice_tb;
       end
       shaping = 1;
       send(builder.beats);
-      wait_drained(150000, "stalls");
+      wait_drained(150000, what);
       shaping = 0;
       valid_percent = 100;
       ready_percent = 100;
+    endtask
+
+    // The slice requests a row a fixed number of cycles after the first
+    // beat reaches a starved queue. Bursts of one to four beats, each
+    // after a pause long enough for every queued timestep, put the last
+    // beat of some bursts in the cycle of a row request, and tvalid then
+    // falls.
+    task automatic starved_bursts();
+      bsd_chunk_builder builder;
+      input_beat_t      beats[$];
+      int               length;
+      int               corners;
+
+      builder = new(data_random, model);
+      builder.workload(80, 1);
+      beats   = builder.beats;
+      corners = read_corners;
+      length  = 1;
+      while (beats.size() > 0) begin
+        for (int index = 0; index < length && beats.size() > 0; index++)
+          send_queue.push_back(beats.pop_front());
+        while (send_queue.size() > 0 || presenting)
+          @(negedge clk);
+        wait_cycles(length * 5 * beam_width / 2 + 40);
+        length = length % 4 + 1;
+      end
+      wait_drained(20000, "starved bursts");
+      $display("starved bursts: %0d beats taken in a row request and followed by a cycle without tvalid",
+               read_corners - corners);
+      if (read_corners == corners)
+        fail("no burst put a beat in the cycle of a row request with tvalid low after it");
+    endtask
+
+    task automatic test_stalls();
+      stalled_chunks("stalls");
       $display("stalls: %0d beats in, %0d beats out", beats_sent, beats_taken);
       expect_idle("after the stalls");
+
+      // The second chunk of seed 4 gives other bases if the sorter drops
+      // the fourth candidate of a group that lands below 26 entries. The
+      // chunks of seed 1 do not show that.
+      data_random = new(1000 + REPLAY_SEED);
+      stalled_chunks($sformatf("stalls on the data of seed %0d", REPLAY_SEED));
+      $display("stalls on the data of seed %0d: %0d beats in, %0d beats out", REPLAY_SEED, beats_sent, beats_taken);
+      expect_idle($sformatf("after the stalls on the data of seed %0d", REPLAY_SEED));
+
+      starved_bursts();
+      expect_idle("after the starved bursts");
     endtask
 
     // =====================================================================
