@@ -19,7 +19,8 @@ ci-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
 
 # The changed units against release 1.1's RTL by induction, the units
-# against release 1.2's register by register, and the judges' faults.
+# against release 1.2's register by register, the slice against release
+# 1.2's at W = 32 with the reset copies mapped, and the judges' faults.
 # The bounded runs from reset and the traceback's proof take over an
 # hour, and make equiv runs them.
 CI_EQUIV_UNITS := bsd_ingress bsd_sequencer bsd_expander bsd_merge_lane bsd_merge bsd_sorter bsd_ring_node_hold \
@@ -27,7 +28,7 @@ CI_EQUIV_UNITS := bsd_ingress bsd_sequencer bsd_expander bsd_merge_lane bsd_merg
 
 ci-equiv:
 	$(MAKE) --no-print-directory -j 3 equiv-faults equiv-r12-faults equiv-r12 $(addprefix equiv-,$(CI_EQUIV_UNITS)) \
-	  EQUIV_OUT=$(CI_DIR)/equiv \
+	  equiv-r12-slice equiv-r12-slice-fault EQUIV_SLICE_WIDTHS=32 EQUIV_OUT=$(CI_DIR)/equiv \
 	  EQUIV_TASKS_bsd_ingress=prove EQUIV_TASKS_bsd_sequencer=prove EQUIV_TASKS_bsd_expander=prove \
 	  EQUIV_TASKS_bsd_merge_lane=prove EQUIV_TASKS_bsd_merge=prove EQUIV_TASKS_bsd_sorter=prove8
 

@@ -144,7 +144,7 @@ equiv-r12-$(1): $(foreach width,$(call r12_widths,$(1)),equiv-r12-$(1)-w$(width)
 	$$(r12_judge) $(foreach width,$(call r12_widths,$(1)),$(EQUIV_R12_DIR)/$(1)_w$(width))
 endef
 
-EQUIV_R12_ALL := $(EQUIV_R12_UNITS) bsd_sequencer bsd_merge bsd_traceback bsd_ring_node bsd_slice
+EQUIV_R12_ALL := $(EQUIV_R12_UNITS) bsd_sequencer bsd_merge bsd_traceback bsd_ring_node
 $(foreach unit,$(EQUIV_R12_ALL),$(foreach width,$(call r12_widths,$(unit)),$(eval $(call r12_width_rule,$(unit),$(width)))))
 $(foreach unit,$(EQUIV_R12_ALL),$(eval $(call r12_unit_rule,$(unit))))
 
@@ -161,3 +161,46 @@ equiv-r12-faults: $(EQUIV_R12_SOURCE)/files
 	$(call CHECK,expect_miss.py) --fault equiv_r12_sorter_compare --key equiv_r12_bsd_sorter_w32_release_proof \
 	    --log $(EQUIV_R12_FAULT).log -- $(r12_judge) $(EQUIV_R12_FAULT)/bsd_sorter_w32
 
+# =====================================================================
+# Slice against release 1.2's RTL, reset copies mapped
+# =====================================================================
+
+# The whole slice is synthesized at each width, and its netlist is
+# proved against the working tree's RTL with every register paired, and
+# against release 1.2's with the registers free, so that the checker
+# maps the seven copies of the core reset's third stage onto that stage.
+# The judge then holds the netlist to release 1.2's register names plus
+# the seven copies.
+EQUIV_SLICE_WIDTHS ?= $(EQUIV_R12_WIDTHS)
+EQUIV_SLICE_FAULT  := $(EQUIV_R12_DIR)/faults/equiv_r12_slice_copy_first_stage
+slice_judge = $(r12_judge) --mapped-let-offs $(UNIT_PROOF_MAPPED_LET_OFFS) \
+              --copies u_core_reset_sync.g_copies.reset_sync_last_q --units 7 \
+              --original u_core_reset_sync.reset_sync_third_q
+
+# $(1) folder, $(2) width, $(3) RTL folder
+slice_proof = $(call unit_proof,$(1),bsd_slice,$(2),$(3),$(EQUIV_R12_SOURCE),$(call r12_clocks,bsd_slice),$(UNIT_PROOF_MAPPED_JOB))
+
+.PHONY: equiv-r12-slice equiv-r12-slice-fault
+
+equiv-r12-slice: $(addprefix equiv-r12-slice-w,$(EQUIV_SLICE_WIDTHS))
+	$(slice_judge) $(addprefix $(EQUIV_R12_DIR)/bsd_slice_w,$(EQUIV_SLICE_WIDTHS))
+
+define slice_width_rule
+.PHONY: equiv-r12-slice-w$(1)
+equiv-r12-slice-w$(1): $(EQUIV_R12_SOURCE)/files
+	$$(call slice_proof,$(EQUIV_R12_DIR)/bsd_slice_w$(1),$(1),$(PROJECT_DIR)/rtl)
+endef
+
+$(foreach width,$(EQUIV_SLICE_WIDTHS),$(eval $(call slice_width_rule,$(width))))
+
+# A wrong copy of the tree whose ring node's reset copy loads from the
+# first stage, so that the node leaves reset an edge early. Its proof
+# against release 1.2 must fail at W = 24.
+equiv-r12-slice-fault: $(EQUIV_R12_SOURCE)/files
+	rm -rf $(EQUIV_SLICE_FAULT) && mkdir -p $(EQUIV_SLICE_FAULT)
+	cp -r rtl $(EQUIV_SLICE_FAULT)/rtl
+	patch -s -d $(EQUIV_SLICE_FAULT) -p1 < tests/cases/faults/equiv_r12_slice_copy_first_stage.patch
+	! diff -rq rtl $(EQUIV_SLICE_FAULT)/rtl > /dev/null
+	$(call slice_proof,$(EQUIV_SLICE_FAULT)/bsd_slice_w24,24,$(EQUIV_SLICE_FAULT)/rtl)
+	$(call CHECK,expect_miss.py) --fault equiv_r12_slice_copy_first_stage --key equiv_r12_bsd_slice_w24_release_proof \
+	    --log $(EQUIV_SLICE_FAULT).log -- $(slice_judge) $(EQUIV_SLICE_FAULT)/bsd_slice_w24

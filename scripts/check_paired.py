@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =====================================================================
-# check_paired.py : verdicts of the register-paired unit proofs
+# check_paired.py : verdicts of the proofs against release 1.2
 # =====================================================================
 
 import argparse
@@ -9,8 +9,6 @@ import os
 import re
 
 from check_report import Report, run
-
-SIDES = ("tree", "release")
 
 
 def read_text(path):
@@ -81,18 +79,20 @@ def golden_name(registers, entry):
     return registers[cell][bit]
 
 
-def judge_side(report, key, folder, allowed):
+def read_result(report, key, folder):
+    """Exit status and report of one side, or None after marking the side as not run."""
     status_text = read_text(os.path.join(folder, "status"))
     text = read_text(os.path.join(folder, "report.json"))
     if status_text is None or text is None:
         report.item(f"{key}_proof", False, "no exit status or no report, the proof did not run to an end")
         report.not_applicable(f"{key}_registers", "no report")
         report.not_applicable(f"{key}_let_offs", "no report")
-        return
-    status = status_text.strip()
-    result = json.loads(text)
+        return None, None
+    return status_text.strip(), json.loads(text)
 
-    # The exit status and the report agree on a full pass.
+
+def judge_proof(report, key, status, result, strictness):
+    """The exit status and the report agree on a full pass in the given mode."""
     comparison = result.get("comparison") or {}
     designs = result.get("designs") or []
     compared = comparison.get("compare_points_compared", 0)
@@ -100,7 +100,7 @@ def judge_side(report, key, folder, allowed):
     open_points = sum(point.get(name, 1) for point in points for name in ("open", "one_sided", "broken"))
     verdict = result.get("verdict", "no verdict")
     passed = (status == "0" and result.get("exit_code") == 0 and verdict == "EQUIVALENT"
-              and result.get("end") == "pass" and (result.get("mode") or {}).get("strictness") == "strict"
+              and result.get("end") == "pass" and (result.get("mode") or {}).get("strictness") == strictness
               and comparison.get("differences_found") == 0 and compared > 0
               and compared == comparison.get("compare_points_comparable") and len(points) == 2 and open_points == 0)
     seconds = result.get("resources", {}).get("wall_s")
@@ -109,6 +109,25 @@ def judge_side(report, key, folder, allowed):
     report.item(f"{key}_proof", passed,
                 f"exit status {status}, {verdict}, {compared} of "
                 f"{comparison.get('compare_points_comparable', 0)} points{timing}{why}")
+
+
+def judge_let_offs(report, key, result, allowed):
+    """A pass may rest only on the let-offs that the job is known to take."""
+    taken = result.get("assumes", [])
+    loose = [entry for entry in taken if entry not in allowed]
+    keys = [re.match(r"\w*", entry).group(0) for entry in loose]
+    extra = [entry for entry, name in zip(loose, keys) if name not in allowed]
+    named = len(taken) - len(loose)
+    text = ", ".join(keys) + (f"{' and ' if keys else ''}{named} named in full" if named else "")
+    report.item(f"{key}_let_offs", not extra,
+                f"{text or 'none'}" + (f"; not allowed: {'; '.join(extra)}" if extra else ""))
+
+
+def judge_side(report, key, folder, allowed):
+    status, result = read_result(report, key, folder)
+    if result is None:
+        return
+    judge_proof(report, key, status, result, "strict")
 
     # Every register paired, one to one, and each pair under one name.
     registers = result.get("registers") or {}
@@ -140,26 +159,68 @@ def judge_side(report, key, folder, allowed):
     if unnamed:
         detail += f", {len(unnamed)} listed pairs under different names, first {unnamed[0]}"
     report.item(f"{key}_registers", whole, detail)
+    judge_let_offs(report, key, result, allowed)
 
-    # A pass may rest only on the let-offs that the job is known to take.
-    taken = [re.match(r"\w*", entry).group(0) for entry in result.get("assumes", [])]
-    extra = [name for name in taken if name not in allowed]
-    report.item(f"{key}_let_offs", not extra,
-                f"{', '.join(taken) or 'none'}" + (f"; not allowed: {', '.join(extra)}" if extra else ""))
+
+def judge_mapped(report, key, folder, allowed, copies, original):
+    """A side with free registers, where only the copies may lack a register of their own name."""
+    status, result = read_result(report, key, folder)
+    if result is None:
+        return
+    judge_proof(report, key, status, result, "replace")
+
+    # The netlist holds every register of the reference under its name,
+    # the copies beside them and nothing else, and the original of the
+    # copies stands in both.
+    reference = read_text(os.path.join(folder, "inputs", "reference.v"))
+    bits = golden_bits(reference_registers(reference)) if reference else set()
+    netlist = read_text(os.path.join(folder, "inputs", "netlist.v"))
+    names = netlist_registers(netlist) if netlist else set()
+    stores = (result.get("counted") or {}).get("stores") or [0, 0]
+    extra = sorted(names - bits - set(copies))
+    absent = sorted(set(copies) - names)
+    missing = sorted(bits - names)
+    whole = (bool(bits) and not extra and not absent and not missing and original in bits and original in names
+             and stores[1] - stores[0] == len(copies))
+    detail = (f"{len(bits)} register bits in the reference, {len(names)} in the netlist, "
+              f"{len(copies) - len(absent)} of {len(copies)} copies of {original}, stores {stores}")
+    for label, group in (("in the netlist only", extra), ("copies missing", absent), ("in the reference only", missing)):
+        if group:
+            detail += f", {len(group)} {label}, first {group[0]}"
+    report.item(f"{key}_registers", whole, detail)
+    judge_let_offs(report, key, result, allowed)
+
+
+def read_let_offs(path):
+    with open(path) as handle:
+        lines = [line.strip() for line in handle]
+    return [line for line in lines if line and not line.startswith("#")]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--allow", action="append", default=[], help="a let-off that a pass may name")
     parser.add_argument("--pending")
+    parser.add_argument("--mapped-let-offs", help="file of the let-offs that a release side with free registers may name")
+    parser.add_argument("--copies", help="register whose bits are copies of --original, judged with free registers")
+    parser.add_argument("--units", type=int, default=0, help="number of copies")
+    parser.add_argument("--original", help="register that the copies stand for in the release")
     parser.add_argument("folders", nargs="+", help="one folder for each unit and width, holding both sides")
     arguments = parser.parse_args()
+    mapped = [arguments.mapped_let_offs, arguments.copies, arguments.original]
+    if any(mapped) and not (all(mapped) and arguments.units > 0):
+        raise ValueError("--mapped-let-offs, --copies, --units and --original go together")
 
     report = Report("equiv_r12", arguments.pending)
     for folder in arguments.folders:
         name = os.path.basename(os.path.normpath(folder))
-        for side in SIDES:
-            judge_side(report, f"{name}_{side}", os.path.join(folder, side), arguments.allow)
+        judge_side(report, f"{name}_tree", os.path.join(folder, "tree"), arguments.allow)
+        if arguments.copies:
+            copies = [f"{arguments.copies}[{unit}]" for unit in range(arguments.units)]
+            judge_mapped(report, f"{name}_release", os.path.join(folder, "release"),
+                         read_let_offs(arguments.mapped_let_offs), copies, arguments.original)
+        else:
+            judge_side(report, f"{name}_release", os.path.join(folder, "release"), arguments.allow)
     return report.finish()
 
 
