@@ -18,44 +18,49 @@ proc centre {inst} {
 }
 
 # =====================================================================
-# Leaf nets of the register tree
+# Inputs of the ungated tree
 # =====================================================================
 
-# The nets below a root through buffers alone, so that a macro keeps
-# the ungated clock that the RTL gives it. A leaf net drives registers.
-proc register_leaves {root} {
-    set leaves {}
+# The buffer and clock gate inputs below a root through buffers alone,
+# so that a macro keeps the ungated clock that the RTL gives it. Macro
+# buffers made here are left out, so that no macro hangs on another.
+proc tree_inputs {root} {
+    set inputs {}
     set nets [list $root]
     while {[llength $nets]} {
         set next {}
         foreach net $nets {
-            set registers 0
             foreach iterm [$net getITerms] {
                 if {[$iterm getIoType] ne "INPUT"} continue
                 set inst [$iterm getInst]
+                if {[string match clkbuf_macro_* [$inst getName]]} continue
                 if {[is_buffer $inst]} {
+                    lappend inputs $iterm
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
                     }
-                } elseif {![is_clock_gate $inst] && [[$inst getMaster] isSequential]} {
-                    incr registers
+                } elseif {[is_clock_gate $inst]} {
+                    lappend inputs $iterm
                 }
             }
-            if {$registers} { lappend leaves $net }
         }
         set nets $next
     }
-    return $leaves
+    return $inputs
 }
 
 # =====================================================================
 # Macro clock pins
 # =====================================================================
 
-# Each macro gets a clock buffer of its own beside its clock pins, fed
-# from the parent of the leaf whose driver stands nearest, so that it is
-# clocked about when the registers around it are. Joined straight onto a
-# leaf, the 25 fF of each macro clock pin slowed that leaf's edges to
+# Each macro gets a clock buffer of its own, fed from the nearest buffer
+# or clock gate input of the ungated tree and placed beside it, so that
+# no tree net carries more than a few macro buffers. Hung instead on the
+# parent of the nearest register leaf, nine macro buffers shared one net
+# that reached 90 um to the posterior macros, and their clocks came 24
+# to 51 ps after the registers that write them at FF (run 019), where
+# their 50 ps input hold already wants them early. Joined straight onto
+# a leaf, the 25 fF of each macro clock pin slowed that leaf's edges to
 # 126 ps at the typical corner.
 set macro_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 
@@ -75,20 +80,18 @@ dict for {inst_name pins} $pins_of {
 
     set best ""
     set best_distance 0
-    foreach net [register_leaves $root] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        lassign [centre [$driver getInst]] x y
+    foreach input [tree_inputs $root] {
+        lassign [centre [$input getInst]] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $driver
+            set best $input
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        error "clock_repair: no register leaf under [$root getName] for $inst_name"
+        error "clock_repair: no ungated tree input under [$root getName] for $inst_name"
     }
-    set parent [[[$best getInst] findITerm A] getNet]
+    set parent [$best getNet]
 
     set name    "clkbuf_macro_$joined"
     set buffer  [odb::dbInst_create $block $macro_buffer $name]
@@ -99,17 +102,17 @@ dict for {inst_name pins} $pins_of {
     foreach pin $pins {
         [$inst findITerm [lindex $pin 0]] connect $net
     }
-    # Beside the leaf driver, whose parent net already reaches there, so
-    # that the buffer drives the long wire to the pins. Standing on the
-    # macro pins, 61 um from the nearest leaf driver, and halfway, the
-    # buffer's input edge reached 186 and 166 ps against the 160 ps data
-    # limit, because one parent net feeds several macro buffers.
-    lassign [centre [$best getInst]] leaf_x leaf_y
-    $buffer setLocation $leaf_x $leaf_y
+
+    # Beside the tree input, whose net already reaches there, so that
+    # the buffer drives the wire to the pins. Standing on the macro pins
+    # 61 um from the nearest leaf driver, the buffer's input edge reached
+    # 186 ps against the 160 ps data limit.
+    lassign [centre [$best getInst]] tap_x tap_y
+    $buffer setLocation $tap_x $tap_y
     $buffer setPlacementStatus PLACED
     incr joined
-    puts [format "clock_repair: %s on %s from %s, leaf driver %.1f um away" $inst_name $name [$parent getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "clock_repair: %s on %s from %s at %s, %.1f um away" $inst_name $name [$parent getName] \
+        [[$best getInst] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 if {!$joined} {
     error "clock_repair: no macro clock pins were taken off before the tree"

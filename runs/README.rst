@@ -60,6 +60,7 @@ Run   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2) Ins
 018F  reports      +68.4 E   0         +6.0 E    0          0     n/a        not counted c4bae85
 018G  global route +81.8 GR  0         n/a       3 edges    n/a   n/a        not counted c4bae85
 018H  global route +67.4 GR  0         n/a       0          n/a   n/a        not counted 4d87e99
+019   hold buffers +42.0     0         +9.9      n/a        n/a   n/a        not counted 117db44
 ===== ============ ========= ========= ========= ========== ===== ========== =========== =======
 
 Runs 001 to 010 were built from the work tree that the commit named then
@@ -112,3 +113,6 @@ three list roots resized, 0.54 and 0.58, with 8 um gaps between the lane
 groups, and 018G and 018H with 4 um gaps, without and with the keep-out
 beside the upper traceback row. 018C to 018F set the stage margins.
 
+Run 019 is an analysis of release 1.3's layout (run 018) and of release
+1.2's, with no layout of its own, and its setup and hold are those of
+release 1.3's sign-off, timed again by ``make hold-buffers``.
