@@ -84,7 +84,7 @@ rc_expect_miss  = $(call RC_CHECK,expect_miss.py) --fault $(1) --key $(2) --log 
 check-rc-faults: $(RC_PATHS)
 	rm -rf $(RC_FAULTS) && mkdir -p $(RC_FAULTS)/reports
 	python3 tests/cases/faults/rc_table_scaled.py $(RC_TABLE) $(RC_FAULTS)/rc_table_scaled.tcl
-	$(call rc_expect_miss,rc_table_scaled,rc_correlation_delay) \
+	$(call rc_expect_miss,rc_table_scaled,rc_correlation_register_delay) \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rc-correlation-fault
 	$(call rc_expect_miss,stage_margin_zero,stage_margins_grt_hold_bound) \
 	    $(call RC_CHECK,stage_margins.py) --margins tests/cases/faults/stage_margin_zero.txt --reports $(REPORTS) \

@@ -102,6 +102,19 @@ def main():
     report.item("delay", not outside,
                 f"{len(outside)} of {len(differences)} paths outside +-{arguments.limit:g} %, "
                 f"spread {figures['min']:+.2f} .. {figures['max']:+.2f} %")
+
+    # Paths between registers and macros alone, whose delays the table
+    # predicts without a port's own wire and pin
+    internal = [row for row in differences if "/" in row[6] and "/" in row[7]]
+    internal_outside = [row for row in internal if abs(row[0]) > arguments.limit]
+    if not internal:
+        report.item("register_delay", False, "no path between registers could be compared")
+    else:
+        internal_figures = spread([row[0] for row in internal])
+        report.item("register_delay", not internal_outside,
+                    f"{len(internal_outside)} of {len(internal)} paths between registers outside "
+                    f"+-{arguments.limit:g} %, spread {internal_figures['min']:+.2f} .. "
+                    f"{internal_figures['max']:+.2f} %")
     return report.finish()
 
 

@@ -4,7 +4,8 @@
 # The 1 GHz grade's configuration, signoff/bsd_slice_1g.toml, signs the
 # same layout off at 1.0 ns. Both include the shared settings.
 
-include = ["signoff/bsd_slice.limits.toml", "signoff/common/bsd_slice_common.toml"]
+include = ["signoff/bsd_slice.limits.toml", "signoff/common/bsd_slice_common.toml",
+           "signoff/common/bsd_slice_faults.toml"]
 design  = "design.json"
 
 # The final layout is the ECO stage's; the ECO reads the parasitics of

@@ -6,7 +6,8 @@
 # and the workload's power run at that period. The locked limits hold
 # the cell-power goal of this grade.
 
-include = ["signoff/bsd_slice_1g.limits.toml", "signoff/common/bsd_slice_common.toml"]
+include = ["signoff/bsd_slice_1g.limits.toml", "signoff/common/bsd_slice_common.toml",
+           "signoff/common/bsd_slice_faults.toml"]
 design  = "design_1g.json"
 
 # As in the 800 MHz configuration: the final layout is the ECO stage's,
