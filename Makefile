@@ -342,6 +342,7 @@ include rc.mk
 include views.mk
 include releases.mk
 include power.mk
+include metal_eco.mk
 include hold.mk
 
 # The placed layout's chains are the scan check's reference. A run that
