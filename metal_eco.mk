@@ -84,3 +84,28 @@ $(METAL_ECO_RESULTS)/6_final.gds: $(METAL_ECO_RESULTS)/6_1_fill.odb
 metal-eco-scan: $(METAL_ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-scan-final FINAL_DEF=$(METAL_ECO_DEF) SCAN_REFERENCE=$(METAL_ECO_DEF) \
 	  CHECK_DIR=$(METAL_ECO_BUILD)/checks
+
+# =====================================================================
+# Changed paths
+# =====================================================================
+
+# The change's pins timed on the release and the trial layout, at each
+# grade's period, with the parasitics of each layout's sign-off run.
+METAL_ECO_PINS   ?= eco/write_done.pins
+METAL_ECO_PATHS  := $(METAL_ECO_BUILD)/paths
+METAL_ECO_SPEF_release ?= $(PROJECT_DIR)/build/signoff/bsd_slice_1g/parasitics
+METAL_ECO_SPEF_trial   ?= $(PROJECT_DIR)/build/signoff/bsd_slice_1g-trial/parasitics
+METAL_ECO_VARIANT_release := eco
+METAL_ECO_VARIANT_trial   := $(METAL_ECO_VARIANT)
+
+.PHONY: metal-eco-paths
+
+metal-eco-paths: $(foreach layout,release trial,$(foreach grade,1g 800,$(METAL_ECO_PATHS)/$(layout)_$(grade).txt))
+	@cat $^
+
+$(METAL_ECO_PATHS)/%.txt: $(METAL_ECO_PINS) flow/metal_eco_paths.tcl $(METAL_ECO_RESULTS)/6_final.gds
+	mkdir -p $(METAL_ECO_PATHS)
+	METAL_ECO_SPEF_DIR=$(METAL_ECO_SPEF_$(word 1,$(subst _, ,$*))) METAL_ECO_PINS=$(PROJECT_DIR)/$(METAL_ECO_PINS) \
+	METAL_ECO_SDC=$(PROJECT_DIR)/constraints/bsd_slice_func.sdc METAL_ECO_PATHS_REPORT=$@ \
+	  $(call FLOW_RUN,flow/metal_eco_paths.tcl,metal_eco_paths_$*) FLOW_VARIANT=$(METAL_ECO_VARIANT_$(word 1,$(subst _, ,$*))) \
+	  CLK_PERIOD_PS=$(GRADE_PERIOD_$(word 2,$(subst _, ,$*))) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
