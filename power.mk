@@ -110,7 +110,7 @@ power-analysis: power-analysis-faults $(LOAD_RATE_LOG)
 power-analysis-faults: $(LOAD_RATE_LOG)
 	rm -rf $(POWER_FAULTS) && mkdir -p $(POWER_FAULTS)/power
 	cp $(POWER_DIR)/clocks.log $(POWER_FAULTS)/power/clocks.log
-	awk -F '\t' -v OFS='\t' '$$1 == "u_ingress.capture_row_q[0]$$_DFFE_PP_" { $$6 = $$6 * 10; changed = 1 } { print } \
+	awk -F '\t' -v OFS='\t' '$$1 == "u_ingress.capture_row_q[0]$$_DFF_P_" { $$6 = $$6 * 10; changed = 1 } { print } \
 	    END { exit !changed }' $(POWER_DIR)/instances.tsv > $(POWER_FAULTS)/power/instances.tsv
 	sed 's/^\(LOAD_RATE u_ingress.capture_row_q .* bits=\)345 /\1346 /' $(LOAD_RATE_LOG) > $(POWER_FAULTS)/wide.log
 	grep -q 'capture_row_q .* bits=346 ' $(POWER_FAULTS)/wide.log
