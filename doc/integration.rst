@@ -477,6 +477,35 @@ Clock        Release 1.2         Release 1.3
 14 Release 1.4
 ==============
 
+14.1 Spare cells
+----------------
+
+Release 1.4 holds 460 spare cells in 40 islands (specification, section
+10.7), so that a later fix can be made in M2 to M7 and their vias alone,
+with every base-layer mask kept. Thirty-five islands stand on a 30 um
+grid over the core and five beside the control logic (two beside the
+ring node with flops on ``ring_clk``, and one each beside the sequencer
+and the control of the ingress and the traceback). Every register lies
+within 20 um of an island. The spares are named ``spare_ISLAND_KINDn``,
+their inputs sit on the island's own tie cells and their outputs are
+open, so they add no function and no port. The spare flops' clock pins
+hang on ungated leaves of their own clock, and an idle spare flop is in
+no scan chain.
+
+A metal-only change reconnects spare pins with new wires on M2 to M7
+(``make metal-eco``, with the connections listed in a file under
+``eco/``). It keeps every cell with its master, place and orientation,
+the fill, the pins and their order, and the outline, so the LEF and the
+chip's floorplan stay. The netlist, DEF, GDS and timing views of the
+block change with it, and a spare flop that becomes a register joins the
+nearest scan chain of its clock, which changes that chain's length and
+may invert its ``scan_out`` polarity, so the chip's scan patterns must be
+written again. A trial change of this kind was built and signed off on
+a copy of release 1.4's layout and was not released (run 021).
+
+14.2 Views
+----------
+
 From release 1.4 the func constraints of each speed grade are a view of
 their own. Release 1.3 gave them at 1.0 ns alone, so a chip at 800 MHz
 had to set the period of ``clk`` and the bounds of the crossings itself.
@@ -490,11 +519,20 @@ View                       Release 1.4 against release 1.3
 ``bsd_slice_func_800.sdc`` new: the func constraints at 1.25 ns, which
                            differ from ``bsd_slice_func.sdc`` in the period
                            of ``clk`` and in the three max delays set to it
-``bsd_slice_func.sdc``     the same name and period, 1.0 ns
+``bsd_slice.lef``          the same bytes (release 1.2's)
+``bsd_slice_func.sdc``,    the same name and periods, but the reference
+``bsd_slice_shift.sdc``    registers of the port budgets, which sit at the
+                           mean clock arrival, follow the new tree
+``bsd_slice.v``,           the new layout, with the spare cells, their tie
+``bsd_slice.def``,         nets and the macros' new clock feed
+``bsd_slice.odb``,
+``bsd_slice.gds``
+Liberty views, SPEF        the new layout's timing and parasitics
 ``bsd_slice.manifest``     a hash of the new file as well
-other views                the same names, written by the same sessions
 ========================== =================================================
 
-Built by ``make views`` on release 1.3's layout, every view but the
-manifest and the new file equals release 1.3's record byte for byte, the
-LEF included (``runs/release_1.3.rst``, section 4).
+The port slacks of both grades by the views are given in the README's
+target table. ``make views`` of release 1.4's tree on a copy of release
+1.3's layout gave release 1.3's recorded bytes in every view but the
+manifest and the new file, so only the layout changed them. That was a
+check during development, with no run record of its own.
