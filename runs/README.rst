@@ -61,6 +61,12 @@ Run   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2) Ins
 018G  global route +81.8 GR  0         n/a       3 edges    n/a   n/a        not counted c4bae85
 018H  global route +67.4 GR  0         n/a       0          n/a   n/a        not counted 4d87e99
 019   hold buffers +42.0     0         +9.9      n/a        n/a   n/a        not counted 117db44
+020E  sign-off     +61.3     0         +10.1     0          0     7,926      56,700      3509c91
+020A  reports      +52.3 E   0         +9.8 E    0          0     n/a        not counted 7c07bc2
+020B  reports      +43.4 E   0         +8.2 E    0          0     n/a        not counted 7c07bc2
+020C  reports      +61.3 E   0         +9.3 E    0          0     n/a        not counted 7c07bc2
+020D  reports      +32.0 E   0         +10.3 E   0          0     n/a        not counted 7c07bc2
+020   sign-off     +76.6     0         +9.8      0          0     7,875      56,079      982665d
 ===== ============ ========= ========= ========= ========== ===== ========== =========== =======
 
 Runs 001 to 010 were built from the work tree that the commit named then
@@ -116,3 +122,13 @@ beside the upper traceback row. 018C to 018F set the stage margins.
 Run 019 is an analysis of release 1.3's layout (run 018) and of release
 1.2's, with no layout of its own, and its setup and hold are those of
 release 1.3's sign-off, timed again by ``make hold-buffers``.
+
+Run 020 is the signed-off layout of release 1.4 at 1 GHz, with the spare
+islands, and ``signoff.csv`` holds its figures under ``bsd_slice_1g`` and
+``bsd_slice``. 020E is its first build, with release 1.3's macro clock
+feed, signed off at 1 GHz by a whole run that failed only its faults and
+record (the stage margins and RC correlation before their refit). 020A to
+020D are layouts of the final flow at densities of 0.54, 0.55, 0.57 and
+0.58, built to the final stage, which set the stage margins. Its area is
+the cell area of sign-off and its instances count cells and macros
+without fill, decap and tap cells.
