@@ -301,7 +301,7 @@ DR-28  high     Stitching takes every scan flop after    Spares carry one name p
                 and spares added after stitching leave   open. A change that uses a spare flop    change's scan shift through all
                 at least 36 scan flops in no chain. A    moves it into the nearest chain of its   eight chains.
                 spare that becomes a register stays out  clock in metal and reruns the scan
-                of every chain.                          shift simulation.
+                of every chain.                          shift simulation.                        All pass (runs 020 and 021).
 
 DR-29  high     A flop with a tied clock is an           Every spare flop's clock is on the tree  Sign-off's constrained and
                 unclocked register, which sign-off's     from the start, on an ungated leaf of    clocks checks at both grades,
@@ -309,18 +309,21 @@ DR-29  high     A flop with a tied clock is an           Every spare flop's cloc
                 A later join to the nearest leaf net     flops beside the ring node. A change     ungated leaves, with a planted
                 repeats release 1.1's trial 014C, which  uses a spare on a leaf of its register's flop behind a gate), and the
                 hung new flops behind a clock gate.      own clock.                               trial change's clock arrival
-                                                                                                  at the joined flop.
+                                                                                                  at the joined flop. All pass,
+                                                                                                  the fault caught (runs 020 and
+                                                                                                  021).
 
 DR-30  medium   Sign-off's structure check reports no    An item of the spares is listed as       The structure check of both
                 item for spares with tied inputs and     allowed only if the structure check      grades' sign-off.
                 open outputs, and an allow entry that    reports it. The own spare check holds
-                matches nothing fails at both grades.    their ties and open outputs.
+                matches nothing fails at both grades.    their ties and open outputs.             No item reported, no allow
+                                                                                                  entry made (run 020).
 
 DR-31  medium   LVT spares cannot rebuild a 1 GHz        Spares serve local fixes (a few gates, a The trial change's spare
                 sorter path. A rebuild of a 28-stage     buffer or delay cell put into a path, a  buffer in a timing path,
                 cone from islands 20 um apart adds       stronger drive from the same island),    signed off at both grades.
                 hundreds of um of wire against 1.0 ns    and a deep cone needs new base layers.
-                less 38 ps of uncertainty.
+                less 38 ps of uncertainty.                                                        All pass (run 021).
 ====== ======== ======================================== ======================================== ==============================
 
 The review also checked the budgets and found them sound. At about 1% of

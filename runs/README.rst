@@ -67,6 +67,7 @@ Run   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2) Ins
 020C  reports      +61.3 E   0         +9.3 E    0          0     n/a        not counted 7c07bc2
 020D  reports      +32.0 E   0         +10.3 E   0          0     n/a        not counted 7c07bc2
 020   sign-off     +76.6     0         +9.8      0          0     7,875      56,079      982665d
+021   metal ECO    +76.6     0         +9.8      0          0     7,875      56,079      b401c1a
 ===== ============ ========= ========= ========= ========== ===== ========== =========== =======
 
 Runs 001 to 010 were built from the work tree that the commit named then
@@ -132,3 +133,8 @@ record (the stage margins and RC correlation before their refit). 020A to
 0.58, built to the final stage, which set the stage margins. Its area is
 the cell area of sign-off and its instances count cells and macros
 without fill, decap and tap cells.
+
+Run 021 is a trial metal-only change on a copy of run 020's layout,
+signed off at both grades under its own configurations and not
+released. ``signoff.csv`` holds its figures under ``bsd_slice_1g-trial``
+and ``bsd_slice-trial``.

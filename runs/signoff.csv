@@ -34,6 +34,24 @@ bsd_slice-timesteps,setup_slack_ns,0.122911
 bsd_slice-timesteps,synth_cells,41793
 bsd_slice-timesteps,timed_endpoints,35613
 bsd_slice-timesteps,wire_length_um,419175
+bsd_slice-trial,bench_beam_width,32
+bsd_slice-trial,bench_cycles_per_timestep,51.88
+bsd_slice-trial,bench_forced_cycles_per_timestep,65.96
+bsd_slice-trial,cell_area_um2,7875.07
+bsd_slice-trial,cell_power_mw,13.3696
+bsd_slice-trial,core_area_um2,29360.5
+bsd_slice-trial,cycles_per_beam,1.62125
+bsd_slice-trial,die_area_um2,30814.9
+bsd_slice-trial,excepted_endpoints,16002
+bsd_slice-trial,exceptions,10
+bsd_slice-trial,hold_slack_ns,0.009848
+bsd_slice-trial,max_delays_ns,11.25
+bsd_slice-trial,period_ns,1.25
+bsd_slice-trial,power_mw,91.2857
+bsd_slice-trial,setup_slack_ns,0.326599
+bsd_slice-trial,synth_cells,44328
+bsd_slice-trial,timed_endpoints,35827
+bsd_slice-trial,wire_length_um,420867
 bsd_slice_1g,bench_beam_width,32
 bsd_slice_1g,bench_cycles_per_timestep,51.88
 bsd_slice_1g,bench_forced_cycles_per_timestep,65.96
@@ -52,3 +70,21 @@ bsd_slice_1g,setup_slack_ns,0.076599
 bsd_slice_1g,synth_cells,44054
 bsd_slice_1g,timed_endpoints,35822
 bsd_slice_1g,wire_length_um,420813
+bsd_slice_1g-trial,bench_beam_width,32
+bsd_slice_1g-trial,bench_cycles_per_timestep,51.88
+bsd_slice_1g-trial,bench_forced_cycles_per_timestep,65.96
+bsd_slice_1g-trial,cell_area_um2,7875.07
+bsd_slice_1g-trial,cell_power_mw,16.6492
+bsd_slice_1g-trial,core_area_um2,29360.5
+bsd_slice_1g-trial,cycles_per_beam,1.62125
+bsd_slice_1g-trial,die_area_um2,30814.9
+bsd_slice_1g-trial,excepted_endpoints,16002
+bsd_slice_1g-trial,exceptions,10
+bsd_slice_1g-trial,hold_slack_ns,0.009848
+bsd_slice_1g-trial,max_delays_ns,11
+bsd_slice_1g-trial,period_ns,1
+bsd_slice_1g-trial,power_mw,113.625
+bsd_slice_1g-trial,setup_slack_ns,0.076599
+bsd_slice_1g-trial,synth_cells,44328
+bsd_slice_1g-trial,timed_endpoints,35827
+bsd_slice_1g-trial,wire_length_um,420867
