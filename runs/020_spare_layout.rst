@@ -248,6 +248,9 @@ power-analysis`` on each grade's sign-off power folder; its register-group
 checks were not read, because its load rates belong to release 1.1's
 RTL). The spare cells belong to the top, whose 63 flops hold the 50
 spare flops.
+The merge lanes' row ran the 1.3 and 1.4 figures together (3.7553.732)
+when the record was first written. It reads 3.755 and 3.732 since
+release 1.5, which match each column's total.
 
 =========== ============ ============ ============
 Unit        1.3, 1 GHz   1.4, 1 GHz   1.4, 800 MHz
@@ -256,7 +259,7 @@ ingress     0.526        0.526        0.421
 sequencer   0.051        0.067        0.054
 expander    1.906        1.917        1.537
 merge       1.546        1.579        1.266
-merge lanes 3.7553.732   2.994
+merge lanes 3.755        3.732        2.994
 sorter      7.121        7.320        5.885
 traceback   1.182        1.179        0.945
 ring node   0.073        0.076        0.065

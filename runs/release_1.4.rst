@@ -98,22 +98,25 @@ which names the build and the state of the tree. The LEF equals release
 
 ::
 
-    5c0e7ac0e9b3b0099fc1f476726f0cb7be020723a4cb89fda76302cfa707da03bsd_slice.gds
-    b07ee3f64ed6a947607bd9ef2d8f41bf7ca1a52fe08a157b14b0815df564137dbsd_slice.lef
-    46bf9976abba0b5b6fc87f341883dfe8ef898fc99f16a1292cebcbd46bca544dbsd_slice.v
-    884ef2e1f48a9ceb0f72c66735e14f841ba7bae26938de6c779820cc88bde93bbsd_slice.def
-    4422ca20e041bc7999d82cde127424fcf3b4740798c38a4d6d289c009c9e84e9bsd_slice.odb
-    bd355e9d9fe9c5ffc1a207d216d24ac78224dcffe1222c4850242f2c5e20556fbsd_slice_slow.lib
-    2fc4ad92bd12ebe56b58ebb495a9c23cd511436579833fedd208e179dd094a62bsd_slice_fast.lib
-    cb564a17df9f3911c4bf1c76d60f47e9a27ce8cb2dc1b535583575051e5be569bsd_slice_shift_slow.lib
-    1c3b0bd972501eb0055ea84d99c094aaf8db8c70fccd1e6febc8c460ade161f4bsd_slice_shift_fast.lib
-    aa64066b50fac5b1ee93821f6bce727168f31dba34de4272cdb9a0b1c95c4f4ebsd_slice_func.sdc
-    a60c1096953f3882df2642443bd319ab0cc3eea620852c8126728ca14589f6a1bsd_slice_func_800.sdc
-    c3adbf812988d2748deeda032c39e23010fd7206216d387ce2ed0f4767e0645cbsd_slice_shift.sdc
-    f7142da5fecd88382a6ce523829f19342cdcf2ee6728455fc2d0b5ddabbcb14absd_slice_SS.spef
-    f7142da5fecd88382a6ce523829f19342cdcf2ee6728455fc2d0b5ddabbcb14absd_slice_TT.spef
-    f7142da5fecd88382a6ce523829f19342cdcf2ee6728455fc2d0b5ddabbcb14absd_slice_FF.spef
-    79d4d6058f4b5fae0dd685d07f65b7a909b55a802a882a19caf84f88a8276851bsd_slice.manifest
+    5c0e7ac0e9b3b0099fc1f476726f0cb7be020723a4cb89fda76302cfa707da03  bsd_slice.gds
+    b07ee3f64ed6a947607bd9ef2d8f41bf7ca1a52fe08a157b14b0815df564137d  bsd_slice.lef
+    46bf9976abba0b5b6fc87f341883dfe8ef898fc99f16a1292cebcbd46bca544d  bsd_slice.v
+    884ef2e1f48a9ceb0f72c66735e14f841ba7bae26938de6c779820cc88bde93b  bsd_slice.def
+    4422ca20e041bc7999d82cde127424fcf3b4740798c38a4d6d289c009c9e84e9  bsd_slice.odb
+    bd355e9d9fe9c5ffc1a207d216d24ac78224dcffe1222c4850242f2c5e20556f  bsd_slice_slow.lib
+    2fc4ad92bd12ebe56b58ebb495a9c23cd511436579833fedd208e179dd094a62  bsd_slice_fast.lib
+    cb564a17df9f3911c4bf1c76d60f47e9a27ce8cb2dc1b535583575051e5be569  bsd_slice_shift_slow.lib
+    1c3b0bd972501eb0055ea84d99c094aaf8db8c70fccd1e6febc8c460ade161f4  bsd_slice_shift_fast.lib
+    aa64066b50fac5b1ee93821f6bce727168f31dba34de4272cdb9a0b1c95c4f4e  bsd_slice_func.sdc
+    a60c1096953f3882df2642443bd319ab0cc3eea620852c8126728ca14589f6a1  bsd_slice_func_800.sdc
+    c3adbf812988d2748deeda032c39e23010fd7206216d387ce2ed0f4767e0645c  bsd_slice_shift.sdc
+    f7142da5fecd88382a6ce523829f19342cdcf2ee6728455fc2d0b5ddabbcb14a  bsd_slice_SS.spef
+    f7142da5fecd88382a6ce523829f19342cdcf2ee6728455fc2d0b5ddabbcb14a  bsd_slice_TT.spef
+    f7142da5fecd88382a6ce523829f19342cdcf2ee6728455fc2d0b5ddabbcb14a  bsd_slice_FF.spef
+    79d4d6058f4b5fae0dd685d07f65b7a909b55a802a882a19caf84f88a8276851  bsd_slice.manifest
+
+Until release 1.5, the hash lines above had no space between the hash and
+the file name. The spaces were added then, and no hash changed.
 
 The differences between the views of releases 1.3 and 1.4 are given in
 the integration notes, section 14.2.
