@@ -1,5 +1,5 @@
 # =====================================================================
-# releases.mk : rebuild of releases 1.0 to 1.3
+# releases.mk : rebuild of releases 1.0 to 1.4
 # =====================================================================
 
 # Releases 1.0 and 1.1 are built from the last commit that holds release
@@ -18,13 +18,19 @@ RELEASE_VIEWS  := $(call CHECK,release_views.py)
 RELEASE_FAULTS := $(RELEASE_BUILD)/faults
 
 .PHONY: releases release-tree release-1.0 release-1.1 release-views release-views-faults \
-        release-tree-1.2 release-1.2 release-tree-1.3 release-1.3
+        release-tree-1.2 release-1.2 release-tree-1.3 release-1.3 release-tree-1.4 release-1.4
 
-# The releases are built one after another, even under -j, because each
-# makes whole sign-off runs, which should have the machine to themselves.
-.NOTPARALLEL: releases
+# Under -j the releases' layouts are built side by side, each at its own
+# commit's thread counts. Their sign-off runs wait on one lock, so that
+# only one whole sign-off run holds the machine's memory at a time. With
+# RELEASE_SCOPE=views each release builds its layout and views alone, and
+# the views are held to the record without a sign-off run.
+RELEASE_LOCK  := flock $(RELEASE_BUILD)/signoff.lock
+RELEASE_SCOPE ?= signoff
+release_goal   = $(if $(filter views,$(RELEASE_SCOPE)),$(2),$(RELEASE_LOCK) $(1))
+release_outcome = $(if $(filter views,$(RELEASE_SCOPE)),tail -3 $(1),grep -h "^SIGNOFF \|^CHECK " $(1))
 
-releases: release-1.1 release-1.2 release-1.3
+releases: release-1.1 release-1.2 release-1.3 release-1.4
 	$(MAKE) --no-print-directory release-views-faults release-views
 
 # The tree is a clone, because the views' manifest names its commit and
@@ -43,13 +49,13 @@ release-tree:
 # and their faults stand side by side among them.
 release-1.0: release-tree
 	$(RELEASE_SERIAL) eco > $(RELEASE_BUILD)/release_1.0_layout.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.0_layout.log; exit 1; }
-	$(RELEASE_MAKE) signoff > $(RELEASE_BUILD)/release_1.0.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.0.log; exit 1; }
-	grep -h "^SIGNOFF \|^CHECK " $(RELEASE_BUILD)/release_1.0.log
+	$(call release_goal,$(RELEASE_MAKE) signoff,$(RELEASE_SERIAL) views) > $(RELEASE_BUILD)/release_1.0.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.0.log; exit 1; }
+	$(call release_outcome,$(RELEASE_BUILD)/release_1.0.log)
 
 release-1.1: release-1.0
 	$(RELEASE_SERIAL) eco-timesteps > $(RELEASE_BUILD)/release_1.1_layout.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.1_layout.log; exit 1; }
-	$(RELEASE_SERIAL) signoff-1.1 > $(RELEASE_BUILD)/release_1.1.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.1.log; exit 1; }
-	grep -h "^SIGNOFF \|^CHECK " $(RELEASE_BUILD)/release_1.1.log
+	$(call release_goal,$(RELEASE_SERIAL) signoff-1.1,$(RELEASE_SERIAL) eco-views) > $(RELEASE_BUILD)/release_1.1.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.1.log; exit 1; }
+	$(call release_outcome,$(RELEASE_BUILD)/release_1.1.log)
 
 # Release 1.2 is built by make signoff at the last commit before the
 # speed grade, in a tree and build folder of its own.
@@ -67,8 +73,8 @@ release-tree-1.2:
 # The layout's stages run one at a time, and sign-off after them.
 release-1.2: release-tree-1.2
 	$(RELEASE_1_2_MAKE) eco > $(RELEASE_BUILD)/release_1.2_layout.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.2_layout.log; exit 1; }
-	$(RELEASE_1_2_MAKE) -j $(RELEASE_JOBS) signoff > $(RELEASE_BUILD)/release_1.2.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.2.log; exit 1; }
-	grep -h "^SIGNOFF \|^CHECK " $(RELEASE_BUILD)/release_1.2.log
+	$(call release_goal,$(RELEASE_1_2_MAKE) -j $(RELEASE_JOBS) signoff,$(RELEASE_1_2_MAKE) views) > $(RELEASE_BUILD)/release_1.2.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.2.log; exit 1; }
+	$(call release_outcome,$(RELEASE_BUILD)/release_1.2.log)
 
 # Release 1.3 is built by make signoff at the commit that holds its
 # records, whose layout inputs are those of the release commit, 18337f6.
@@ -86,8 +92,26 @@ release-tree-1.3:
 
 release-1.3: release-tree-1.3
 	$(RELEASE_1_3_MAKE) eco > $(RELEASE_BUILD)/release_1.3_layout.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.3_layout.log; exit 1; }
-	$(RELEASE_1_3_MAKE) -j $(RELEASE_JOBS) signoff > $(RELEASE_BUILD)/release_1.3.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.3.log; exit 1; }
-	grep -h "^SIGNOFF \|^CHECK " $(RELEASE_BUILD)/release_1.3.log
+	$(call release_goal,$(RELEASE_1_3_MAKE) -j $(RELEASE_JOBS) signoff,$(RELEASE_1_3_MAKE) views) > $(RELEASE_BUILD)/release_1.3.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.3.log; exit 1; }
+	$(call release_outcome,$(RELEASE_BUILD)/release_1.3.log)
+
+# Release 1.4 is built by make signoff at the commit that holds its
+# records. The layout inputs are those of its release commit, 982665d.
+RELEASE_1_4_COMMIT := 8d7ee67bff72dd1ba71a23bd146243fe52a9b664
+RELEASE_1_4_TREE   := $(RELEASE_BUILD)/src_1.4
+RELEASE_1_4_MAKE   := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_4_TREE)
+
+release-tree-1.4:
+	if [ "$$(git -C $(RELEASE_1_4_TREE) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_4_COMMIT)" ]; then \
+	  rm -rf $(RELEASE_1_4_TREE) && mkdir -p $(RELEASE_BUILD)/build_1.4 && \
+	  git clone -q --no-checkout $(PROJECT_DIR) $(RELEASE_1_4_TREE) && \
+	  git -C $(RELEASE_1_4_TREE) checkout -q --detach $(RELEASE_1_4_COMMIT) && \
+	  ln -s ../build_1.4 $(RELEASE_1_4_TREE)/build; fi
+
+release-1.4: release-tree-1.4
+	$(RELEASE_1_4_MAKE) eco > $(RELEASE_BUILD)/release_1.4_layout.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.4_layout.log; exit 1; }
+	$(call release_goal,$(RELEASE_1_4_MAKE) -j $(RELEASE_JOBS) signoff,$(RELEASE_1_4_MAKE) views) > $(RELEASE_BUILD)/release_1.4.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.4.log; exit 1; }
+	$(call release_outcome,$(RELEASE_BUILD)/release_1.4.log)
 
 release-views:
 	$(RELEASE_VIEWS) --name release_1_0_views --record runs/release_1.0.rst --section "6 Views without dates" \
@@ -98,6 +122,8 @@ release-views:
 	  --views $(RELEASE_BUILD)/build_1.2/flow/views
 	$(RELEASE_VIEWS) --name release_1_3_views --record runs/release_1.3.rst --section "4 Views" \
 	  --views $(RELEASE_BUILD)/build_1.3/flow/views
+	$(RELEASE_VIEWS) --name release_1_4_views --record runs/release_1.4.rst --section "4 Views" \
+	  --views $(RELEASE_BUILD)/build_1.4/flow/views
 
 # The comparison must miss on a record whose GDS hash was changed, and on
 # a section that the record does not hold. Both run on built views, so
