@@ -36,8 +36,14 @@ OWN_CHECKS += check-floorplan-final check-targets-final check-scan-final check-x
 # Floorplan and scan targets
 # =====================================================================
 
+# A register that a metal-only change makes from a spare keeps the spare's
+# name, so a changed layout's call names its new first stages here. The
+# flow settings' patterns stay those of the mainline.
+ECO_FIRST_STAGES ?=
+
 floorplan_check = $(call CHECK,check_floorplan.py) --def $(1) --lef $(CHECK_LEFS) --settings $(CHECK_SETTINGS) \
-    --north flow/north_pins.txt --netlist $(NETLIST) $(CHECK_PENDING) $(2)
+    --north flow/north_pins.txt --netlist $(NETLIST) $(foreach stage,$(ECO_FIRST_STAGES),--first-stage '$(stage)') \
+    $(CHECK_PENDING) $(2)
 
 check-floorplan:
 	$(call floorplan_check,$(PLACED_DEF),)
@@ -97,6 +103,7 @@ define xcheck
 endef
 
 XCHECK_RTL ?= $(addprefix $(PROJECT_DIR)/,$(RTL))
+XCHECK_NETLIST ?= $(NETLIST)
 
 check-xcheck:
 	rm -rf $(CHECK_DIR)/xcheck && mkdir -p $(CHECK_DIR)/xcheck
@@ -106,7 +113,7 @@ check-xcheck:
 # shows what a reset leaves to the power-up state, where the RTL may not.
 check-xcheck-netlist:
 	rm -rf $(CHECK_DIR)/xcheck_netlist && mkdir -p $(CHECK_DIR)/xcheck_netlist
-	$(call CHECK,layout_netlist.py) --verilog $(NETLIST) --output $(CHECK_DIR)/xcheck_netlist/netlist.v
+	$(call CHECK,layout_netlist.py) --verilog $(XCHECK_NETLIST) --output $(CHECK_DIR)/xcheck_netlist/netlist.v
 	$(call xcheck,$(CHECK_DIR)/xcheck_netlist,netlist.v $(KIT_CELL_MODELS) $(NETLIST_SIMULATION),netlist_)
 
 # =====================================================================
@@ -115,7 +122,8 @@ check-xcheck-netlist:
 
 # Each check is run once on a broken input and must miss on the item
 # that the fault plants.
-DEF_FAULTS  := scan_chain_cut scan_flops_swapped north_pins_swapped macro_turned slvt_heavy signal_wire_high
+DEF_FAULTS  := scan_chain_cut scan_flops_swapped north_pins_swapped macro_turned slvt_heavy signal_wire_high \
+               first_stage_moved
 expect_miss = $(call CHECK,expect_miss.py) --fault $(1) --key '$(2)' --log $(FAULT_DIR)/$(1).log --
 
 # A pending row would turn a planted miss into an open item.
@@ -125,6 +133,8 @@ check-faults:
 	for fault in $(DEF_FAULTS); do python3 tests/cases/faults/$$fault.py $(PLACED_DEF) $(FAULT_DIR)/$$fault.def || exit 1; done
 	$(call expect_miss,floorplan_scan_cut,floorplan_scan_membership) \
 	    $(call floorplan_check,$(FAULT_DIR)/scan_chain_cut.def,)
+	$(call expect_miss,floorplan_first_stage,floorplan_scan_first_stages) \
+	    $(call floorplan_check,$(FAULT_DIR)/first_stage_moved.def,)
 	$(call expect_miss,floorplan_north_order,floorplan_north_order) \
 	    $(call floorplan_check,$(FAULT_DIR)/north_pins_swapped.def,)
 	$(call expect_miss,floorplan_macro_turned,floorplan_macro_orientation) \
@@ -152,19 +162,26 @@ check-faults:
 # =====================================================================
 
 # The islands against the specification's spare rules, on the placed and
-# the final layout. Each planted fault must miss on its item.
-SPARE_FAULTS := drives_net:spares_outputs_open input_open:spares_ties flop_gated:spares_clocks
+# the final layout. Each planted fault must miss on its item. The faults
+# of a changed layout need its connection list and run only with one.
+SPARE_FAULTS      := drives_net:spares_outputs_open input_open:spares_ties flop_gated:spares_clocks
+SPARE_USED_FAULTS := used_unchained:spares_used_chains unused_drives_net:spares_outputs_open
 
 OWN_CHECKS += check-spares-final
 
-.PHONY: check-spares check-spares-final check-spares-faults
+.PHONY: check-spares check-spares-final check-spares-faults check-spares-used-faults
 
-spares_check = $(call CHECK,check_spares.py) --def $(1) --lef $(CHECK_LEFS) --settings $(CHECK_SETTINGS) $(CHECK_PENDING)
+# A changed layout's call names the connection list of its metal-only
+# change, whose spares are then held as in use.
+SPARE_CONNECTIONS ?=
+
+spares_check = $(call CHECK,check_spares.py) --def $(1) --lef $(CHECK_LEFS) --settings $(CHECK_SETTINGS) \
+    $(if $(SPARE_CONNECTIONS),--connections $(SPARE_CONNECTIONS)) $(CHECK_PENDING)
 
 check-spares:
 	$(call spares_check,$(PLACED_DEF))
 
-check-spares-final: check-spares-faults
+check-spares-final: check-spares-faults $(if $(SPARE_CONNECTIONS),check-spares-used-faults)
 	$(call spares_check,$(FINAL_DEF))
 
 check-spares-faults: CHECK_PENDING :=
@@ -173,6 +190,18 @@ check-spares-faults:
 	for entry in $(SPARE_FAULTS); do \
 	    fault=$${entry%%:*}; key=$${entry#*:}; \
 	    python3 tests/cases/faults/spare_faults.py $$fault $(FINAL_DEF) $(FAULT_DIR)/spare_$$fault.def || exit 1; \
+	    $(call CHECK,expect_miss.py) --fault spare_$$fault --key $$key --log $(FAULT_DIR)/spare_$$fault.log \
+	        -- $(call spares_check,$(FAULT_DIR)/spare_$$fault.def) || exit 1; \
+	done
+
+check-spares-used-faults: CHECK_PENDING :=
+check-spares-used-faults:
+	test -n "$(SPARE_CONNECTIONS)" || { echo "check-spares-used-faults: SPARE_CONNECTIONS is not set"; exit 1; }
+	mkdir -p $(FAULT_DIR)
+	for entry in $(SPARE_USED_FAULTS); do \
+	    fault=$${entry%%:*}; key=$${entry#*:}; \
+	    python3 tests/cases/faults/spare_faults.py $$fault $(FINAL_DEF) $(FAULT_DIR)/spare_$$fault.def \
+	        $(SPARE_CONNECTIONS) || exit 1; \
 	    $(call CHECK,expect_miss.py) --fault spare_$$fault --key $$key --log $(FAULT_DIR)/spare_$$fault.log \
 	        -- $(call spares_check,$(FAULT_DIR)/spare_$$fault.def) || exit 1; \
 	done

@@ -14,6 +14,7 @@ VIEW_RUN         ?=
 # The layout variant whose views are written, and the stamp of its stage.
 VIEW_VARIANT     ?= eco
 VIEW_STAMP       ?= $(STAMPS)/eco
+VIEW_RESULTS     ?= $(FLOW_BUILD)/results/asap7/$(DESIGN)/$(VIEW_VARIANT)
 
 # The func constraints of each speed grade, by the stem of their name.
 # The 1 GHz grade's are at the layout's own period and keep the name of
@@ -26,7 +27,7 @@ VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).def $(DESIGN).od
               $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
               $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_shift_$(corner).lib) \
               $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_$(VIEW_GRADE_SDC_800).sdc \
-              $(foreach corner,$(VIEW_EXTRACTIONS),$(DESIGN)_$(corner).spef)
+              $(foreach corner,$(VIEW_EXTRACTIONS),$(DESIGN)_$(corner).spef) $(DESIGN)_scan.txt
 
 .PHONY: check-views check-views-faults layout-paths
 
@@ -73,6 +74,12 @@ $(VIEWS)/.layout: $(ECO_RESULTS)/6_final.gds $(VIEWS_SIGNOFF)/parasitics/.done $
 $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN).odb \
 $(foreach corner,$(VIEW_EXTRACTIONS),$(VIEWS)/$(DESIGN)_$(corner).spef): $(VIEWS)/.layout
 	test -s $@
+
+# The scan chains as the variant's final DEF stitches them, for the
+# chip's scan patterns.
+$(VIEWS)/$(DESIGN)_scan.txt: $(VIEWS)/.layout scripts/scan_view.py scripts/scan_chains.py
+	python3 scripts/scan_view.py --def $(VIEW_RESULTS)/6_final.def --lef $(CHECK_LEFS) --output $@.new
+	mv $@.new $@
 
 # =====================================================================
 # Timing views and constraints
@@ -189,7 +196,7 @@ $(VIEWS)/$(DESIGN).manifest: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
 views_check = $(call CHECK,check_views.py) --views $(VIEWS) --design $(DESIGN) --north flow/north_pins.txt \
     $(foreach grade,$(VIEW_GRADES),--grade-sdc $(VIEW_GRADE_SDC_$(grade)) $(GRADE_PERIOD_$(grade))) \
-    $(CHECK_PENDING) $(1)
+    --cell-lef $(CHECK_LEFS) $(CHECK_PENDING) $(1)
 
 OWN_CHECKS += check-views
 
@@ -226,3 +233,6 @@ check-views-faults:
 	$(call view_fault,manifest_stale,$(VIEWS)/$(DESIGN).manifest)
 	$(call view_miss,manifest_stale,views_manifest) \
 	    $(call views_check,--manifest $(VIEW_FAULT_DIR)/$(DESIGN).manifest)
+	$(call view_fault,scan_flops_swapped,$(VIEWS)/$(DESIGN)_scan.txt)
+	$(call view_miss,scan_flops_swapped,views_scan_order) \
+	    $(call views_check,--scan $(VIEW_FAULT_DIR)/$(DESIGN)_scan.txt)

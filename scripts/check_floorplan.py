@@ -37,6 +37,8 @@ def parse_arguments():
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the floorplan utilization")
     parser.add_argument("--routed", action="store_true", help="the layout must carry signal wires")
     parser.add_argument("--legal", action="store_true", help="the cells must stand on row sites")
+    parser.add_argument("--first-stage", action="append", default=[], metavar="PATTERN",
+                        help="a synchronizer first stage besides SYNC_FIRST_STAGES, such as one made from a spare")
     parser.add_argument("--pending")
     return parser.parse_args()
 
@@ -395,7 +397,7 @@ def check_orientation(report, design, library, macros, core):
 # Scan
 # =====================================================================
 
-def check_scan(report, design, library, settings):
+def check_scan(report, design, library, settings, added_stages):
     connectivity = scan_chains.Connectivity(design, library)
     count = sum(CHAINS_ON_CLOCK.values())
     chains = scan_chains.trace_chains(connectivity, count)
@@ -403,6 +405,11 @@ def check_scan(report, design, library, settings):
     excluded = settings.get("SCAN_EXCLUDE", "").split()
     if not first_stages or not excluded:
         raise layout_reader.ReadError("SYNC_FIRST_STAGES or SCAN_EXCLUDE is unset in the flow settings")
+    unmatched = [pattern for pattern in added_stages
+                 if not any(fnmatch.fnmatchcase(name, pattern) for name in design.components)]
+    if unmatched:
+        raise layout_reader.ReadError(f"first stage {unmatched[0]} names no instance of the layout")
+    first_stages += added_stages
 
     clocks_of_chains = {}
     for chain in chains:
@@ -452,6 +459,24 @@ def check_scan(report, design, library, settings):
     report.item("scan_chain_ends", not bad_ends and all(chain.flops for chain in chains),
                 f"{len(bad_ends)} chains end on a synchronizer first stage ({' '.join(first_stages)})"
                 + (f": {bad_ends[0]}" if bad_ends else ""))
+
+    # The shift path out of a first stage goes to its own second stage
+    # alone, so that no other flop samples it.
+    stages = 0
+    misplaced = []
+    for chain in chains:
+        for position, flop in enumerate(chain.flops):
+            if not any(fnmatch.fnmatchcase(flop, pattern) for pattern in first_stages):
+                continue
+            stages += 1
+            second = scan_chains.next_stages(connectivity, flop)
+            following = chain.flops[position + 1] if position + 1 < len(chain.flops) else chain.end
+            if following not in second:
+                misplaced.append(f"{flop} shifts into {following}, its second stage is "
+                                 + (" or ".join(sorted(second)) or "not found"))
+    report.item("scan_first_stages", stages > 0 and not misplaced,
+                f"{stages} synchronizer first stages in the chains, {len(misplaced)} not followed by their own "
+                f"second stage" + (f" ({misplaced[0]})" if misplaced else ""))
 
     reset_stages = {name: component.master for name, component in design.components.items()
                     if any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded)
@@ -538,7 +563,7 @@ def main():
     check_floorplan_utilization(report, design, library, arguments.netlist, settings)
     check_outline_and_macros(report, design, library, settings, arguments.routed or arguments.legal)
     check_pins(report, design, north)
-    check_scan(report, design, library, settings)
+    check_scan(report, design, library, settings, arguments.first_stage)
     check_layers(report, design, library, settings, arguments.routed)
     return report.finish()
 

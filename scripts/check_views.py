@@ -11,6 +11,7 @@ import re
 import sys
 
 import layout_reader
+import scan_chains
 from check_floorplan import read_north_order
 from check_report import Report, run
 from layout_reader import ReadError
@@ -75,6 +76,9 @@ def parse_arguments():
     parser.add_argument("--lib-shift-fast")
     parser.add_argument("--gds")
     parser.add_argument("--manifest")
+    parser.add_argument("--scan")
+    parser.add_argument("--cell-lef", nargs="+", required=True,
+                        help="the kit's cell and macro LEF files, for the scan chains")
     parser.add_argument("--grade-sdc", nargs=2, action="append", required=True, metavar=("STEM", "PERIOD_PS"),
                         help="func constraints of a speed grade, by the stem of the view's name, and its clk period")
     parser.add_argument("--sdc", nargs=2, action="append", default=[], metavar=("STEM", "PATH"),
@@ -362,6 +366,7 @@ def view_files(design, grades):
     names += [f"{design}_{stem}.lib" for stem in view_stems()]
     names += [f"{design}_{stem}.sdc" for stem in sdc_stems(grades)]
     names += [f"{design}_{corner}.spef" for corner in EXTRACTIONS]
+    names += [f"{design}_scan.txt"]
     names += [f"timing/{design}_{stem}_ports.txt" for stem in view_stems()]
     return names
 
@@ -563,6 +568,99 @@ def check_gds(report, design_name, gds_path, master):
     report.item("gds_bbox", all(abs(a - b) <= SIZE_TOLERANCE_UM for a, b in zip(found, wanted)),
                 f"bounding box ({found[0]:.4f}, {found[1]:.4f}) to ({found[2]:.4f}, {found[3]:.4f}) um, "
                 f"the abstract's outline (0, 0) to ({master.width}, {master.height})")
+
+
+# =====================================================================
+# Scan chains
+# =====================================================================
+
+SCAN_SUMMARY = ("chain", "scan_in", "scan_out", "clock", "length", "inversions", "polarity_out")
+SCAN_ELEMENTS = ("chain", "element", "position", "polarity", "cell", "instance")
+SCAN_CHAINS = 8
+
+
+def read_scan_view(path):
+    """Summary of each chain and its elements in shift order, as the view gives them."""
+    if not os.path.isfile(path):
+        raise ReadError(f"scan view {path} does not exist")
+    summary = {}
+    elements = {}
+    table = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain":
+                if tuple(words) not in (SCAN_SUMMARY, SCAN_ELEMENTS):
+                    raise ReadError(f"unknown table heading at line {number} of {path}: {line.strip()}")
+                table = tuple(words)
+            elif table == SCAN_SUMMARY and len(words) == len(SCAN_SUMMARY) and words[0].isdigit():
+                summary[int(words[0])] = tuple(words[1:])
+            elif table == SCAN_ELEMENTS and len(words) == len(SCAN_ELEMENTS) and words[0].isdigit():
+                elements.setdefault(int(words[0]), []).append(tuple(words[1:]))
+            else:
+                raise ReadError(f"unparsed line {number} of {path}: {line.strip()}")
+    if not summary or not elements:
+        raise ReadError(f"scan view {path} holds no chain")
+    return summary, elements
+
+
+def check_scan_view(report, layout, library, path):
+    summary, elements = read_scan_view(path)
+    connectivity = scan_chains.Connectivity(layout, library)
+    chains = scan_chains.trace_chains(connectivity, SCAN_CHAINS)
+    broken = [f"chain {chain.number} {chain.error}" for chain in chains if chain.error]
+    if broken:
+        report.item("scan_chains", False, f"the layout's chains do not trace: {broken[0]}")
+        return
+
+    traced = {}
+    for chain in chains:
+        rows = [(kind, position, "-" if parity else "+", cell, name)
+                for kind, position, parity, cell, name in scan_chains.chain_elements(connectivity, chain)]
+        inversions = sum(row[0] in ("flop", "inverter") for row in rows)
+        clocks = scan_chains.chain_clocks(connectivity, chain)
+        traced[chain.number] = (rows, (f"scan_in[{chain.number}]", chain.end, clocks, str(len(chain.flops)),
+                                       str(inversions), "-" if chain.out_parity else "+"))
+
+    differ = [f"chain {number} is {' '.join(summary.get(number, ('missing',)))}, the layout gives {' '.join(row)}"
+              for number, (_, row) in sorted(traced.items()) if summary.get(number) != row]
+    differ += [f"chain {number} is not in the layout" for number in sorted(set(summary) - set(traced))]
+    report.item("scan_chains", not differ,
+                f"{len(traced)} chains of {sum(int(row[3]) for _, row in traced.values())} flops in the layout, "
+                f"{len(differ)} whose ports, clock, length, inversions or scan_out polarity differ in the view"
+                + (f" ({differ[0]})" if differ else ""))
+
+    # Flop order, then every element of the path with its polarity
+    misplaced = []
+    for number, (rows, _) in sorted(traced.items()):
+        wanted = [row[4] for row in rows if row[0] == "flop"]
+        found = [row[4] for row in elements.get(number, []) if row[0] == "flop"]
+        for position in range(max(len(wanted), len(found))):
+            if position >= len(wanted) or position >= len(found) or wanted[position] != found[position]:
+                misplaced.append(f"chain {number} position {position} holds "
+                                 f"{found[position] if position < len(found) else 'nothing'} in the view, "
+                                 f"{wanted[position] if position < len(wanted) else 'nothing'} in the layout")
+                break
+    report.item("scan_order", not misplaced,
+                f"{len(traced) - len(misplaced)} of {len(traced)} chains with their flops in the layout's order"
+                + (f" ({misplaced[0]})" if misplaced else ""))
+
+    unlike = []
+    for number, (rows, _) in sorted(traced.items()):
+        found = elements.get(number, [])
+        for index in range(max(len(rows), len(found))):
+            want = rows[index] if index < len(rows) else None
+            got = found[index] if index < len(found) else None
+            if want != got:
+                unlike.append(f"chain {number} element {index} is {' '.join(got) if got else 'missing'} in the view, "
+                              f"{' '.join(want) if want else 'missing'} in the layout")
+                break
+    report.item("scan_path", not unlike,
+                f"{sum(len(rows) for rows, _ in traced.values())} ports, path cells and flops in the layout, "
+                f"{len(unlike)} chains whose elements, cells or polarities differ in the view"
+                + (f" ({unlike[0]})" if unlike else ""))
 
 
 # =====================================================================
@@ -821,6 +919,8 @@ def main():
     north = read_north_order(arguments.north)
     master = check_abstract(report, design, layout, view(f"{design}.lef", arguments.lef), north)
     check_gds(report, design, view(f"{design}.gds", arguments.gds), master)
+    check_scan_view(report, layout, layout_reader.read_lef(arguments.cell_lef),
+                    view(f"{design}_scan.txt", arguments.scan))
 
     netlist = netlist_ports(view(f"{design}.v"), design)
     for mode in MODES:

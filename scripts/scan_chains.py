@@ -143,34 +143,36 @@ class Chain:
         self.number = number
         self.flops = []
         self.parities = []
+        self.links = []
         self.out_parity = 0
+        self.end_link = []
         self.end = None
         self.error = ""
 
 
 def _reach(connectivity, net):
-    """Scan inputs and scan outputs that a net reaches through buffers."""
+    """Scan inputs and scan outputs that a net reaches through buffers, with the buffers on the way."""
     found = []
-    frontier = [(net, 0)]
+    frontier = [(net, 0, ())]
     seen = set()
     for _ in range(8):
         following = []
-        for name, parity in frontier:
+        for name, parity, path in frontier:
             if name in seen:
                 continue
             seen.add(name)
             for owner, terminal in connectivity.sinks.get(name, []):
                 if owner == "PIN":
                     if terminal.startswith("scan_out["):
-                        found.append(("PIN", terminal, parity))
+                        found.append(("PIN", terminal, parity, path))
                     continue
                 master = connectivity.master_of(owner)
                 if is_scan_flop(master) and terminal == "SI":
-                    found.append((owner, terminal, parity))
+                    found.append((owner, terminal, parity, path))
                 elif is_buffer(master) or is_inverter(master):
                     output = connectivity.output_net(owner)
                     if output is not None:
-                        following.append((output, parity ^ is_inverter(master)))
+                        following.append((output, parity ^ is_inverter(master), path + (owner,)))
         frontier = following
     return found
 
@@ -204,8 +206,9 @@ def trace_chains(connectivity, count):
             if outputs:
                 chain.end = outputs[0][1]
                 chain.out_parity = parity ^ outputs[0][2]
+                chain.end_link = list(outputs[0][3])
                 break
-            flop, _, step = flops[0]
+            flop, _, step, path = flops[0]
             if flop in members:
                 chain.error = f"loops back to {flop}"
                 break
@@ -213,6 +216,7 @@ def trace_chains(connectivity, count):
             parity ^= step
             chain.flops.append(flop)
             chain.parities.append(parity)
+            chain.links.append(list(path))
             net = connectivity.net_of(flop, "QN")
             if net is None:
                 chain.error = f"breaks at {flop}, whose QN is unconnected"
@@ -222,6 +226,71 @@ def trace_chains(connectivity, count):
         if not chain.error and chain.end != f"scan_out[{number}]":
             chain.error = f"starts at {port} but ends at {chain.end}"
     return chains
+
+
+# =====================================================================
+# Synchronizer stages
+# =====================================================================
+
+def next_stages(connectivity, flop, levels=6):
+    """Scan flops whose D the flop's QN reaches first, through at most the given levels of logic."""
+    nets = [connectivity.net_of(flop, "QN")]
+    seen = set()
+    for _ in range(levels):
+        found = set()
+        following = []
+        for net in nets:
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for owner, terminal in connectivity.sinks.get(net, []):
+                if owner == "PIN":
+                    continue
+                master = connectivity.master_of(owner)
+                if is_scan_flop(master):
+                    if terminal == "D":
+                        found.add(owner)
+                    continue
+                if is_sequential(master):
+                    continue
+                following.append(connectivity.output_net(owner))
+        if found:
+            return found
+        nets = following
+    return set()
+
+
+# =====================================================================
+# Scan view
+# =====================================================================
+
+def chain_elements(connectivity, chain):
+    """Ports, path cells and flops of a chain in shift order, each with the
+    polarity at its input against the bit at scan_in."""
+    elements = [("port", "-", 0, "-", f"scan_in[{chain.number}]")]
+    parity = 0
+    for position, (flop, link) in enumerate(zip(chain.flops, chain.links)):
+        for cell in link:
+            master = connectivity.master_of(cell)
+            elements.append(("inverter" if is_inverter(master) else "buffer", "-", parity, master, cell))
+            parity ^= is_inverter(master)
+        elements.append(("flop", str(position), parity, connectivity.master_of(flop), flop))
+        parity ^= 1
+    for cell in chain.end_link:
+        master = connectivity.master_of(cell)
+        elements.append(("inverter" if is_inverter(master) else "buffer", "-", parity, master, cell))
+        parity ^= is_inverter(master)
+    elements.append(("port", "-", parity, "-", chain.end or "-"))
+    return elements
+
+
+def chain_clocks(connectivity, chain):
+    """Clock roots of a chain's flops, an inverted root marked with a leading !."""
+    roots = set()
+    for flop in chain.flops:
+        root, inverted = clock_root(connectivity, flop)
+        roots.add(("!" if inverted else "") + root)
+    return ",".join(sorted(roots)) or "-"
 
 
 def write_chain_list(chains, path):
