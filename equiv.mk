@@ -204,3 +204,89 @@ equiv-r12-slice-fault: $(EQUIV_R12_SOURCE)/files
 	$(call slice_proof,$(EQUIV_SLICE_FAULT)/bsd_slice_w24,24,$(EQUIV_SLICE_FAULT)/rtl)
 	$(call CHECK,expect_miss.py) --fault equiv_r12_slice_copy_first_stage --key equiv_r12_bsd_slice_w24_release_proof \
 	    --log $(EQUIV_SLICE_FAULT).log -- $(slice_judge) $(EQUIV_SLICE_FAULT)/bsd_slice_w24
+
+# =====================================================================
+# Release 1.5's change against release 1.4's RTL, flag held
+# =====================================================================
+
+# The change is applied to a copy of rtl/ and tb/. In a second copy its
+# flag is held at 0 in place of its register, and an induction shows
+# that the flag's synchronizer, STATUS bit 6 and EVENTS bit 1 then stay
+# at 0 from the first edge of ring_clk in a ring reset on. A third copy
+# also takes the synchronizer out, and its whole slice is proved against
+# release 1.4's RTL with every register paired, as the units of
+# equiv-r12 are.
+EQUIV_R15_PATCH   ?= eco/queue_full_seen.patch
+EQUIV_R15_DIR     ?= $(EQUIV_DIR)/r15
+EQUIV_R15_WIDTHS  ?= 32
+EQUIV_R14_RELEASE := 8d7ee67
+EQUIV_R14_SOURCE  := $(EQUIV_DIR)/release_1_4
+EQUIV_R15_FAULT   := $(EQUIV_DIR)/r15_faults
+
+r15_judge = $(call CHECK,check_paired.py) --name equiv_r15 $(addprefix --allow ,$(UNIT_PROOF_LET_OFFS))
+
+.PHONY: equiv-r15-hold equiv-r15-hold-sync equiv-r15-hold-fault
+
+equiv-r15-hold: equiv-r15-hold-sync $(addprefix equiv-r15-hold-w,$(EQUIV_R15_WIDTHS))
+	$(r15_judge) $(addprefix $(EQUIV_R15_DIR)/bsd_slice_w,$(EQUIV_R15_WIDTHS))
+
+# Release 1.4's RTL files under their own names. Written here, never
+# committed.
+$(EQUIV_R14_SOURCE)/files: design.json equiv.mk
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	for file in $(RTL); do git show $(EQUIV_R14_RELEASE):$$file > $(dir $@)$$(basename $$file) || exit 1; done
+	echo "$(notdir $(RTL))" > $@
+
+# Patched copies
+$(EQUIV_R15_DIR)/source/.patched: $(EQUIV_R15_PATCH) $(RTL) $(wildcard tb/*.sv)
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	cp -r rtl tb $(dir $@)
+	patch -s -d $(dir $@) -p1 --no-backup-if-mismatch < $(abspath $(EQUIV_R15_PATCH))
+	touch $@
+
+# The holds must apply exactly, so they are refused with any fuzz.
+$(EQUIV_R15_DIR)/flag_held/.patched: $(EQUIV_R15_DIR)/source/.patched $(wildcard tests/equiv/*)
+	rm -rf $(dir $@) && mkdir -p $(dir $@)tests
+	cp -r $(EQUIV_R15_DIR)/source/rtl $(dir $@)
+	cp -r tests/equiv $(dir $@)tests/
+	patch -s -d $(dir $@) -p1 --fuzz=0 --no-backup-if-mismatch < tests/equiv/queue_full_seen_flag_hold.patch
+	touch $@
+
+$(EQUIV_R15_DIR)/held/.patched: $(EQUIV_R15_DIR)/flag_held/.patched
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	cp -r $(EQUIV_R15_DIR)/flag_held/rtl $(dir $@)
+	patch -s -d $(dir $@) -p1 --fuzz=0 --no-backup-if-mismatch < tests/equiv/queue_full_seen_sync_hold.patch
+	touch $@
+
+# Synchronizer and read bits
+equiv-r15-hold-sync: $(EQUIV_R15_DIR)/flag_held/.patched
+	$(call equiv_tasks,bsd_ring_node_flag_held,prove,$(EQUIV_R15_DIR)/flag_held,$(EQUIV_R15_DIR))
+	$(call CHECK,check_equiv.py) $(EQUIV_R15_DIR)/bsd_ring_node_flag_held_prove
+
+# make equiv-r15-hold-wWIDTH proves the slice at one width without the
+# judge.
+define r15_width_rule
+.PHONY: equiv-r15-hold-w$(1)
+equiv-r15-hold-w$(1): $(EQUIV_R15_DIR)/held/.patched $(EQUIV_R14_SOURCE)/files
+	$$(call unit_proof,$(EQUIV_R15_DIR)/bsd_slice_w$(1),bsd_slice,$(1),$(EQUIV_R15_DIR)/held/rtl,$(EQUIV_R14_SOURCE),$(call r12_clocks,bsd_slice))
+endef
+
+$(foreach width,$(sort $(EQUIV_R15_WIDTHS) 32),$(eval $(call r15_width_rule,$(width))))
+
+# Two wrong copies. In the first the change reads the flag into EVENTS
+# bit 0 and reset_seen into bit 1, and the slice's proof against release
+# 1.4 must fail at W = 32. In the second the flag is not held, and the
+# induction must fail.
+equiv-r15-hold-fault: $(EQUIV_R14_SOURCE)/files $(EQUIV_R15_DIR)/source/.patched
+	$(MAKE) --no-print-directory equiv-r15-hold-w32 EQUIV_R15_DIR=$(EQUIV_R15_FAULT)/equiv_r15_events_swapped \
+	  EQUIV_R15_PATCH=tests/cases/faults/equiv_r15_events_swapped.patch
+	$(call CHECK,expect_miss.py) --fault equiv_r15_events_swapped --key equiv_r15_bsd_slice_w32_release_proof \
+	    --log $(EQUIV_R15_FAULT)/equiv_r15_events_swapped.log \
+	    -- $(r15_judge) $(EQUIV_R15_FAULT)/equiv_r15_events_swapped/bsd_slice_w32
+	rm -rf $(EQUIV_R15_FAULT)/equiv_r15_flag_live && mkdir -p $(EQUIV_R15_FAULT)/equiv_r15_flag_live/tests
+	cp -r $(EQUIV_R15_DIR)/source/rtl $(EQUIV_R15_FAULT)/equiv_r15_flag_live/
+	cp -r tests/equiv $(EQUIV_R15_FAULT)/equiv_r15_flag_live/tests/
+	$(call equiv_tasks,bsd_ring_node_flag_held,prove,$(EQUIV_R15_FAULT)/equiv_r15_flag_live,$(EQUIV_R15_FAULT)/equiv_r15_flag_live/out)
+	$(call CHECK,expect_miss.py) --fault equiv_r15_flag_live --key equiv_bsd_ring_node_flag_held_prove_proof \
+	    --log $(EQUIV_R15_FAULT)/equiv_r15_flag_live.log \
+	    -- python3 $(PROJECT_DIR)/scripts/check_equiv.py $(EQUIV_R15_FAULT)/equiv_r15_flag_live/out/bsd_ring_node_flag_held_prove

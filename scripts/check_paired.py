@@ -201,6 +201,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--allow", action="append", default=[], help="a let-off that a pass may name")
     parser.add_argument("--pending")
+    parser.add_argument("--name", default="equiv_r12", help="report name, the start of every item key")
     parser.add_argument("--mapped-let-offs", help="file of the let-offs that a release side with free registers may name")
     parser.add_argument("--copies", help="register whose bits are copies of --original, judged with free registers")
     parser.add_argument("--units", type=int, default=0, help="number of copies")
@@ -211,7 +212,7 @@ def main():
     if any(mapped) and not (all(mapped) and arguments.units > 0):
         raise ValueError("--mapped-let-offs, --copies, --units and --original go together")
 
-    report = Report("equiv_r12", arguments.pending)
+    report = Report(arguments.name, arguments.pending)
     for folder in arguments.folders:
         name = os.path.basename(os.path.normpath(folder))
         judge_side(report, f"{name}_tree", os.path.join(folder, "tree"), arguments.allow)
