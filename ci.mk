@@ -5,9 +5,15 @@
 CI_DIR      := $(PROJECT_DIR)/build/ci
 SIGNOFF_CFG := $(SIGNOFF_TOML)
 
-.PHONY: ci ci-function ci-benches ci-equiv ci-layout check-placed check-placed-fault
+.PHONY: ci ci-function ci-change ci-benches ci-equiv ci-layout check-placed check-placed-fault
 
-ci: ci-function ci-benches ci-equiv ci-layout
+ci: ci-function ci-change ci-benches ci-equiv ci-layout
+
+# The testbench of release 1.5's metal-only change on the patched RTL.
+# Its coverage and mutants are judged by the change's sign-off runs.
+ci-change: metal-eco-source
+	mkdir -p $(CI_DIR)
+	signoff run signoff/$(METAL_ECO_CONFIG_1g).toml --only lock,design,bench -j 4 --out $(CI_DIR)/change
 
 # The project's own benches of single units and of the ingress ready,
 # each with its planted fault.
@@ -20,15 +26,17 @@ ci-function:
 
 # The changed units against release 1.1's RTL by induction, the units
 # against release 1.2's register by register, the slice against release
-# 1.2's at W = 32 with the reset copies mapped, and the judges' faults.
-# The bounded runs from reset and the traceback's proof take over an
-# hour, and make equiv runs them.
+# 1.2's at W = 32 with the reset copies mapped, release 1.5's change
+# against release 1.4's RTL at W = 32 with its flag held, and the judges'
+# faults. The bounded runs from reset and the traceback's proof take
+# over an hour, and make equiv runs them.
 CI_EQUIV_UNITS := bsd_ingress bsd_sequencer bsd_expander bsd_merge_lane bsd_merge bsd_sorter bsd_ring_node_hold \
                   bsd_reset_copies
 
 ci-equiv:
 	$(MAKE) --no-print-directory -j 3 equiv-faults equiv-r12-faults equiv-r12 $(addprefix equiv-,$(CI_EQUIV_UNITS)) \
-	  equiv-r12-slice equiv-r12-slice-fault EQUIV_SLICE_WIDTHS=32 EQUIV_OUT=$(CI_DIR)/equiv \
+	  equiv-r12-slice equiv-r12-slice-fault equiv-r15-hold equiv-r15-hold-fault EQUIV_SLICE_WIDTHS=32 EQUIV_R15_WIDTHS=32 \
+	  EQUIV_OUT=$(CI_DIR)/equiv \
 	  EQUIV_TASKS_bsd_ingress=prove EQUIV_TASKS_bsd_sequencer=prove EQUIV_TASKS_bsd_expander=prove \
 	  EQUIV_TASKS_bsd_merge_lane=prove EQUIV_TASKS_bsd_merge=prove EQUIV_TASKS_bsd_sorter=prove8
 

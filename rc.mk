@@ -4,7 +4,9 @@
 
 RC_TABLE        ?= flow/rc/bsd_slice_rc.tcl
 RC_SUMMARY      := flow/rc/fit_summary.txt
-RC_WORK         := $(FLOW_BUILD)/rc
+RC_VARIANT      ?= base
+RC_WORK         := $(FLOW_BUILD)/rc$(if $(filter-out base,$(RC_VARIANT)),_$(RC_VARIANT))
+RC_FINAL        := $(FLOW_BUILD)/results/asap7/$(DESIGN)/$(RC_VARIANT)/6_final.odb
 RC_KIT          := $(FLOW_HOME)/platforms/asap7
 RC_LIMIT_PCT    := 5
 STAGE_MARGINS   ?= flow/stage_margins.txt
@@ -13,11 +15,11 @@ RC_PENDING      ?= --pending signoff/pending
 
 RC_CHECK = python3 $(PROJECT_DIR)/scripts/$(1)
 
-# Runs flow script $(1) under log stem $(2) with the settings $(3), and
-# keeps the log in $(RC_WORK)/$(2).log.
+# Runs flow script $(1) under log stem $(2) with the settings $(3) and
+# the flow's own variables $(4), and keeps the log in $(RC_WORK)/$(2).log.
 define rc_session
 	mkdir -p $(RC_WORK)
-	$(3) $(call FLOW_RUN,$(1),$(2)) > $(RC_WORK)/$(2).log 2>&1 || { tail -20 $(RC_WORK)/$(2).log; exit 1; }
+	$(3) $(call FLOW_RUN,$(1),$(2)) $(4) > $(RC_WORK)/$(2).log 2>&1 || { tail -20 $(RC_WORK)/$(2).log; exit 1; }
 endef
 
 .PHONY: rc-fit check-rc-correlation check-stage-margins check-rc-faults
@@ -47,15 +49,15 @@ rc-fit:
 # on global-route estimates with the table, in the same database.
 RC_PATHS := $(RC_WORK)/correlation/paths_extracted.txt
 
-$(RC_PATHS): $(RESULTS)/6_final.odb
+$(RC_PATHS): $(RC_FINAL)
 	rm -rf $(dir $@)
-	$(call rc_session,flow/rc/path_delays.tcl,rc_paths_extracted,RC_DIR=$(dir $@) RC_PARASITICS=extracted)
+	$(call rc_session,flow/rc/path_delays.tcl,rc_paths_extracted,RC_DIR=$(dir $@) RC_PARASITICS=extracted,FLOW_VARIANT=$(RC_VARIANT))
 
 # Times the paths in folder $(1) with table $(2) and compares them.
 define rc_correlation
 	mkdir -p $(1)
 	test $(1)/paths_extracted.txt -ef $(RC_PATHS) || cp $(RC_PATHS) $(1)/
-	$(call rc_session,flow/rc/path_delays.tcl,rc_paths_estimated,RC_DIR=$(1) RC_PARASITICS=estimated RC_TABLE=$(abspath $(2)))
+	$(call rc_session,flow/rc/path_delays.tcl,rc_paths_estimated,RC_DIR=$(1) RC_PARASITICS=estimated RC_TABLE=$(abspath $(2)),FLOW_VARIANT=$(RC_VARIANT))
 	$(call RC_CHECK,rc_correlation.py) --extracted $(1)/paths_extracted.txt \
 	    --estimated $(1)/paths_estimated.txt --limit $(RC_LIMIT_PCT) $(3)
 endef

@@ -1,20 +1,20 @@
 {
   "top": "bsd_slice",
   "files": [
-    "build/metal_eco/source/rtl/bsd_sync_2ff.sv",
-    "build/metal_eco/source/rtl/bsd_reset_sync.sv",
-    "build/metal_eco/source/rtl/bsd_clock_gate.sv",
-    "build/metal_eco/source/rtl/bsd_sram_sp_256x128.sv",
-    "build/metal_eco/source/rtl/bsd_sram_2p_128x64.sv",
-    "build/metal_eco/source/rtl/bsd_ingress.sv",
-    "build/metal_eco/source/rtl/bsd_sequencer.sv",
-    "build/metal_eco/source/rtl/bsd_expander.sv",
-    "build/metal_eco/source/rtl/bsd_merge_lane.sv",
-    "build/metal_eco/source/rtl/bsd_merge.sv",
-    "build/metal_eco/source/rtl/bsd_sorter.sv",
-    "build/metal_eco/source/rtl/bsd_traceback.sv",
-    "build/metal_eco/source/rtl/bsd_ring_node.sv",
-    "build/metal_eco/source/rtl/bsd_slice.sv"
+    "build/metal_eco/trial/source/rtl/bsd_sync_2ff.sv",
+    "build/metal_eco/trial/source/rtl/bsd_reset_sync.sv",
+    "build/metal_eco/trial/source/rtl/bsd_clock_gate.sv",
+    "build/metal_eco/trial/source/rtl/bsd_sram_sp_256x128.sv",
+    "build/metal_eco/trial/source/rtl/bsd_sram_2p_128x64.sv",
+    "build/metal_eco/trial/source/rtl/bsd_ingress.sv",
+    "build/metal_eco/trial/source/rtl/bsd_sequencer.sv",
+    "build/metal_eco/trial/source/rtl/bsd_expander.sv",
+    "build/metal_eco/trial/source/rtl/bsd_merge_lane.sv",
+    "build/metal_eco/trial/source/rtl/bsd_merge.sv",
+    "build/metal_eco/trial/source/rtl/bsd_sorter.sv",
+    "build/metal_eco/trial/source/rtl/bsd_traceback.sv",
+    "build/metal_eco/trial/source/rtl/bsd_ring_node.sv",
+    "build/metal_eco/trial/source/rtl/bsd_slice.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,9 +47,9 @@
       "model/fakeram_256x128.sv",
       "model/fakeregfile_128x64.sv",
       "model/bsd_model.sv",
-      "build/metal_eco/source/tb/bsd_model_check.sv",
-      "build/metal_eco/source/tb/bsd_stimulus.sv",
-      "build/metal_eco/source/tb/bsd_slice_tb.sv"
+      "build/metal_eco/trial/source/tb/bsd_model_check.sv",
+      "build/metal_eco/trial/source/tb/bsd_stimulus.sv",
+      "build/metal_eco/trial/source/tb/bsd_slice_tb.sv"
     ],
     "inc": [],
     "data": [],

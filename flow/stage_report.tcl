@@ -14,6 +14,11 @@ dict set databases cts   4_cts
 dict set databases grt   5_1_grt
 dict set databases final 6_final
 dict set databases eco   6_final
+
+# A metal-only change is the final stage of a variant of its own.
+if {![dict exists $databases $stage]} {
+    dict set databases $stage 6_final
+}
 set database [dict get $databases $stage]
 load_design $database.odb $database.sdc
 
@@ -41,7 +46,7 @@ switch $stage {
         }
         estimate_parasitics -global_routing
     }
-    final - eco {
+    default {
         # One extraction, read for each corner alone. Reading it once
         # for all corners left fast-corner hold a few ps off sign-off.
         extract_parasitics -ext_model_file $::env(RCX_RULES)

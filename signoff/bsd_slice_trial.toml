@@ -14,7 +14,7 @@ flow    = "build/flow"
 variant = "trial"
 
 [files]
-synth = "build/metal_eco/synth/bsd_slice.v"
+synth = "build/metal_eco/trial/synth/bsd_slice.v"
 def   = "$flow/results/asap7/bsd_slice/$variant/6_final.def"
 gds   = "$flow/results/asap7/bsd_slice/$variant/6_final.gds"
 
@@ -23,7 +23,7 @@ gds   = "$flow/results/asap7/bsd_slice/$variant/6_final.gds"
 # both its layers, and every pin that the change joins needs its own M1
 # to M2 via. The cells, and with them their M1, are held by base_layers.
 [frozen]
-start  = "build/metal_eco/release.def"
+start  = "build/metal_eco/trial/release.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "Pad"]
 
