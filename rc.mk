@@ -38,6 +38,7 @@ rc-fit:
 	$(call rc_session,flow/rc/extract_routed.tcl,rc_extract,RC_DIR=$(RC_WORK)/fit)
 	python3 flow/rc/fit_rc.py --def $(RC_WORK)/fit/routed.def --lef $(RC_KIT)/lef/asap7_tech_1x_201209.lef \
 	    --spef $(RC_WORK)/fit/routed.spef --steiner-spef $(RC_WORK)/fit/steiner_slow.spef \
+	    --route-spef '$(RC_WORK)/fit/route_{}_slow.spef' \
 	    --kit-table $(RC_KIT)/setRC.tcl --table $(RC_TABLE) --summary $(RC_SUMMARY) \
 	    --run "6_final.odb (sha256 $$(sha256sum < $(RESULTS)/6_final.odb | cut -c1-16))"
 

@@ -318,6 +318,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF")
     parser.add_argument("--spef", required=True, help="extraction of the routed DEF")
     parser.add_argument("--steiner-spef", required=True, help="placement estimate at one unit per um")
+    parser.add_argument("--route-spef", required=True,
+                        help="global-route estimate at one unit on one layer or via, {} standing for its name")
     parser.add_argument("--kit-table", required=True, help="kit values for the layers that carry no signal")
     parser.add_argument("--run", required=True, help="run that the data come from, for the header")
     parser.add_argument("--table", required=True)
@@ -328,6 +330,10 @@ def main():
     nets = read_def_wires(arguments.def_path, cut_layers, via_layers)
     extracted = read_spef_totals(arguments.spef)
     steiner = read_spef_totals(arguments.steiner_spef)
+    if "{}" not in arguments.route_spef:
+        raise FitError(f"--route-spef {arguments.route_spef} has no {{}} for the layer name")
+    route_layers = {layer: read_spef_totals(arguments.route_spef.format(layer)) for layer in LAYERS}
+    route_vias = {via: read_spef_totals(arguments.route_spef.format(via)) for via in VIAS[:-1]}
 
     # Sample selection
     # Clock nets run on a wider rule, so only default-rule signal nets
@@ -335,7 +341,7 @@ def main():
     # because those layers are not fitted.
     signal = []
     clock = []
-    dropped = {"no wire": 0, "no extraction": 0, "wire on M1, M8, M9": 0}
+    dropped = {"no wire": 0, "no extraction": 0, "no global route": 0, "wire on M1, M8, M9": 0}
     for name, net in nets.items():
         if net.use not in ("SIGNAL", "CLOCK"):
             continue
@@ -349,22 +355,44 @@ def main():
             clock.append(name)
         elif any(net.length.get(layer, 0) > 0.1 for layer in OTHER_LAYERS):
             dropped["wire on M1, M8, M9"] += 1
+        elif any(name not in route for route in route_layers.values()):
+            dropped["no global route"] += 1
         else:
             signal.append(name)
     if len(signal) < 1000:
         raise FitError(f"only {len(signal)} signal nets to fit")
 
-    def layer_features(net):
-        return [net.length.get(layer, 0.0) for layer in LAYERS]
+    # Features
+    # The global-route estimate prices each net by the lengths and cuts of
+    # its global route, which differ from those of the routed wire. The
+    # table is fitted to the global route, and the routed lengths serve
+    # for comparison only.
+    def route_features(name):
+        return [route_layers[layer][name][0] * FF_PER_PF for layer in LAYERS]
 
-    def via_features(net):
-        return [float(net.vias.get(via, 0)) for via in VIAS]
+    # The estimate gives the pin ends of a global route resistance but no
+    # capacitance, so the lengths that resistance is fitted to are read
+    # from the resistance of the same estimate.
+    def route_resistance_features(name):
+        return [route_layers[layer][name][1] / OHM_PER_KOHM for layer in LAYERS]
 
-    resistance_samples = [(layer_features(nets[name]) + via_features(nets[name]), extracted[name][1] / OHM_PER_KOHM)
-                          for name in signal]
-    capacitance_samples = [(layer_features(nets[name]), extracted[name][0] * FF_PER_PF) for name in signal]
+    def route_via_features(name):
+        return [route_vias[via][name][1] / OHM_PER_KOHM if via in route_vias else 0.0 for via in VIAS]
+
+    def routed_features(name):
+        return [nets[name].length.get(layer, 0.0) for layer in LAYERS]
+
+    def routed_via_features(name):
+        return [float(nets[name].vias.get(via, 0)) for via in VIAS]
+
+    resistance_samples = [(route_resistance_features(name) + route_via_features(name),
+                           extracted[name][1] / OHM_PER_KOHM) for name in signal]
+    capacitance_samples = [(route_features(name), extracted[name][0] * FF_PER_PF) for name in signal]
     resistance = fit(resistance_samples, len(LAYERS) + len(VIAS))
     capacitance = fit(capacitance_samples, len(LAYERS))
+    routed_resistance_samples = [(routed_features(name) + routed_via_features(name),
+                                  extracted[name][1] / OHM_PER_KOHM) for name in signal]
+    routed_capacitance_samples = [(routed_features(name), extracted[name][0] * FF_PER_PF) for name in signal]
 
     # Placement values
     # The placement estimate knows no layers. Its values are fitted to the
@@ -429,20 +457,27 @@ def main():
         summary.write(f"clock nets (wider rule)      {len(clock)}\n")
         for reason, count in dropped.items():
             summary.write(f"left out, {reason:<19} {count}\n")
-        summary.write("\nlayer  length_um  nets   r_kohm_per_um  c_ff_per_um\n")
+        summary.write("\nlayer  route_um  routed_um  nets   r_kohm_per_um  c_ff_per_um\n")
         for index, layer in enumerate(LAYERS):
+            route_total = sum(route_features(name)[index] for name in signal)
             total = sum(nets[name].length.get(layer, 0.0) for name in signal)
-            count = sum(1 for name in signal if nets[name].length.get(layer, 0.0) > 0)
-            summary.write(f"{layer:<6} {total:>9.0f} {count:>6}   {resistance[index]:.5e}    "
+            count = sum(1 for name in signal if route_features(name)[index] > 0)
+            summary.write(f"{layer:<6} {route_total:>8.0f} {total:>10.0f} {count:>6}   {resistance[index]:.5e}    "
                           f"{capacitance[index]:.5e}\n")
-        summary.write("\nvia    cuts    r_kohm\n")
+        summary.write("\nvia    route_cuts  routed_cuts  r_kohm\n")
         for index, via in enumerate(VIAS):
+            route_count = sum(route_via_features(name)[index] for name in signal)
             count = sum(nets[name].vias.get(via, 0) for name in signal)
             value = resistance[len(LAYERS) + index]
-            summary.write(f"{via:<6} {count:>6}  {value:.5e}\n" if count else f"{via:<6} {count:>6}  kit value\n")
-        summary.write("\nfit against extraction, per net\n")
+            summary.write(f"{via:<6} {route_count:>10.0f}  {count:>11}  {value:.5e}\n" if value
+                          else f"{via:<6} {route_count:>10.0f}  {count:>11}  kit value\n")
+        summary.write("\nfit against extraction, per net, on global-route lengths\n")
         summary.write(f"layer R      {describe(residuals(resistance_samples, resistance))}\n")
         summary.write(f"layer C      {describe(residuals(capacitance_samples, capacitance))}\n")
+        summary.write("\nthe same values on routed lengths, for comparison\n")
+        summary.write(f"layer R      {describe(residuals(routed_resistance_samples, resistance))}\n")
+        summary.write(f"layer C      {describe(residuals(routed_capacitance_samples, capacitance))}\n")
+        summary.write("\nplacement values against extraction, per net\n")
         summary.write(f"placement R  {describe(residuals(signal_samples_r, [signal_r]))}\n")
         summary.write(f"placement C  {describe(residuals(signal_samples_c, [signal_c]))}\n")
         summary.write(f"clock R      {describe(residuals(clock_samples_r, [clock_r]))}\n")

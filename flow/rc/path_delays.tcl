@@ -19,6 +19,11 @@ file mkdir $folder
 # so both sides time the same netlist and placement.
 switch $mode {
     extracted {
+        # Extraction takes the via resistance in force, which loading set
+        # from the flow's table. The kit's values, which sign-off extracts
+        # with, are set first, so that the extracted side never follows a
+        # table under test.
+        source $::env(PLATFORM_DIR)/setRC.tcl
         extract_parasitics -ext_model_file $::env(RCX_RULES)
         write_spef $folder/paths.spef
         foreach scene [sta::scenes] {
