@@ -165,7 +165,7 @@ metal-eco-scan: $(METAL_ECO_RESULTS)/6_final.gds
 # grade's period, with the parasitics of each layout's sign-off run.
 METAL_ECO_PATHS  := $(METAL_ECO_BUILD)/paths
 METAL_ECO_SPEF_base    ?= $(PROJECT_DIR)/build/signoff/bsd_slice_1g/parasitics
-METAL_ECO_SPEF_changed ?= $(PROJECT_DIR)/build/signoff/bsd_slice_1g-$(METAL_ECO_VARIANT)/parasitics
+METAL_ECO_SPEF_changed ?= $(PROJECT_DIR)/build/signoff/$(METAL_ECO_CONFIG_1g)/parasitics
 METAL_ECO_VARIANT_base    := eco
 METAL_ECO_VARIANT_changed := $(METAL_ECO_VARIANT)
 

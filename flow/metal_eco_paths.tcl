@@ -26,8 +26,9 @@ puts $report "# clk period $::env(CLK_PERIOD_PS) ps, setup at the slow corner, h
 # Pins of the change
 # =====================================================================
 
-# The list holds "endpoint NAME" and "clock NAME" lines. A data pin of a
-# flop ends its paths; any other pin is timed through.
+# The list holds "endpoint NAME" and "clock NAME" lines. An input pin of
+# a flop ends its paths; any other pin, a flop's output too, is timed
+# through.
 proc pin_of {name} {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {![llength $pin]} {
@@ -38,7 +39,8 @@ proc pin_of {name} {
 
 proc worst_slack {pin check} {
     set cell [get_cells -of_objects $pin]
-    if {[string match SDFH* [get_property [get_lib_cells -of_objects $cell] name]]} {
+    if {[get_property $pin direction] eq "input" \
+        && [string match SDFH* [get_property [get_lib_cells -of_objects $cell] name]]} {
         set paths [find_timing_paths -to $pin -path_delay $check]
     } else {
         set paths [find_timing_paths -through $pin -path_delay $check]
