@@ -351,3 +351,67 @@ merge, because every replaced entry above it is replaced by a candidate
 that also ranks above it. Each list slot therefore selects from the five
 entries at or above it and the four candidates, not from nine entries and
 four candidates.
+
+9 Review of the metal-only change
+=================================
+
+The plan of release 1.5, which adds EVENTS.queue_full_seen and STATUS bit
+6 (interface specification, sections 3.2 and 3.3) as a metal-only change
+on release 1.4's layout, was reviewed against release 1.4's layout stage,
+sign-off configurations and own checks. Its findings are given in the
+following table, each with the test or run that covers it.
+
+====== ======== ======================================== ======================================== ==============================
+Case   Severity Failing case                             Fix                                      Cover
+====== ======== ======================================== ======================================== ==============================
+DR-32  high     The plan changed the reference model,    The model stays unchanged. Only the      The lock check of CI and of
+                which is locked and has no EVENTS or     testbench learns EVENTS bit 1 and STATUS both grades' sign-off.
+                STATUS register. A changed model fails   bit 6.
+                the lock check of CI and of both                                                  RESULT-PENDING
+                grades' sign-off.
+
+DR-33  medium   The layout stage builds from ``rtl/``,   ``rtl/`` and ``tb/`` stay at release     The frozen check of both
+                so a change of the mainline RTL would    1.4. The change is a patch and a         configurations (0 cells added,
+                rebuild the base layers. Both grades'    connection list under ``eco/``, which    removed, moved or resized),
+                configurations, the scan reference and   the metal-only stage applies to a copy   the start check against
+                the spare faults would then point at a   of the mainline's release 1.4 database   release 1.4's hashes
+                layout that is neither release 1.4 nor   after holding its views to release 1.4's (``make metal-eco-base``) and
+                1.5, and the trial's patch would no      hashes. Each grade has a sign-off        ``make signoff`` from a clean
+                longer apply.                            configuration of its own for the change, checkout.
+                                                         with the locked limits, a frozen table
+                                                         and its own goals.                       RESULT-PENDING
+
+DR-34  medium   Sign-off's crossing entries and the own  The change's configurations add the      The crossings check of both
+                scan check name registers, and the new   spare instances to the synchronizer and  configurations, the own scan
+                ones keep spare names (the flag's        qualified entries. The own scan check's  check on the changed layout
+                register ``spare_g01_flop1``, the        first stages take in the new one, which  and the scan shift simulation
+                synchronizer ``spare_ring_a_flop2`` then is stitched directly ahead of its second through all eight chains.
+                ``spare_ring_a_flop3``). The paths from  stage in chain 7.
+                the flag into the new first stage, and                                            RESULT-PENDING
+                from ``transfer_data_q[1]`` and
+                ``transfer_events_q`` into the flag,
+                would have no listed scheme, and the
+                crossings check fails at both grades.
+                The own scan check's pattern of first
+                stages matches no spare.
+
+DR-35  medium   Judged on the unused spares alone, the   Count, kinds per island and reach are    The spare check on the changed
+                spare check's island rule fails by       judged over all spare cells. Ties, open  layout, with a planted fault
+                construction. Every grid island holds    outputs and exclusion from the chains    for a used spare (left out of
+                exactly one gate of each kind, so an     are checked on the unused spares only.   its chain) and one for an
+                island that gave its NAND2 or NOR2 to    A used spare must have driven inputs, an unused spare (driving a net).
+                the change fails the kinds item.         ungated leaf of its own clock and a
+                                                         chain. The check prints what each island RESULT-PENDING
+                                                         has left.
+====== ======== ======================================== ======================================== ==============================
+
+The review also worked the flag through both resets in each phase of a
+transfer, both resets together, the power-up order, ``test_mode``,
+refused and in-progress transfers and a clearing write in the cycle in
+which the queue is full, and found its priority right. The new ``clk``
+path from the ingress's full flag has wide margin at 1 GHz, and the
+ring-side path about 5 ns, like the D pin of ``read_value_q[6]`` in the
+trial change (+5,103.4 ps, run 021). The islands beside the ring node hold
+three ``ring_clk`` flops each and every grid island one ``clk`` flop, and
+the minimums of the spare cells still hold after the change. The LEF is
+written with the occupied layers bloated, so it stays the same.

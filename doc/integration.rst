@@ -50,6 +50,9 @@ View                       Content                                   Serves
                                                                      in scan shift
 ``bsd_slice.def``          routed database as DEF                    ECOs and re-extraction
 ``bsd_slice.odb``          routed database of the layout tool        ECOs in the layout tool
+``bsd_slice_scan.txt``     each chain's ports, clock, length and     chip scan chains and patterns
+                           flops in shift order, with the polarity
+                           at each element and at ``scan_out``
 ========================== ========================================= ==============================
 
 The kit has one set of extraction rules, so the three SPEF files hold the
@@ -255,6 +258,16 @@ and ``test_mode`` are 1 and the scan ports have budgets of 2 ns (interface
 specification, section 5). ``scan_en`` is timed on ``clk`` and fans out to
 every scan flop and clock gate through its own buffer tree, while
 ``test_mode`` must be static.
+
+The chains are given in ``bsd_slice_scan.txt``, written from the final
+DEF. Its first table gives each chain's ports, clock, length, count of
+inverting elements and the polarity at ``scan_out`` against ``scan_in``.
+The second gives every port, buffer, inverter and flop of each chain in
+shift order, with the polarity at its input. Every scan flop of the kit
+shifts out of QN, so a chain with an odd count of flops and inverters
+inverts, and a metal-only change that adds a flop to a chain flips its
+polarity. ``make check-views`` holds the view to the chains traced in the
+DEF of the views.
 
 11 Release 1.1
 ==============
@@ -536,3 +549,50 @@ target table. ``make views`` of release 1.4's tree on a copy of release
 1.3's layout gave release 1.3's recorded bytes in every view but the
 manifest and the new file, so only the layout changed them. That was a
 check during development, with no run record of its own.
+
+15 Release 1.5
+==============
+
+15.1 New bits
+-------------
+
+Release 1.5 adds ``queue_full_seen`` as EVENTS bit 1 and STATUS bit 6
+(interface specification, sections 3.2 and 3.3). The flag tells the
+accelerator's performance monitor that the slice has held the network
+engine off with a full posterior queue since the flag was last cleared.
+It is set in every ``clk`` cycle in which the queue is full and cleared
+by writing 0x0002 to EVENTS. A write in a cycle in which the queue is
+full leaves it set, so firmware that clears it and reads it back 1 has
+met a full queue again. A write of 0x0001 clears ``reset_seen`` alone, as
+in release 1.4. STATUS bit 6 answers within one ring frame without a
+core transfer and lags EVENTS bit 1 by two ``ring_clk`` cycles, so a
+STATUS read can show bit 4 (the level) and bit 6 apart. A core reset
+clears the flag and a ring reset clears STATUS bit 6 alone.
+
+Release 1.4 reads both bits as 0 and ignores a write of bit 1, and IDENT
+is the same in both releases, so firmware written for release 1.4 runs
+unchanged on release 1.5.
+
+15.2 Scan chains
+----------------
+
+The flag's register and its synchronizer are spare flops joined to two
+chains in metal, and they keep their spare instance names
+(``spare_g01_flop1`` for EVENTS bit 1, ``spare_ring_a_flop2`` and
+``spare_ring_a_flop3`` for the synchronizer). The chains that changed
+are given in the following table. The other six chains keep their
+flops, order and polarity.
+
+===== ========= ============ ============ ========================================
+Chain Clock     Length       scan_out     Inserted
+===== ========= ============ ============ ========================================
+0     clk       1162 to 1163 now inverted ``spare_g01_flop1`` after
+                                          ``u_ring_node.acknowledge_q``
+7     ring_clk  89 to 91     unchanged    ``spare_ring_a_flop2`` and ``_flop3``
+                                          after ``u_ring_node.start_pending_q``
+===== ========= ============ ============ ========================================
+
+The chip's scan patterns for chains 0 and 7 must be written again from
+the scan view ``bsd_slice_scan.txt``, which gives every chain's flops in
+shift order with the polarity at each. The view is new in release 1.5
+and is written for release 1.4's layout too.

@@ -155,14 +155,20 @@ Reg   Name      Domain Reset   Content
 0x10  DEPTH     core   D_MAX   [6:0] traceback depth D; the 16-bit written
                                value is clamped to 1 to D_MAX; read
                                returns the value held
-0x11  EVENTS    core   1       [0] reset_seen, set by every core reset,
-                               cleared by writing 1
+0x11  EVENTS    core   0x0001  [0] reset_seen, set by every core reset.
+                               [1] queue_full_seen, set in every cycle in
+                               which the posterior queue is full (new in
+                               release 1.5). Each bit is cleared by writing
+                               1 to it
 0x12  TIMESTEPS core   0       [15:0] count of finished timesteps, cleared
                                by writing any value (new in release 1.1)
 ===== ========= ====== ======= ===============================================
 
 Other addresses are errors. Unused bits read 0. Release 1.0 has no
-TIMESTEPS and answers a write or read of 0x12 with response 10.
+TIMESTEPS and answers a write or read of 0x12 with response 10. Releases
+1.0 to 1.4 have no queue_full_seen. They read EVENTS bit 1 and STATUS bit
+6 as 0 and ignore a write of EVENTS bit 1, so software written for
+release 1.4 runs unchanged on release 1.5.
 
 A timestep is finished in the cycle of its handover, in which the
 traceback writes the timestep's row (``row_write``). TIMESTEPS counts the
@@ -173,10 +179,22 @@ holds 0 after that write. A read returns the count held in the cycle in
 which the core performs the access. Timesteps still in the posterior
 queue or in progress are not yet counted.
 
+EVENTS.queue_full_seen records that the posterior queue has been full.
+The queue counts as full in a cycle in which the ingress's full flag, the
+source of STATUS.queue_full, is 1. The flag is set at the end of every
+such cycle, so it reads 1 from one ``clk`` cycle after the full flag
+rises. A write with data bit 1 set clears it at the end of the cycle in
+which the core performs the write. If the queue is full in that cycle,
+the set wins and the flag is 1 after the write, so that no event is lost.
+Each bit of EVENTS is cleared only by a 1 in its own place. A write of
+0x0001 clears reset_seen alone, 0x0002 clears queue_full_seen alone and
+0x0003 clears both. A read returns both bits as held in the cycle in
+which the core performs the access.
+
 3.3 STATUS
 ----------
 
-STATUS bits are given in the following table. Bits 2 to 5 come from the
+STATUS bits are given in the following table. Bits 2 to 6 come from the
 core domain as levels through two-flop synchronizers.
 
 ===== =============== =========================================================
@@ -190,7 +208,14 @@ Bit   Name            Meaning
                       waiting
 4     queue_full      posterior queue full
 5     reset_seen      copy of EVENTS[0]
+6     queue_full_seen copy of EVENTS[1] (new in release 1.5)
 ===== =============== =========================================================
+
+Bits 4 and 6 pass through separate synchronizers, and EVENTS[1] is set one
+``clk`` cycle after the full flag rises. One STATUS read can therefore show
+bit 4 set and bit 6 clear while the queue fills. Once the queue drains, bit
+4 follows the level and falls, while bit 6 stays set until a clearing
+write, so a read then shows bit 6 set and bit 4 clear.
 
 3.4 Core transfer
 -----------------
@@ -243,19 +268,24 @@ resets directly.
 
 A core reset alone empties the posterior queue, the timestep in flight,
 the traceback history, the reversal buffer and the output buffer, returns
-DEPTH to D_MAX, sets EVENTS.reset_seen and clears TIMESTEPS. Beats in the
-queue and bases not yet sent are lost. After release the start-up sweep
-runs for 128 cycles. ``s_axis_tready`` may rise before the sweep ends.
+DEPTH to D_MAX, sets EVENTS.reset_seen, and clears EVENTS.queue_full_seen
+and TIMESTEPS. Beats in the queue and bases not yet sent are lost. After
+release the start-up sweep runs for 128 cycles. ``s_axis_tready`` may rise
+before the sweep ends.
 
 A ring reset alone clears the frame logic, READBACK, STATUS.readback_valid
 and the request. The core keeps decoding and keeps its registers, and
-TIMESTEPS goes on counting.
+TIMESTEPS goes on counting. The ring reset also clears the status
+synchronizers, and with them STATUS bit 6, but EVENTS.queue_full_seen
+keeps its value. Bit 6 shows the flag again two ``ring_clk`` cycles after
+the ring reset ends, when the synchronizer has copied it.
 
 4.2 Requests that meet a reset
 ------------------------------
 
 The outcome of a core transfer that meets a reset in each phase is given
-in the following table.
+in the following table. A clearing write is a write of EVENTS with data
+bit 1 set, and the flag is EVENTS.queue_full_seen.
 
 ======================= ====================================================
 Phase                   Outcome
@@ -284,16 +314,39 @@ both resets             the ring node acts on ring frames for up to three
                         A write taken in that window can therefore reach
                         the core after its reset and be performed.
                         Otherwise every register takes its reset value.
-ring reset, TIMESTEPS   the count is unchanged, because a read has no
-read in any phase       effect in the core. The result is lost: READBACK
-                        is 0 and STATUS.readback_valid is 0 until a later
+ring reset, TIMESTEPS   the register is unchanged, because a read has no
+or EVENTS read in any   effect in the core. The result is lost: READBACK
+phase                   is 0 and STATUS.readback_valid is 0 until a later
                         read completes.
-core reset, TIMESTEPS   the count returns to 0. If the ring saw the
-read                    acknowledge before the reset, READBACK holds the
-                        count of the cycle in which the core performed the
-                        read. Otherwise the request is acknowledged after
+core reset, TIMESTEPS   the register returns to its reset value (TIMESTEPS
+or EVENTS read          0, EVENTS 0x0001). If the ring saw the acknowledge
+                        before the reset, READBACK holds the value of the
+                        cycle in which the core performed the read.
+                        Otherwise the request is acknowledged after
                         release without being performed, and READBACK
                         is 0.
+clearing write, queue   the flag is 1 after the write, because a full
+full in the cycle in    queue sets it in the same cycle and the set wins.
+which it is performed   A ring reset in any phase does not change this.
+ring reset, clearing    the core may or may not have seen the request, so
+write, request high,    the write may or may not be performed. The flag is
+no acknowledge          cleared or keeps its value, never another. If the
+                        write is performed in a cycle in which the queue
+                        is full, the flag is 1 after it.
+ring reset, clearing    the write has been performed, and the flag was
+write, acknowledge high cleared unless the queue was full in its cycle.
+                        The ring reset does not change the flag.
+core reset, clearing    the flag is 0 after the reset. A clearing write
+write in any phase      that is pending at the release is acknowledged
+                        without being performed. One raised within the
+                        synchronizer delay of the release may instead be
+                        performed, and then acts as any other clearing
+                        write.
+both resets, clearing   the flag is 0 after the core reset. A clearing
+write in any phase      write taken by the ring node after ``ring_rst_n``
+                        falls can reach the core after its reset and be
+                        performed, as in the row on both resets, and then
+                        acts as any other clearing write.
 ======================= ====================================================
 
 4.3 Ports in reset

@@ -300,8 +300,9 @@ bsd_sorter          presort of four updates, one-cycle merge into the list
 bsd_traceback       row write, walk, reversal buffer, packer, two-entry
                     output buffer
 bsd_ring_node       ring frames, ring registers, four-phase transfer to the
-                    core registers DEPTH and EVENTS, and from release 1.1
-                    the timestep counter TIMESTEPS
+                    core registers DEPTH and EVENTS, from release 1.1
+                    the timestep counter TIMESTEPS, and from release 1.5
+                    EVENTS.queue_full_seen in spare cells (10.8)
 bsd_sram_sp_256x128 wrapper of fakeram_256x128
 bsd_sram_2p_128x64  wrapper of fakeregfile_128x64
 bsd_clock_gate      wrapper of the kit's integrated clock gate
@@ -549,7 +550,7 @@ transfer acknowledge                     to ring    ``bsd_sync_2ff``, four-phase
 transfer register select, write data,    to clk     held from the request until the
 direction                                           acknowledge is seen
 core read data                           to ring    held while the acknowledge is high
-STATUS bits 2 to 5                       to ring    levels through ``bsd_sync_2ff``
+STATUS bits 2 to 6                       to ring    levels through ``bsd_sync_2ff``
 ``rst_n``, ``ring_rst_n``                inward     ``bsd_reset_sync`` of the receiving domain
 ======================================== ========== ==========================================
 
@@ -643,8 +644,10 @@ between clocks. The chains are stitched by location after the first global
 placement, and the flops of one clock gate follow each other in their
 chain, so that a shift path leaves a gated branch about once per gate
 and few shift paths need hold repair between branches. The first stage
-of a synchronizer never ends a chain, because a metastable value there would reach ``scan_out`` with no further stage to
-settle it. Idle spare flops (10.7) are in no chain.
+of a synchronizer never ends a chain, because a metastable value there
+would reach ``scan_out`` with no further stage to settle it, and it
+shifts into its own second stage and no other flop. Idle spare flops
+(10.7) are in no chain.
 
 8.6 Speed grades
 ----------------
@@ -924,9 +927,74 @@ order and the outline. A spare flop that becomes a register uses a leaf
 of its register's own clock. Where the register is gated in the RTL, its
 enable is built as a hold multiplexer from spare gates, because the spare
 flop stays on its ungated leaf. The change also moves the flop into the
-nearest chain of its clock, in metal, and the scan shift simulation is
-run again. The spares add no function, and their leakage and clock pins
+nearest chain of its clock, in metal, with its SE on the ``scan_en`` tree,
+and the scan shift simulation is run again. A spare in use is one that
+the change's connection list names. Every input of it is driven, and an
+input that the list leaves out stays on its island's tie, as the B input
+of an AOI21 used as a NAND2 does. Every other spare keeps the rules
+above. The spares add no function, and their leakage and clock pins
 count in the cell power of both grades.
+
+10.8 Metal-only change of release 1.5
+-------------------------------------
+
+Release 1.5 adds EVENTS.queue_full_seen and STATUS bit 6 (interface
+specification, sections 3.2 and 3.3) to release 1.4's layout in M2 to M7
+and their vias alone. A metal-only release keeps the base layers, which
+hold every cell with its master, place, orientation and threshold, the
+fill and M1, and it keeps M8, M9, the pins, their order and the outline.
+The LEF, which is written with the occupied layers bloated, stays byte
+for byte the same. The release may change the wires and vias of M2 to
+M7, the nets of spare pins, and the net of an input that the change
+takes over from its old driver, which then stays in place with its
+output open. The RTL, testbench and layout scripts stay those of
+release 1.4, and the change is a patch of the RTL and testbench with a
+list of spare-pin connections, laid by the metal-only stage on a copy of
+release 1.4's final database whose views equal release 1.4's record.
+
+The change uses the 16 spares of the following table, from the three
+islands within 10 um of the ring node's core registers and ring-side
+frame registers. Island g01 is the only grid island there, and its flop
+shares the ungated ``clk`` leaf of ``acknowledge_q``. Island ring_a
+stands beside ``read_value_q`` and the frame registers of chain 7, and
+island ring_b beside the core side's transfer decode. The longest new
+net is the flag's inverted output, 10.7 um by half-perimeter, to its
+inverter, the read data NOR2, the synchronizer and chain 0. Every new
+path has over 690 ps of setup slack at 1 GHz (run 022).
+
+=================== ====== ====== =============================================
+Instance            Cell   Island Function
+=================== ====== ====== =============================================
+spare_g01_flop1     SDFHx1 g01    EVENTS.queue_full_seen, on ``clk``
+spare_g01_inv1      INVx3  g01    the flag, true
+spare_g01_oai211    OAI21  g01    the flag held unless cleared, inverted
+spare_g01_aoi211    AOI21  g01    next state from the full queue, the held
+                                  flag and the core reset
+spare_ring_b_nand21 NAND2  ring_b performed write of EVENTS, inverted
+spare_g01_nor21     NOR2   g01    the flag where EVENTS is held
+spare_ring_b_nor21  NOR2   ring_b neither stale nor TIMESTEPS
+spare_ring_b_aoi211 AOI21  ring_b core read data bit 1, inverted
+spare_ring_b_inv1   INVx1  ring_b core read data bit 1
+spare_ring_a_flop2  SDFHx1 ring_a synchronizer first stage, on ``ring_clk``
+spare_ring_a_flop3  SDFHx1 ring_a synchronizer second stage
+spare_ring_a_nor21  NOR2   ring_a first stage's input with the ring reset
+spare_ring_a_oai211 OAI21  ring_a second stage's input with the ring reset,
+                                  as a NOR2 with B on the island's one tie
+spare_ring_a_aoi211 AOI21  ring_a bit 6 where STATUS is selected, as a NOR2
+                                  with both A inputs joined
+spare_ring_a_nand21 NAND2  ring_a the same at byte 1, inverted
+spare_g01_nand21    NAND2  g01    next value of ``read_value_q[6]``
+=================== ====== ====== =============================================
+
+The flag's flop joins chain 0 between ``acknowledge_q`` and the request
+synchronizer, and the synchronizer joins chain 7 between
+``start_pending_q`` and ``send_data_q``, its first stage directly ahead
+of its second (8.5). The new registers keep their spare names, so the
+crossing entries of both grades' sign-off configurations and the first
+stages of the own scan check name them. In the crossing table of 8.2,
+``spare_g01_flop1`` is a STATUS source through ``spare_ring_a_flop2``
+and ``_flop3``, and the held transfer registers qualify the clearing
+write into it.
 
 11 Sizes and margins
 ====================
