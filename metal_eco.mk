@@ -196,3 +196,19 @@ $(METAL_ECO_BUILD)/nets.txt: $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO_CONNEC
 	python3 scripts/net_lengths.py --connections $(METAL_ECO_CONNECTIONS) --before $(METAL_ECO_BUILD)/release.def \
 	  --after $(METAL_ECO_DEF) --lef $(CHECK_LEFS) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
+
+# =====================================================================
+# Picture of the changed corner
+# =====================================================================
+
+# The ring node's corner of the changed layout: used spares red, idle
+# ones blue, the change's nets yellow, other wires left out.
+METAL_ECO_AREA ?= 0 36 26 56
+
+.PHONY: metal-eco-picture
+metal-eco-picture: $(METAL_ECO_BUILD)/change.png
+
+$(METAL_ECO_BUILD)/change.png: $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO_CONNECTIONS) flow/change_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(METAL_ECO_DEF) LAYOUT_PNG=$@ PICTURE_WIDTH=700 PICTURE_AREA="$(METAL_ECO_AREA)" \
+	  CHANGE_CONNECTIONS=$(PROJECT_DIR)/$(METAL_ECO_CONNECTIONS) \
+	  openroad -gui -no_splash -exit flow/change_picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }

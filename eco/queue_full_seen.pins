@@ -14,6 +14,10 @@ endpoint u_ring_node.read_value_q[6]$_DFFE_PP_/D
 endpoint u_ring_node.u_request_sync.sync_first_q$_DFF_P_/SI
 endpoint u_ring_node.send_data_q$_DFFE_PP_/SI
 
+# First stages of the existing STATUS synchronizers, for the crossing
+endpoint u_ring_node.u_queue_full_sync.sync_first_q$_DFF_P_/D
+endpoint u_ring_node.u_reset_seen_sync.sync_first_q$_DFF_P_/D
+
 # Drivers of the nets that the change lengthened, timed through
 endpoint _049213_/Y
 endpoint _049172_/Y
