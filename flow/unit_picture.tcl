@@ -2,15 +2,7 @@
 # unit_picture.tcl : layout picture with cells coloured by unit
 # =====================================================================
 
-set kit $::env(FLOW_HOME)/platforms/asap7/lef
-
-read_lef $kit/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
-    read_lef $kit/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $kit/fakeram_256x128.lef
-read_lef $kit/fakeregfile_128x64.lef
-read_def $::env(LAYOUT_DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # Highlights are drawn only by the GUI, which runs offscreen here.
 if {![gui::enabled]} {
