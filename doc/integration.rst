@@ -596,3 +596,59 @@ The chip's scan patterns for chains 0 and 7 must be written again from
 the scan view ``bsd_slice_scan.txt``, which gives every chain's flops in
 shift order with the polarity at each. The view is new in release 1.5
 and is written for release 1.4's layout too.
+
+15.3 Room for a later change
+----------------------------
+
+Release 1.5 leaves 444 spare cells, given by island in the log of the
+spare check (``make metal-eco-checks``). Every grid island but g01 keeps
+its full set of one flop and one gate of each kind. The three islands
+beside the ring node keep what the following table gives, so a later
+change of the ring node's logic must take its gates from islands g02,
+g06 or g00, 26 to 35 um away, or from the delay, buffer and XOR cells
+left here.
+
+========= =================================================================
+Island    Left after release 1.5
+========= =================================================================
+g01       XOR2, BUFx4f, HB1, ties (no flop, NAND2, NOR2, AOI21, OAI21 or
+          inverter)
+ring_a    1 flop on ``ring_clk``, XOR2, INVx1, INVx3, BUFx2, BUFx6f, HB1
+ring_b    3 flops on ``ring_clk``, OAI21, XOR2, INVx3, BUFx2, BUFx6f, HB1
+========= =================================================================
+
+The global route of release 1.4's layout, which release 1.5 keeps, has
+its tightest area at the south-east corner of the upper traceback row,
+at 100% of what detailed routing can fill. A later metal-only change
+that needs new wires through that corner has no routing room there and
+should be routed around it. The ring node's corner, where release 1.5
+added its wires, routed without a violation.
+
+15.4 Views
+----------
+
+The LEF of release 1.5 is release 1.4's byte for byte, and the scan view
+``bsd_slice_scan.txt`` is new in both releases. The differences between
+the view sets of releases 1.4 and 1.5 are given in the following table.
+
+========================== =================================================
+View                       Release 1.5 against release 1.4
+========================== =================================================
+``bsd_slice.lef``          the same bytes
+``bsd_slice.v``,           16 spare cells joined to 40 nets, 16 of them
+``bsd_slice.def``,         new, and the wires of those nets; no cell added,
+``bsd_slice.odb``,         removed, moved or resized
+``bsd_slice.gds``
+``bsd_slice_scan.txt``     chain 0 of 1,163 flops with ``scan_out``
+                           inverted, chain 7 of 91 flops
+Liberty views              the changed layout's timing. The pins and arcs
+                           are the same. The fast view's table values move
+                           by 0.26 ps at most, and the slow view gained one
+                           table template
+constraints views          the same periods and budgets. The reference
+                           register of the port budgets, which sits at the
+                           mean clock arrival, is another register of equal
+                           arrival
+SPEF                       the changed layout's parasitics
+``bsd_slice.manifest``     the hashes of the new files
+========================== =================================================
