@@ -68,6 +68,8 @@ Run   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2) Ins
 020D  reports      +32.0 E   0         +10.3 E   0          0     n/a        not counted 7c07bc2
 020   sign-off     +76.6     0         +9.8      0          0     7,875      56,079      982665d
 021   metal ECO    +76.6     0         +9.8      0          0     7,875      56,079      b401c1a
+022   metal ECO    +76.6     0         +9.8      0          0     7,875      56,079      4aad802
+023   RC check     n/a       n/a       n/a       n/a        n/a   n/a        not counted dba0a1e
 ===== ============ ========= ========= ========= ========== ===== ========== =========== =======
 
 Runs 001 to 010 were built from the work tree that the commit named then
@@ -138,3 +140,14 @@ Run 021 is a trial metal-only change on a copy of run 020's layout,
 signed off at both grades under its own configurations and not
 released. ``signoff.csv`` holds its figures under ``bsd_slice_1g-trial``
 and ``bsd_slice-trial``.
+
+Run 022 is release 1.5, the metal-only change of EVENTS.queue_full_seen
+on a copy of run 020's layout, signed off at both grades under
+``signoff/bsd_slice_1g_r15.toml`` and ``signoff/bsd_slice_r15.toml``.
+``signoff.csv`` holds its figures under ``bsd_slice_1g_r15`` and
+``bsd_slice_r15``. Its area and instances are run 020's, since the
+change adds no cell.
+
+Run 023 times release 1.4's 1,000 worst setup paths on extraction and on
+the global-route estimate and builds one trial layout to the final stage
+with a refitted table, which is not released and has no sign-off figures.
