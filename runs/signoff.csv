@@ -106,3 +106,20 @@ bsd_slice_1g_r15,setup_slack_ns,0.076599
 bsd_slice_1g_r15,synth_cells,44262
 bsd_slice_1g_r15,timed_endpoints,35835
 bsd_slice_1g_r15,wire_length_um,420916
+bsd_slice_r15,bench_beam_width,32
+bsd_slice_r15,bench_cycles_per_timestep,51.88
+bsd_slice_r15,bench_forced_cycles_per_timestep,65.96
+bsd_slice_r15,cell_area_um2,7875.07
+bsd_slice_r15,core_area_um2,29360.5
+bsd_slice_r15,cycles_per_beam,1.62125
+bsd_slice_r15,die_area_um2,30814.9
+bsd_slice_r15,excepted_endpoints,16014
+bsd_slice_r15,exceptions,10
+bsd_slice_r15,hold_slack_ns,0.009848
+bsd_slice_r15,max_delays_ns,11.25
+bsd_slice_r15,period_ns,1.25
+bsd_slice_r15,power_mw,91.2857
+bsd_slice_r15,setup_slack_ns,0.326599
+bsd_slice_r15,synth_cells,44262
+bsd_slice_r15,timed_endpoints,35835
+bsd_slice_r15,wire_length_um,420916
