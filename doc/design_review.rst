@@ -367,8 +367,10 @@ Case   Severity Failing case                             Fix                    
 DR-32  high     The plan changed the reference model,    The model stays unchanged. Only the      The lock check of CI and of
                 which is locked and has no EVENTS or     testbench learns EVENTS bit 1 and STATUS both grades' sign-off.
                 STATUS register. A changed model fails   bit 6.
-                the lock check of CI and of both                                                  RESULT-PENDING
-                grades' sign-off.
+                the lock check of CI and of both                                                  Passed: lock 2 of 2 in CI on a
+                grades' sign-off.                                                                 clean clone of 34a2f33, and 1
+                                                                                                  of 1 in every sign-off run of
+                                                                                                  release 1.5 (run 022).
 
 DR-33  medium   The layout stage builds from ``rtl/``,   ``rtl/`` and ``tb/`` stay at release     The frozen check of both
                 so a change of the mainline RTL would    1.4. The change is a patch and a         configurations (0 cells added,
@@ -387,13 +389,13 @@ DR-34  medium   Sign-off's crossing entries and the own  The change's configurat
                 register ``spare_g01_flop1``, the        first stages take in the new one, which  and the scan shift simulation
                 synchronizer ``spare_ring_a_flop2`` then is stitched directly ahead of its second through all eight chains.
                 ``spare_ring_a_flop3``). The paths from  stage in chain 7.
-                the flag into the new first stage, and                                            RESULT-PENDING
-                from ``transfer_data_q[1]`` and
-                ``transfer_events_q`` into the flag,
-                would have no listed scheme, and the
-                crossings check fails at both grades.
-                The own scan check's pattern of first
-                stages matches no spare.
+                the flag into the new first stage, and                                            Passed: crossings 9 of 9 at
+                from ``transfer_data_q[1]`` and                                                   both grades with 219
+                ``transfer_events_q`` into the flag,                                              crossings, floorplan 33 items
+                would have no listed scheme, and the                                              with the new first stage, scan
+                crossings check fails at both grades.                                             10 items with SCAN RESULT PASS
+                The own scan check's pattern of first                                             through all eight chains (run
+                stages matches no spare.                                                          022).
 
 DR-35  medium   Judged on the unused spares alone, the   Count, kinds per island and reach are    The spare check on the changed
                 spare check's island rule fails by       judged over all spare cells. Ties, open  layout, with a planted fault
@@ -401,8 +403,12 @@ DR-35  medium   Judged on the unused spares alone, the   Count, kinds per island
                 exactly one gate of each kind, so an     are checked on the unused spares only.   its chain) and one for an
                 island that gave its NAND2 or NOR2 to    A used spare must have driven inputs, an unused spare (driving a net).
                 the change fails the kinds item.         ungated leaf of its own clock and a
-                                                         chain. The check prints what each island RESULT-PENDING
-                                                         has left.
+                                                         chain. The check prints what each island Passed: spares 14 items on the
+                                                         has left.                                changed layout, the used spare
+                                                                                                  left out of its chain caught
+                                                                                                  by spares_used_chains and the
+                                                                                                  idle spare driving a net by
+                                                                                                  spares_outputs_open (run 022).
 ====== ======== ======================================== ======================================== ==============================
 
 The review also worked the flag through both resets in each phase of a
