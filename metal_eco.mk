@@ -162,9 +162,10 @@ metal-eco-scan: $(METAL_ECO_RESULTS)/6_final.gds
 # =====================================================================
 
 # The change's pins timed on the base and the changed layout, at each
-# grade's period, with the parasitics of each layout's sign-off run.
+# grade's period, with sign-off's parasitics of each layout: the base
+# layout's from its views, the changed layout's from its 1 GHz run.
 METAL_ECO_PATHS  := $(METAL_ECO_BUILD)/paths
-METAL_ECO_SPEF_base    ?= $(PROJECT_DIR)/build/signoff/bsd_slice_1g/parasitics
+METAL_ECO_SPEF_base    ?= $(VIEWS_SIGNOFF)/parasitics
 METAL_ECO_SPEF_changed ?= $(PROJECT_DIR)/build/signoff/$(METAL_ECO_CONFIG_1g)/parasitics
 METAL_ECO_VARIANT_base    := eco
 METAL_ECO_VARIANT_changed := $(METAL_ECO_VARIANT)
