@@ -381,7 +381,13 @@ DR-33  medium   The layout stage builds from ``rtl/``,   ``rtl/`` and ``tb/`` st
                 1.5, and the trial's patch would no      hashes. Each grade has a sign-off        ``make signoff`` from a clean
                 longer apply.                            configuration of its own for the change, checkout.
                                                          with the locked limits, a frozen table
-                                                         and its own goals.                       RESULT-PENDING
+                                                         and its own goals.                       Passed: frozen 7 of 7 with 0
+                                                                                                  cells added, removed, moved or
+                                                                                                  resized at both grades, the
+                                                                                                  start check 16 of 16, and make
+                                                                                                  signoff in a clean clone at
+                                                                                                  a67f12a, both grades SIGNOFF
+                                                                                                  PASS with --release (run 022).
 
 DR-34  medium   Sign-off's crossing entries and the own  The change's configurations add the      The crossings check of both
                 scan check name registers, and the new   spare instances to the synchronizer and  configurations, the own scan

@@ -174,8 +174,8 @@ faults
                                   goals 8 of 8
 1 GHz, ``--release``, clean clone ``SIGNOFF PASS``, 31 checks, faults 23 of 23,
 by ``make signoff``               record 20 of 20, goals 9 of 9
-800 MHz, ``--release``, clean     RUN800
-clone by ``make signoff``
+800 MHz, ``--release``, clean     ``SIGNOFF PASS``, 31 checks, faults 23 of 23,
+clone by ``make signoff``         record 19 of 19, goals 8 of 8
 ================================= ==============================================
 
 In every run frozen passed 7 of 7 with 40 nets rerouted and no cell

@@ -18,7 +18,13 @@ which built release 1.4's layout from synthesis on, held its views to
 signed it off at both grades with ``--release``. The layout and views
 were built in that clone at commit dbde3b8, and the clone was then
 brought to a67f12a, which changed ``runs/signoff.csv`` alone, so that
-make rebuilt nothing before the sign-off runs. The figures of both
+make rebuilt nothing before the sign-off runs. Both runs and the own
+checks passed, but the last step of that ``make signoff``, the change's
+pins timed on the base layout, stopped because it read release 1.4's
+own sign-off parasitics, which ``make signoff`` no longer makes. Commit
+344f10c takes them from release 1.4's views, and ``make metal-eco-paths
+metal-eco-scan metal-eco-nets`` then passed in the same clone, with the
+same figures as in this tree. The figures of both
 grades were recorded (``--record``) by earlier runs on the same layout
 in this tree, the 1 GHz grade's without the design-rule deck and the
 faults.
@@ -36,8 +42,10 @@ grade (``--release``)           levels and rebuilt not applicable, frozen 7 of 7
                                 faults 23 of 23, record 20 of 20, goals 9 of 9
                                 with the cell power 16.649 mW of 17.69 and no cell
                                 added, removed, moved or resized
-release run of the 800 MHz      RUN800
-grade (``--release``)
+release run of the 800 MHz      ``SIGNOFF PASS``, 31 checks passed, antenna,
+grade (``--release``)           levels and rebuilt not applicable, frozen 7 of 7,
+                                faults 23 of 23, record 19 of 19, goals 8 of 8
+                                with the cell power 13.37 mW of 14.156
 run of the 800 MHz grade        ``SIGNOFF PASS``, 30 checks passed, antenna,
 (``--record``)                  levels, rebuilt and record not applicable, faults
                                 23 of 23, goals 8 of 8 with the cell power 13.37
@@ -53,8 +61,9 @@ layout                          2, four-state 6 x 8 on the patched RTL and its
 own checks at 800 MHz           targets 14, views 46: ``CHECK PASS``
 ``make equiv-r15-hold``         ``CHECK PASS``, 6 items at W = 32 and the
                                 induction 3 of 3; both planted faults caught
-``.ci/run``                     passed in a clean clone of 34a2f33 in 32.4
-                                minutes, beside a whole sign-off run
+``.ci/run``                     passed in clean clones of 34a2f33 in 32.4
+                                minutes, beside a whole sign-off run, and of
+                                4d7a484 in 27.3 minutes, beside another
 views over three builds         every view but the manifest the same in this
                                 tree, in a second build folder and in the clean
                                 clone
