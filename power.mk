@@ -32,7 +32,7 @@ POWER_RTL_FILES   := $(addprefix $(POWER_RTL_DIR)/,$(POWER_RTL))
 # The sign-off run to read, and the final layout it judged.
 POWER_DIR    ?= build/signoff/bsd_slice/power
 POWER_DEF    ?= build/flow/results/asap7/bsd_slice/eco/6_final.def
-POWER_GOALS  ?= signoff/bsd_slice.toml
+POWER_GOALS  ?= signoff/bsd_slice.limits.toml
 POWER_OUTPUT ?= $(POWER_BUILD)/analysis
 
 LOAD_RATE_DIR    := $(POWER_BUILD)/load_rates
@@ -137,7 +137,7 @@ SPEED_FAULTS    := $(SPEED_BUILD)/faults
 SPEED_THREADS   ?= 3
 
 speed_tables = python3 $(PROJECT_DIR)/scripts/speed_analysis.py --run $(1) --reference $(SPEED_REFERENCE) \
-    --goals signoff/bsd_slice_1g.limits.toml --reference-goals signoff/bsd_slice.toml \
+    --goals signoff/bsd_slice_1g.limits.toml --reference-goals signoff/bsd_slice.limits.toml \
     --def $(SPEED_DEF) --sdc $(PROJECT_DIR)/constraints/bsd_slice_func.sdc \
     --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --flow-home $(FLOW_HOME) --threads $(SPEED_THREADS) \
     --timer $(SPEED_BUILD)/timer --reuse --output $(2)

@@ -1136,7 +1136,7 @@ def parse_arguments():
     parser.add_argument("--run", required=True, help="sign-off run of the 1 GHz configuration")
     parser.add_argument("--reference", required=True, help="sign-off release run at 800 MHz")
     parser.add_argument("--goals", required=True, help="limits with the 1 GHz cell power goal")
-    parser.add_argument("--reference-goals", required=True, help="configuration with the 800 MHz cell power goal")
+    parser.add_argument("--reference-goals", required=True, help="limits with the 800 MHz cell power goal")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--period", default="1000", help="clk period in ps")

@@ -69,6 +69,15 @@ figure = "bench_beam_width"
 min    = 24
 max    = 40
 
+# ---------------------------------------------------------------- power
+
+# Cell power at the workload, TT, at 800 MHz (specification 8.6). The
+# 1 GHz part's bound of 17.69 mW is the same energy a cycle.
+[[goal]]
+figure = "cell_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 14.156
+
 # ---------------------------------------------------------------- outline
 
 # 52% utilization of the netlist frozen at RTL freeze (5,834 um2 of cells

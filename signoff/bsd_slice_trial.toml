@@ -37,11 +37,3 @@ vars = { CLK_PERIOD_PS = "1250" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/bsd_slice_shift.sdc"]
-
-# ---------------------------------------------------------------- power
-
-# The release configuration's bound on cell power, kept for the trial.
-[[goal]]
-figure = "cell_power_mw"
-value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max    = 14.156
