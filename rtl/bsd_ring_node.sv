@@ -59,6 +59,7 @@ module bsd_ring_node #(
   logic [15:0] transfer_data_q;
   logic [15:0] core_read_data_q;
   logic        reset_seen_q;
+  logic        queue_full_seen_q;
 
   // =====================================================================
   // Ring domain: status synchronizers
@@ -68,12 +69,14 @@ module bsd_ring_node #(
   logic core_idle_sync;
   logic queue_full_sync;
   logic reset_seen_sync;
+  logic queue_full_seen_sync;
 
   bsd_sync_2ff u_acknowledge_sync (.clk(ring_clk), .reset(ring_reset), .d(acknowledge_q), .q(acknowledge_seen));
   bsd_sync_2ff u_core_ready_sync  (.clk(ring_clk), .reset(ring_reset), .d(core_ready),    .q(core_ready_sync));
   bsd_sync_2ff u_core_idle_sync   (.clk(ring_clk), .reset(ring_reset), .d(core_idle),     .q(core_idle_sync));
   bsd_sync_2ff u_queue_full_sync  (.clk(ring_clk), .reset(ring_reset), .d(queue_full),    .q(queue_full_sync));
   bsd_sync_2ff u_reset_seen_sync  (.clk(ring_clk), .reset(ring_reset), .d(reset_seen_q),  .q(reset_seen_sync));
+  bsd_sync_2ff u_queue_full_seen_sync (.clk(ring_clk), .reset(ring_reset), .d(queue_full_seen_q), .q(queue_full_seen_sync));
 
   // =====================================================================
   // Ring domain: frame position
@@ -144,7 +147,7 @@ module bsd_ring_node #(
     endcase
   end
 
-  assign status_value = {10'd0, reset_seen_sync, queue_full_sync, core_idle_sync, core_ready_sync, readback_valid_q, busy};
+  assign status_value = {9'd0, queue_full_seen_sync, reset_seen_sync, queue_full_sync, core_idle_sync, core_ready_sync, readback_valid_q, busy};
 
   // Ring register read
   always_comb begin
@@ -310,7 +313,7 @@ module bsd_ring_node #(
                                                                      transfer_data_q[6:0];
 
   assign core_register_value = transfer_timesteps_q ? timesteps_q :
-                               transfer_events_q    ? {15'd0, reset_seen_q} :
+                               transfer_events_q    ? {14'd0, queue_full_seen_q, reset_seen_q} :
                                                       {9'd0, depth_q};
 
   always_ff @(posedge clk) begin
@@ -326,6 +329,18 @@ module bsd_ring_node #(
       reset_seen_q <= 1'b1;
     end else if (perform & transfer_write_q & transfer_events_q & transfer_data_q[0]) begin
       reset_seen_q <= 1'b0;
+    end
+  end
+
+  // A full queue in the cycle of a clearing write sets the flag, so that
+  // no event is lost.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      queue_full_seen_q <= 1'b0;
+    end else if (queue_full) begin
+      queue_full_seen_q <= 1'b1;
+    end else if (perform & transfer_write_q & transfer_events_q & transfer_data_q[1]) begin
+      queue_full_seen_q <= 1'b0;
     end
   end
 
