@@ -58,6 +58,7 @@ module bsd_ring_node #(
   logic        transfer_timesteps_q;
   logic [15:0] transfer_data_q;
   logic [15:0] core_read_data_q;
+  logic        core_read_done_q;
   logic        reset_seen_q;
   logic        queue_full_seen_q;
 
@@ -127,6 +128,7 @@ module bsd_ring_node #(
   logic [5:0]  register_address;
   logic        core_register;
   logic        ring_register;
+  logic        core_refused;
   logic [1:0]  response;
   logic [15:0] status_value;
   logic [15:0] ring_register_value;
@@ -137,12 +139,16 @@ module bsd_ring_node #(
   assign core_register    = (register_address == REG_DEPTH) | (register_address == REG_EVENTS) | (register_address == REG_TIMESTEPS);
   assign ring_register    = (register_address == REG_STATUS) | (register_address == REG_READBACK) | (register_address == REG_IDENT);
 
-  // Response
+  // Response. A core access is refused while a transfer is in flight,
+  // and while the core is in reset or its start-up sweep runs, as
+  // STATUS.core_ready shows it.
+  assign core_refused = busy | ~core_ready_sync;
+
   always_comb begin
     case (operation)
       OP_STATUS: response = RESPONSE_DATA;
-      OP_WRITE:  response = core_register ? (busy ? RESPONSE_REFUSED : RESPONSE_ACCEPTED) : RESPONSE_ERROR;
-      OP_READ:   response = ring_register ? RESPONSE_DATA : (core_register ? (busy ? RESPONSE_REFUSED : RESPONSE_ACCEPTED) : RESPONSE_ERROR);
+      OP_WRITE:  response = core_register ? (core_refused ? RESPONSE_REFUSED : RESPONSE_ACCEPTED) : RESPONSE_ERROR;
+      OP_READ:   response = ring_register ? RESPONSE_DATA : (core_register ? (core_refused ? RESPONSE_REFUSED : RESPONSE_ACCEPTED) : RESPONSE_ERROR);
       default:   response = RESPONSE_ERROR;
     endcase
   end
@@ -239,7 +245,9 @@ module bsd_ring_node #(
     end
   end
 
-  // Request and READBACK
+  // Request and READBACK. A read completes only if the core performed
+  // it; one that a core reset cancelled leaves READBACK as it was and
+  // STATUS.readback_valid at 0.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       request_q        <= 1'b0;
@@ -250,7 +258,7 @@ module bsd_ring_node #(
       readback_valid_q <= 1'b0;
     end else if (request_q & acknowledge_seen) begin
       request_q <= 1'b0;
-      if (~transfer_write_q) begin
+      if (~transfer_write_q & core_read_done_q) begin
         readback_q       <= core_read_data_q;
         readback_valid_q <= 1'b1;
       end
@@ -267,12 +275,18 @@ module bsd_ring_node #(
   // access that the reset cancelled. It is acknowledged without effect.
   // The synchronizer restarts from zero, so its output is trusted only
   // from the third cycle after the release.
+  //
+  // No request is acknowledged before core_ready, that is, before the
+  // start-up sweep after a core reset has finished. An acknowledge that
+  // the ring caught before the reset is captured, and its request
+  // dropped, within three ring cycles, so the read data register, which
+  // loads only on an acknowledge, holds still until then.
   logic [1:0] settle_q;
   logic       stale_q;
   logic       access;
   logic       perform;
 
-  assign access  = request_seen & ~acknowledge_q;
+  assign access  = request_seen & ~acknowledge_q & core_ready;
   assign perform = access & ~stale_q;
 
   always_ff @(posedge clk) begin
@@ -367,10 +381,11 @@ module bsd_ring_node #(
     end
   end
 
-  // Read data for READBACK
-  // No reset: the ring samples this register once it sees the acknowledge,
-  // and a core reset at that moment must not change it under the sampling.
-  // For the same reason core_reset stays out of its gate enable.
+  // Read data for READBACK, and whether the core performed the access
+  // No reset: the ring samples these registers once it sees the
+  // acknowledge, and a core reset at that moment must not change them
+  // under the sampling. For the same reason core_reset stays out of
+  // their gate enable.
   logic read_data_clock;
 
   bsd_clock_gate u_read_data_gate (
@@ -382,6 +397,7 @@ module bsd_ring_node #(
 
   always_ff @(posedge read_data_clock) begin
     core_read_data_q <= stale_q ? 16'd0 : core_register_value;
+    core_read_done_q <= ~stale_q;
   end
 
   assign depth = depth_q;
