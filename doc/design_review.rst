@@ -145,11 +145,17 @@ document or unit that it names.
 ====== ======== ======================================== ======================================== ==============================
 Case   Severity Failing case                             Fix                                      Cover
 ====== ======== ======================================== ======================================== ==============================
-DR-14  medium   A core reset while the acknowledge of a  The core's read-data register is loaded  Crossing check of sign-off
-                core read is high cleared the core       when the acknowledge rises and is never  (passes). Simulation cannot
-                read-data register while the ring may be cleared by reset (interface              show a mixed value.
-                capturing it, so READBACK could take a   specification, section 3.4).
-                mix of the read value and zero.
+DR-14  medium   A core reset while the acknowledge of a  The core's read-data register loads only The timed bench of the ring
+                core read is high cleared the core       when the core takes a request and is     node (``make ring-capture``)
+                read-data register while the ring may be never cleared by reset. The core takes   and the testbench's
+                capturing it, so READBACK could take a   no request before ``core_ready``, at     reconfiguration runs
+                mix of the read value and zero.          least 128 cycles after the release, so   (``test=reconfigure``).
+                                                         the register holds still until the ring
+                                                         has captured an acknowledge caught       See run 024.
+                                                         before the reset, within three ring
+                                                         cycles (interface specification,
+                                                         section 3.4, and specification, section
+                                                         8.2).
 
 DR-15  low      The interface did not say whether the    The whole 16-bit written value is        ``test=ring`` writes 0x0080,
                 DEPTH clamp acts on the 16-bit write     clamped (interface specification,        0x0100, 0x8000 and 0xFFFF
@@ -427,3 +433,35 @@ trial change (+5,103.4 ps, run 021). The islands beside the ring node hold
 three ``ring_clk`` flops each and every grid island one ``clk`` flop, and
 the minimums of the spare cells still hold after the change. The LEF is
 written with the occupied layers bloated, so it stays the same.
+
+10 Ring node across a core reset
+================================
+
+The cases in the following table concern the ring node of release 1.5
+where a core reset meets a core transfer. Each is fixed in the ring node
+and in the documents that it cites, and each is given with the tests that
+cover it.
+
+====== ======== ======================================== ======================================== ==============================
+Case   Severity Failing case                             Fix                                      Cover
+====== ======== ======================================== ======================================== ==============================
+DR-36  medium   A core read that a core reset cancelled  The core's read data carries a flag that The testbench's
+                was acknowledged after the release with  tells whether the core performed the     reconfiguration runs
+                read data 0 and completed as a valid     access. A read that it did not perform   (``test=reconfigure``) at both
+                read of 0. A reset that fell while the   leaves READBACK unchanged and            grades, and the crossing entry
+                check's read of EVENTS was pending then  STATUS.readback_valid at 0, and          of sign-off for the flag.
+                read back reset_seen = 0, so the         software repeats the check's read until
+                reconfiguration check missed the reset   it completes (interface specification,   See run 024.
+                and DEPTH was left at D_MAX.             sections 3.3, 3.4 and 4.2, and
+                                                         integration notes, section 8).
+
+DR-37  medium   After a short core reset the core        The core takes no request before         The timed bench of the ring
+                acknowledged the pending request about   ``core_ready``, at least 128 cycles      node (``make ring-capture``),
+                three cycles after the release and       after the release, while the ring        the testbench's
+                reloaded its read-data register, while   captures an acknowledge caught before    reconfiguration runs at both
+                the ring could still be capturing the    the reset within three ring cycles. The  grades and the crossing entry
+                data of an acknowledge that it caught    ring node refuses core accesses while    of sign-off for the read data.
+                before the reset, so READBACK could take STATUS.core_ready is 0 (interface
+                a mix of the two values.                 specification, section 3.4, and          See run 024.
+                                                         specification, section 8.2).
+====== ======== ======================================== ======================================== ==============================

@@ -226,10 +226,16 @@ full turn of N nodes, byte 0 returns to the ring master as H - N modulo
 (0x10) sets the traceback depth.
 
 A core register access is refused with response 00 while another is in
-progress, and must be repeated once STATUS.busy reads 0. To reconfigure
-after a core reset, software should clear EVENTS.reset_seen first, then
-write DEPTH, and then read EVENTS again. A reset that falls between the
-clear and the check then shows as reset_seen = 1 rather than being lost.
+progress or while STATUS.core_ready is 0, and must be repeated once
+STATUS.busy reads 0 and STATUS.core_ready reads 1. To reconfigure after a
+core reset, software should clear EVENTS.reset_seen first, then write
+DEPTH, and then read EVENTS again as a check. If the check's read is
+refused, or completes with STATUS.readback_valid at 0 because a core
+reset cancelled it, software repeats the read until it completes with
+readback_valid at 1. A completed check shows reset_seen = 1 if any core
+reset fell between the clear and the cycle in which the core performed
+the check's read, and software then starts the sequence again (interface
+specification, section 4.2).
 
 9 Throughput by beam width
 ==========================
@@ -247,6 +253,11 @@ W     D_MAX   Workload (cycles)  Forced at D_MAX (cycles) Budget
 36    41      68.95              83.80                    90
 40    46      77.95              91.47                    100
 ===== ======= ================== ======================== ==========
+
+The forced figures come from the testbench's forced run (``test=forced``),
+in which not every timestep forces a row, so they are not the worst
+case. A stretch that forces a row in every timestep at ``D_MAX`` takes up
+to 2.5 W cycles a timestep (specification, section 9.3).
 
 10 Scan
 =======

@@ -69,7 +69,7 @@ s_axis_tlast           the beat is the chunk's last timestep
 
 ``s_axis_tready`` is low while the posterior queue is full, in each cycle
 in which the queue's macros are read, and while ``core_reset`` or the port
-reset is asserted.
+reset is asserted, and high in every other cycle.
 
 2.2 Base-call stream
 --------------------
@@ -90,7 +90,8 @@ Every chunk gives at least one beat. A beat is not presented until its
 ``tlast`` is known, and its contents never change while it waits. While
 ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tuser`` and
 ``m_axis_tlast`` carry no beat. From release 1.2 they keep the last beat
-sent, where release 1.1 showed the base packer's partial beat.
+sent, where release 1.1 showed the base packer's partial beat. A core
+reset sets them to 0 until the next beat.
 
 3 Register ring
 ===============
@@ -128,16 +129,17 @@ op   Name      Effect at the addressed node
 ==== ========= ===============================================================
 00   status    response 11, bytes 2 and 3 carry STATUS
 01   write     core register: a transfer starts (response 01) or, while one
-               is in progress, nothing happens (response 00); other
-               registers: response 10
+               is in progress or STATUS.core_ready is 0, nothing happens
+               (response 00); other registers: response 10
 10   read      ring register: response 11, bytes 2 and 3 carry it; core
                register: a transfer starts (01) or is refused (00), and its
                result is later found in READBACK
 11   (none)    response 10
 ==== ========= ===============================================================
 
-The responses are 00 refused (busy), 01 accepted, 10 error (no such
-register or operation) and 11 data.
+The responses are 00 refused (a transfer in progress, or the core not
+ready), 01 accepted, 10 error (no such register or operation) and 11
+data.
 
 3.2 Registers
 -------------
@@ -150,7 +152,8 @@ reached by a four-phase transfer.
 Reg   Name      Domain Reset   Content
 ===== ========= ====== ======= ===============================================
 0x00  STATUS    ring   see 3.3 read only
-0x01  READBACK  ring   0       data of the last completed core read
+0x01  READBACK  ring   0       data of the last core read that the core
+                               performed
 0x02  IDENT     ring   const   [15:8] BEAM_WIDTH, [7:0] D_MAX
 0x10  DEPTH     core   D_MAX   [6:0] traceback depth D; the 16-bit written
                                value is clamped to 1 to D_MAX; read
@@ -202,7 +205,8 @@ Bit   Name            Meaning
 ===== =============== =========================================================
 0     busy            a core transfer is in progress (request or acknowledge
                       still high)
-1     readback_valid  a core read has completed since the last transfer began
+1     readback_valid  a core read that the core performed has completed
+                      since the last transfer began
 2     core_ready      core out of reset and its start-up sweep finished
 3     core_idle       no timestep in flight, posterior queue empty, no base
                       waiting
@@ -223,12 +227,30 @@ write, so a read then shows bit 6 set and bit 4 clear.
 The ring node holds the register address, the write data and the
 direction, raises a request, and keeps all of them until the acknowledge
 is seen. The core performs the access when it sees the request, holds the
-read data and raises the acknowledge. The ring captures the read data into
-READBACK, drops the request, and the core drops the acknowledge. Request
-and acknowledge each cross through ``bsd_sync_2ff``. The core loads its read
-data register in the cycle in which it raises the acknowledge and never
-clears it on reset, so the ring never samples it while it changes. A transfer takes
-about 3 ring cycles and 3 core cycles.
+read data and raises the acknowledge. For a read, the ring captures the
+read data into READBACK. A write leaves READBACK unchanged. The ring then
+drops the request, and the core drops the acknowledge. Request and
+acknowledge each cross through ``bsd_sync_2ff``. A transfer takes about 3
+ring cycles and 3 core cycles.
+
+The ring node refuses a core register access (response 00) while a
+transfer is in progress (STATUS.busy) and while STATUS.core_ready is 0.
+The core takes no request until ``core_ready`` rises at the end of the
+start-up sweep that follows a core reset (4.1). A request that is
+pending when the core leaves reset belongs to an access that the reset
+cancelled. It is acknowledged after the sweep without being performed,
+and for a read the ring then leaves READBACK unchanged and
+STATUS.readback_valid at 0.
+
+The core loads its read data register, and a flag that tells whether it
+performed the access, only in a cycle in which it takes a request, and
+never clears them on reset, so the ring never samples them while they
+change. Without a reset the core takes no further request until the ring
+has captured the data and dropped the request. A core reset clears the
+acknowledge, and an acknowledge that the ring caught before the reset is
+captured, and its request dropped, within three ring cycles, while the
+core takes no request for at least the 128 cycles of the sweep
+(specification, section 8.2).
 
 4 Resets
 ========
@@ -269,9 +291,11 @@ resets directly.
 A core reset alone empties the posterior queue, the timestep in flight,
 the traceback history, the reversal buffer and the output buffer, returns
 DEPTH to D_MAX, sets EVENTS.reset_seen, and clears EVENTS.queue_full_seen
-and TIMESTEPS. Beats in the queue and bases not yet sent are lost. After
-release the start-up sweep runs for 128 cycles. ``s_axis_tready`` may rise
-before the sweep ends.
+and TIMESTEPS. Beats in the queue and bases not yet sent are lost. The
+next beat accepted starts a new chunk. After release the start-up sweep
+runs for 128 cycles. ``s_axis_tready`` may rise before the sweep ends.
+The ring node refuses core register accesses until STATUS.core_ready
+reads 1, and a transfer that the reset met ends as given in 4.2.
 
 A ring reset alone clears the frame logic, READBACK, STATUS.readback_valid
 and the request. The core keeps decoding and keeps its registers, and
@@ -298,33 +322,58 @@ high, no acknowledge    it saw it, the access completes with the held
 ring reset, acknowledge the access has happened. The core sees the request
 high                    fall and drops the acknowledge. STATUS.busy stays
                         1 until it has.
-core reset, before the  the register returns to its reset value. After
-core saw the request    release, a request that is already high is
-                        acknowledged without being performed (read data 0),
-                        so EVENTS.reset_seen stays 1. A request raised within
-                        the synchronizer delay of the release can be taken
-                        either way: performed, or acknowledged without
-                        being performed.
-core reset, after the   the same: the access is lost with the reset, and
-access                  the pending request is acknowledged without being
-                        performed.
+core reset, before the  the register returns to its reset value. A
+core saw the request    request that is already high at the release is
+                        acknowledged after the start-up sweep without being
+                        performed, so EVENTS.reset_seen stays 1, and a read
+                        leaves READBACK unchanged and STATUS.readback_valid
+                        at 0. The ring node refuses new core accesses while
+                        STATUS.core_ready is 0, which follows the core
+                        with a delay of up to two ring cycles. A frame
+                        taken in that delay raises its request two ring
+                        cycles after its byte 1. If the request rises
+                        before the release, it is treated as above. After
+                        a short reset it can rise later. Within the
+                        synchronizer delay of the release it can then be
+                        taken either way, performed or acknowledged without
+                        being performed. After that delay it is performed
+                        once the sweep has finished, on the register as it
+                        stands after the reset.
+core reset, after the   the register returns to its reset value. If the
+access                  ring caught the acknowledge before the reset
+                        cleared it, the transfer completes as it would
+                        without the reset. Otherwise the request is still
+                        pending at the release and is acknowledged after
+                        the sweep without being performed, as in the row
+                        above.
 both resets             the ring node acts on ring frames for up to three
-                        ring cycles after ``ring_rst_n`` falls, while a
-                        core reset of minimum length can already be over.
-                        A write taken in that window can therefore reach
-                        the core after its reset and be performed.
-                        Otherwise every register takes its reset value.
+                        ring cycles after ``ring_rst_n`` falls, and the
+                        ring reset then withdraws any request that it
+                        took. The core takes no request between its reset
+                        and the end of its sweep, so a write taken in that
+                        window is performed after the core reset only
+                        where the sweep had ended before the ring node
+                        took it, and then as in the row on a ring reset
+                        with the request high. Otherwise every register
+                        takes its reset value.
 ring reset, TIMESTEPS   the register is unchanged, because a read has no
 or EVENTS read in any   effect in the core. The result is lost: READBACK
 phase                   is 0 and STATUS.readback_valid is 0 until a later
                         read completes.
 core reset, TIMESTEPS   the register returns to its reset value (TIMESTEPS
-or EVENTS read          0, EVENTS 0x0001). If the ring saw the acknowledge
-                        before the reset, READBACK holds the value of the
-                        cycle in which the core performed the read.
-                        Otherwise the request is acknowledged after
-                        release without being performed, and READBACK
-                        is 0.
+or EVENTS read          0, EVENTS 0x0001). If the ring caught the
+                        acknowledge before the reset cleared it, READBACK
+                        holds the value of the cycle in which the core
+                        performed the read and STATUS.readback_valid is 1.
+                        Otherwise the request is acknowledged after the
+                        sweep without being performed, READBACK keeps its
+                        earlier value and readback_valid stays 0. A read
+                        sent while STATUS.core_ready is 0 is refused. One
+                        that the ring node took in the delay of
+                        STATUS.core_ready is cancelled or performed as in
+                        the row on a core reset before the core saw the
+                        request, and if performed returns the register's
+                        value after the reset.
 clearing write, queue   the flag is 1 after the write, because a full
 full in the cycle in    queue sets it in the same cycle and the set wins.
 which it is performed   A ring reset in any phase does not change this.
@@ -338,14 +387,18 @@ write, acknowledge high cleared unless the queue was full in its cycle.
                         The ring reset does not change the flag.
 core reset, clearing    the flag is 0 after the reset. A clearing write
 write in any phase      that is pending at the release is acknowledged
-                        without being performed. One raised within the
-                        synchronizer delay of the release may instead be
-                        performed, and then acts as any other clearing
-                        write.
+                        after the sweep without being performed. One that
+                        the ring node took in the delay of
+                        STATUS.core_ready and whose request rises after
+                        the release may instead be performed after the
+                        sweep, as in the row on a core reset before the
+                        core saw the request, and then acts as any other
+                        clearing write.
 both resets, clearing   the flag is 0 after the core reset. A clearing
 write in any phase      write taken by the ring node after ``ring_rst_n``
-                        falls can reach the core after its reset and be
-                        performed, as in the row on both resets, and then
+                        falls is performed after the core reset only where
+                        the core's sweep had ended before the ring node
+                        took it, as in the row on both resets, and then
                         acts as any other clearing write.
 ======================= ====================================================
 

@@ -236,8 +236,11 @@ A move code ``4 + c`` emits base ``c`` and a stay emits nothing.
 ---------
 
 ``D`` is the register DEPTH, sampled at each chunk's first timestep and
-held until the chunk ends, so ``U <= D`` holds throughout a chunk. A
-write of DEPTH is clamped to 1 to ``D_MAX``, where
+held until the chunk ends, so ``U <= D`` holds throughout a chunk. D is
+the value that DEPTH holds in the cycle in which the chunk's first
+timestep starts. A write performed before that cycle applies to the
+chunk, and one performed in that cycle or later applies to later chunks.
+A write of DEPTH is clamped to 1 to ``D_MAX``, where
 
 ``D_MAX = floor((5 W / 2 - 8) / R)``, with ``R = 1`` row read a row for
 ``W <= 32`` and ``R = 2`` above.
@@ -549,7 +552,8 @@ transfer request                         to clk     ``bsd_sync_2ff``, four-phase
 transfer acknowledge                     to ring    ``bsd_sync_2ff``, four-phase
 transfer register select, write data,    to clk     held from the request until the
 direction                                           acknowledge is seen
-core read data                           to ring    held while the acknowledge is high
+core read data, performed flag           to ring    loaded only when the core takes a
+                                                    request, held until the ring's capture
 STATUS bits 2 to 6                       to ring    levels through ``bsd_sync_2ff``
 ``rst_n``, ``ring_rst_n``                inward     ``bsd_reset_sync`` of the receiving domain
 ======================================== ========== ==========================================
@@ -564,8 +568,20 @@ data.
 No crossing is timed as a synchronous path. The delay of every crossing
 path is bounded to one ``clk`` period in both directions and has no hold
 check. Held data therefore settles well before the synchronized control
-that qualifies it. A core reset can change the core read data while the
-acknowledge is high, which is an open case (design review, case DR-14).
+that qualifies it.
+
+The core read data, and the flag that tells whether the core performed
+the access, load only in a cycle in which the core takes a request, and
+no reset clears them. A core reset clears the acknowledge, and the core
+then takes no request until ``core_ready`` rises at the end of its
+start-up sweep, at least 128 ``clk`` cycles after the release. An
+acknowledge that the ring caught before the reset is captured, and its
+request dropped, within three ring cycles. The read data therefore holds
+still from the acknowledge to the ring's capture at every legal reset
+length. At the rated clocks the sweep lasts at least 128 ns (``clk`` at
+1.0 or 1.25 ns), against at most about 30 ns for the ring's synchronizer
+and capture at a ``ring_clk`` period of 10 ns (design review, case
+DR-14).
 
 8.3 Clock structure
 -------------------
@@ -739,8 +755,8 @@ the next handover waits for it to finish (6.3). It reads at most D rows at
 R reads a row (4.3). With the row write, the read latency and the handover
 it takes at most ``R D + 8`` cycles, which equals 2.5 W at ``D = D_MAX``
 (11.4). The walk therefore never pushes a timestep past the budget. In a
-stretch without convergence at ``D = D_MAX`` it uses the whole budget, and
-the slice then runs at exactly 2.5 W cycles per timestep.
+stretch without convergence at ``D = D_MAX`` the slice takes at most
+2.5 W cycles per timestep.
 
 10 Floorplan
 ============
@@ -1075,8 +1091,7 @@ W    Budget       Rate at 800 MHz  Rate at 1 GHz  R    D_MAX                  Wa
 40   100 cycles   8.0 M/s          10.0 M/s       2    (100 - 8) / 2 = 46     92 + 8 = 100
 ==== ============ ================ ============== ==== ====================== ================
 
-At each of these widths the walk at ``D_MAX`` fills the budget exactly
-(9.3).
+At each of these widths the walk at ``D_MAX`` fits the budget (9.3).
 
 11.5 Placed instances
 ---------------------
