@@ -69,7 +69,7 @@ ORFS = CLK_PERIOD_PS=$(FLOW_PERIOD_PS) $(MAKE) --no-print-directory -f $(FLOW_HO
 FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: all platform synth floorplan place spares cts grt route final reports eco views \
-        picture pictures equivalence signoff signoff-base own-checks own-checks-by-grade clean FORCE
+        picture pictures equivalence signoff own-checks own-checks-by-grade clean FORCE
 all: place
 
 # =====================================================================
@@ -215,8 +215,8 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 # =====================================================================
 
 # Setup at the slow corner and hold at the fast corner, in func, with the
-# 1,000 worst endpoints of each in a table per stage. The ECO stage and
-# a metal-only change are each the final stage of their own flow variant.
+# 1,000 worst endpoints of each in a table per stage. The ECO stage is
+# the final stage of its own flow variant.
 STAGES := place cts grt final eco
 
 reports: $(foreach stage,$(STAGES),$(REPORTS)/$(stage).rpt)
@@ -230,7 +230,7 @@ $(REPORTS)/eco.rpt:   $(ECO_RESULTS)/6_final.gds
 $(REPORTS)/%.rpt: flow/stage_report.tcl
 	mkdir -p $(REPORTS)
 	REPORT_STAGE=$* REPORT_DIR=$(REPORTS) $(call FLOW_RUN,flow/stage_report.tcl,report_$*) \
-	  $(if $(filter eco $(METAL_ECO_VARIANT),$*),FLOW_VARIANT=$*) > $(REPORTS)/$*.log 2>&1 || { tail -20 $(REPORTS)/$*.log; exit 1; }
+	  $(if $(filter eco,$*),FLOW_VARIANT=$*) > $(REPORTS)/$*.log 2>&1 || { tail -20 $(REPORTS)/$*.log; exit 1; }
 	@head -5 $@
 
 # Clock arrival at the sorter's group slots and list blocks, at the slow
@@ -342,7 +342,6 @@ include rc.mk
 include views.mk
 include releases.mk
 include power.mk
-include metal_eco.mk
 include hold.mk
 
 # The placed layout's chains are the scan check's reference. A run that
@@ -355,23 +354,9 @@ SIGNOFF_ARGS ?=
 # timing of the same layout.
 OWN_CHECKS_BY_GRADE := check-targets-final check-views
 
-# Release 1.5 is release 1.4's layout with a metal-only change. The base
-# layout is built, its views are held to release 1.4's record, and the
-# change is laid on a copy of it and signed off at both grades, with the
-# own checks on the changed layout.
-signoff: eco views reports pictures unit-picture unit-picture-final $(PLACED_DEF) metal-eco-base
-	$(MAKE) --no-print-directory metal-eco
-	$(MAKE) --no-print-directory metal-eco-views
-	signoff run signoff/$(METAL_ECO_CONFIG_1g).toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory metal-eco-checks GRADE=1g
-	signoff run signoff/$(METAL_ECO_CONFIG_800).toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory metal-eco-checks GRADE=800
-	$(MAKE) --no-print-directory $(METAL_ECO_OVERRIDES) layout-paths
-	$(MAKE) --no-print-directory metal-eco-paths metal-eco-scan metal-eco-nets
-
-# Release 1.4's own layout, signed off again at both grades. Its views
-# are held to their record by make signoff, which this does not need.
-signoff-base: eco views reports pictures unit-picture unit-picture-final $(PLACED_DEF)
+# The layout is signed off at both grades, each run followed by the own
+# checks that read its period or report.
+signoff: eco views reports pictures unit-picture unit-picture-final $(PLACED_DEF)
 	signoff run signoff/$(GRADE_CONFIG_1g).toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks GRADE=1g
 	signoff run signoff/$(GRADE_CONFIG_800).toml $(SIGNOFF_ARGS)

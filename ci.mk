@@ -5,15 +5,9 @@
 CI_DIR      := $(PROJECT_DIR)/build/ci
 SIGNOFF_CFG := $(SIGNOFF_TOML)
 
-.PHONY: ci ci-function ci-change ci-benches ci-equiv ci-layout check-placed check-placed-fault
+.PHONY: ci ci-function ci-benches ci-equiv ci-layout check-placed check-placed-fault
 
-ci: ci-function ci-change ci-benches ci-equiv ci-layout
-
-# The testbench of release 1.5's metal-only change on the patched RTL.
-# Its coverage and mutants are judged by the change's sign-off runs.
-ci-change: metal-eco-source
-	mkdir -p $(CI_DIR)
-	signoff run signoff/$(METAL_ECO_CONFIG_1g).toml --only lock,design,bench -j 4 --out $(CI_DIR)/change
+ci: ci-function ci-benches ci-equiv ci-layout
 
 # The project's own benches of single units and of the ingress ready,
 # each with its planted fault.

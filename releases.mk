@@ -1,5 +1,5 @@
 # =====================================================================
-# releases.mk : rebuild of releases 1.0 to 1.4
+# releases.mk : rebuild of releases 1.0 to 1.5
 # =====================================================================
 
 # Releases 1.0 and 1.1 are built from the last commit that holds release
@@ -18,7 +18,8 @@ RELEASE_VIEWS  := $(call CHECK,release_views.py)
 RELEASE_FAULTS := $(RELEASE_BUILD)/faults
 
 .PHONY: releases release-tree release-1.0 release-1.1 release-views release-views-faults \
-        release-tree-1.2 release-1.2 release-tree-1.3 release-1.3 release-tree-1.4 release-1.4
+        release-tree-1.2 release-1.2 release-tree-1.3 release-1.3 release-tree-1.4 release-1.4 \
+        release-tree-1.5 release-1.5
 
 # Under -j the releases' layouts are built side by side, each at its own
 # commit's thread counts. Their sign-off runs wait on one lock, so that
@@ -30,7 +31,7 @@ RELEASE_SCOPE ?= signoff
 release_goal   = $(if $(filter views,$(RELEASE_SCOPE)),$(2),$(RELEASE_LOCK) $(1))
 release_outcome = $(if $(filter views,$(RELEASE_SCOPE)),tail -3 $(1),grep -h "^SIGNOFF \|^CHECK " $(1))
 
-releases: release-1.1 release-1.2 release-1.3 release-1.4
+releases: release-1.1 release-1.2 release-1.3 release-1.4 release-1.5
 	$(MAKE) --no-print-directory release-views-faults release-views
 
 # The tree is a clone, because the views' manifest names its commit and
@@ -57,18 +58,25 @@ release-1.1: release-1.0
 	$(call release_goal,$(RELEASE_SERIAL) signoff-1.1,$(RELEASE_SERIAL) eco-views) > $(RELEASE_BUILD)/release_1.1.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.1.log; exit 1; }
 	$(call release_outcome,$(RELEASE_BUILD)/release_1.1.log)
 
+# make release-tree-V lays release V's commit in a tree of its own, with
+# its build folder beside it, and lays it anew only when the commit
+# changes.
+define release_tree_rule
+release-tree-$(1):
+	if [ "$$$$(git -C $$(RELEASE_$(subst .,_,$(1))_TREE) rev-parse HEAD 2>/dev/null)" != "$$(RELEASE_$(subst .,_,$(1))_COMMIT)" ]; then \
+	  rm -rf $$(RELEASE_$(subst .,_,$(1))_TREE) && mkdir -p $$(RELEASE_BUILD)/build_$(1) && \
+	  git clone -q --no-checkout $$(PROJECT_DIR) $$(RELEASE_$(subst .,_,$(1))_TREE) && \
+	  git -C $$(RELEASE_$(subst .,_,$(1))_TREE) checkout -q --detach $$(RELEASE_$(subst .,_,$(1))_COMMIT) && \
+	  ln -s ../build_$(1) $$(RELEASE_$(subst .,_,$(1))_TREE)/build; fi
+endef
+
 # Release 1.2 is built by make signoff at the last commit before the
 # speed grade, in a tree and build folder of its own.
 RELEASE_1_2_COMMIT := 05c35be7e100c4875715b54d1eb5871cac483455
 RELEASE_1_2_TREE   := $(RELEASE_BUILD)/src_1.2
 RELEASE_1_2_MAKE   := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE)
 
-release-tree-1.2:
-	if [ "$$(git -C $(RELEASE_1_2_TREE) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_2_COMMIT)" ]; then \
-	  rm -rf $(RELEASE_1_2_TREE) && mkdir -p $(RELEASE_BUILD)/build_1.2 && \
-	  git clone -q --no-checkout $(PROJECT_DIR) $(RELEASE_1_2_TREE) && \
-	  git -C $(RELEASE_1_2_TREE) checkout -q --detach $(RELEASE_1_2_COMMIT) && \
-	  ln -s ../build_1.2 $(RELEASE_1_2_TREE)/build; fi
+$(eval $(call release_tree_rule,1.2))
 
 # The layout's stages run one at a time, and sign-off after them.
 release-1.2: release-tree-1.2
@@ -83,12 +91,7 @@ RELEASE_1_3_COMMIT := 117db446f50d4bf93d38b18427cf0f9e7d78fe5e
 RELEASE_1_3_TREE   := $(RELEASE_BUILD)/src_1.3
 RELEASE_1_3_MAKE   := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_3_TREE)
 
-release-tree-1.3:
-	if [ "$$(git -C $(RELEASE_1_3_TREE) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_3_COMMIT)" ]; then \
-	  rm -rf $(RELEASE_1_3_TREE) && mkdir -p $(RELEASE_BUILD)/build_1.3 && \
-	  git clone -q --no-checkout $(PROJECT_DIR) $(RELEASE_1_3_TREE) && \
-	  git -C $(RELEASE_1_3_TREE) checkout -q --detach $(RELEASE_1_3_COMMIT) && \
-	  ln -s ../build_1.3 $(RELEASE_1_3_TREE)/build; fi
+$(eval $(call release_tree_rule,1.3))
 
 release-1.3: release-tree-1.3
 	$(RELEASE_1_3_MAKE) eco > $(RELEASE_BUILD)/release_1.3_layout.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.3_layout.log; exit 1; }
@@ -101,17 +104,29 @@ RELEASE_1_4_COMMIT := 8d7ee67bff72dd1ba71a23bd146243fe52a9b664
 RELEASE_1_4_TREE   := $(RELEASE_BUILD)/src_1.4
 RELEASE_1_4_MAKE   := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_4_TREE)
 
-release-tree-1.4:
-	if [ "$$(git -C $(RELEASE_1_4_TREE) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_4_COMMIT)" ]; then \
-	  rm -rf $(RELEASE_1_4_TREE) && mkdir -p $(RELEASE_BUILD)/build_1.4 && \
-	  git clone -q --no-checkout $(PROJECT_DIR) $(RELEASE_1_4_TREE) && \
-	  git -C $(RELEASE_1_4_TREE) checkout -q --detach $(RELEASE_1_4_COMMIT) && \
-	  ln -s ../build_1.4 $(RELEASE_1_4_TREE)/build; fi
+$(eval $(call release_tree_rule,1.4))
 
 release-1.4: release-tree-1.4
 	$(RELEASE_1_4_MAKE) eco > $(RELEASE_BUILD)/release_1.4_layout.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.4_layout.log; exit 1; }
 	$(call release_goal,$(RELEASE_1_4_MAKE) -j $(RELEASE_JOBS) signoff,$(RELEASE_1_4_MAKE) views) > $(RELEASE_BUILD)/release_1.4.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.4.log; exit 1; }
 	$(call release_outcome,$(RELEASE_BUILD)/release_1.4.log)
+
+# Release 1.5 is release 1.4's layout with a metal-only change, built by
+# make signoff at the last commit that holds the change as a patch. That
+# tree's make signoff rebuilds release 1.4's layout, holds its views to
+# release 1.4's record, lays the change and signs it off at both grades.
+RELEASE_1_5_COMMIT := 9d784dcbaab3b5d9ad6371c1e753af68e256437f
+RELEASE_1_5_TREE   := $(RELEASE_BUILD)/src_1.5
+RELEASE_1_5_MAKE   := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_5_TREE)
+
+$(eval $(call release_tree_rule,1.5))
+
+release-1.5: release-tree-1.5
+	$(RELEASE_1_5_MAKE) eco > $(RELEASE_BUILD)/release_1.5_layout.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.5_layout.log; exit 1; }
+	$(call release_goal,$(RELEASE_1_5_MAKE) -j $(RELEASE_JOBS) signoff,$(RELEASE_1_5_MAKE) metal-eco-base \
+	  && $(RELEASE_1_5_MAKE) metal-eco && $(RELEASE_1_5_MAKE) metal-eco-views) \
+	  > $(RELEASE_BUILD)/release_1.5.log 2>&1 || { tail -30 $(RELEASE_BUILD)/release_1.5.log; exit 1; }
+	$(call release_outcome,$(RELEASE_BUILD)/release_1.5.log)
 
 release-views:
 	$(RELEASE_VIEWS) --name release_1_0_views --record runs/release_1.0.rst --section "6 Views without dates" \
@@ -124,6 +139,8 @@ release-views:
 	  --views $(RELEASE_BUILD)/build_1.3/flow/views
 	$(RELEASE_VIEWS) --name release_1_4_views --record runs/release_1.4.rst --section "4 Views" \
 	  --views $(RELEASE_BUILD)/build_1.4/flow/views
+	$(RELEASE_VIEWS) --name release_1_5_views --record runs/release_1.5.rst --section "4 Views" \
+	  --views $(RELEASE_BUILD)/build_1.5/flow/views_r15
 
 # The comparison must miss on a record whose GDS hash was changed, and on
 # a section that the record does not hold. Both run on built views, so

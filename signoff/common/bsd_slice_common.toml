@@ -76,7 +76,7 @@ reason = "scan flops and chains are added in the layout"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ingress.full_q", "u_sequencer.core_idle_q", "u_sequencer.ready_q", "u_ring_node.reset_seen_q",
-          "u_ring_node.request_q", "u_ring_node.acknowledge_q"]
+          "u_ring_node.queue_full_seen_q", "u_ring_node.request_q", "u_ring_node.acknowledge_q"]
 reason = "status levels and the transfer's request and acknowledge, each through bsd_sync_2ff"
 
 [[crossing]]
@@ -97,12 +97,17 @@ reason = "the ring reset pin enters only its synchronizer"
 scheme = "qualified"
 from   = ["u_ring_node.transfer_data_q", "u_ring_node.transfer_write_q", "u_ring_node.transfer_events_q",
           "u_ring_node.transfer_timesteps_q"]
-to     = ["u_ring_node.depth_q", "u_ring_node.reset_seen_q", "u_ring_node.core_read_data_q",
-          "u_ring_node.timesteps_q"]
+to     = ["u_ring_node.depth_q", "u_ring_node.reset_seen_q", "u_ring_node.queue_full_seen_q",
+          "u_ring_node.core_read_data_q", "u_ring_node.timesteps_q"]
 reason = "held by the ring until the acknowledge, read by the core only on the synchronized request"
 
+# The core loads the read data and its performed flag only when it
+# raises the acknowledge, and raises none before core_ready, which a core
+# reset holds low for the reset and the 128-cycle sweep after it. An
+# acknowledge that the ring caught before the reset is captured within
+# three ring cycles, so the registers hold still until the capture.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.core_read_data_q"]
-to     = ["u_ring_node.readback_q"]
-reason = "held by the core from the acknowledge, read by the ring only on the synchronized acknowledge"
+from   = ["u_ring_node.core_read_data_q", "u_ring_node.core_read_done_q"]
+to     = ["u_ring_node.readback_q", "u_ring_node.readback_valid_q"]
+reason = "held by the core from the acknowledge until the ring's capture, across a core reset too, read by the ring only on the synchronized acknowledge"
