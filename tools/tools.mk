@@ -19,10 +19,6 @@ SYNTHESIZE = $(GATESYN) $(PROJECT_DIR)/tools/synth.tcl
 
 ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR)
 
-# The router of a metal-only change cures antenna faults with metal
-# bridges alone, since its default cure may add cells.
-METAL_ECO_ROUTE_ARGS = -bridge_antennas
-
 # Writes the DEF and the netlist of one saved stage. The layout tool
 # cannot hand its database to OpenROAD, which reads the DEF instead.
 define export_stage
