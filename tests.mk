@@ -7,10 +7,10 @@
 
 TESTS_BUILD := $(PROJECT_DIR)/build/tests
 
-OWN_CHECKS += row-gate ingress-ready sorter-merge lane-saturation
+OWN_CHECKS += row-gate ingress-ready sorter-merge lane-saturation ring-capture
 
 .PHONY: row-gate row-gate-fault ingress-ready ingress-ready-fault sorter-merge sorter-merge-fault \
-        lane-saturation lane-saturation-fault
+        lane-saturation lane-saturation-fault ring-capture ring-capture-fault
 
 # =====================================================================
 # Row register hold
@@ -159,3 +159,38 @@ lane-saturation-fault:
 	$(foreach grade,$(TEST_GRADES),$(call CHECK,expect_miss.py) --fault lane_saturation_select_$(grade) \
 	    --key lane_saturation_$(grade)_buckets --log $(LANE_FAULT)/judge_$(grade).log \
 	    -- $(call lane_judge,$(LANE_FAULT)/run,$(grade)) &&) true
+
+# =====================================================================
+# Ring capture across core resets
+# =====================================================================
+
+RING_CAPTURE_DIR     := $(TESTS_BUILD)/ring_capture
+RING_CAPTURE_FAULT   := $(TESTS_BUILD)/ring_capture_fault
+RING_CAPTURE_PATCH   := tests/cases/faults/ring_node_r15_stale_acknowledge.patch
+RING_CAPTURE_SOURCES := $(TEST_SOURCES) $(PROJECT_DIR)/tests/ring_capture_tb.sv
+RING_CAPTURE_RTL     := rtl/bsd_sync_2ff.sv rtl/bsd_clock_gate.sv rtl/bsd_ring_node.sv
+RING_CAPTURE_KEYS    := capture readback refusal
+
+ring_capture_judge = $(call graded_judge,$(1)/$(2),ring_capture_tb,ring_capture_$(2),RINGCAPTURE,4)
+
+ring-capture: ring-capture-fault
+	$(call graded_simulate,$(RING_CAPTURE_DIR),ring_capture_tb,$(RING_CAPTURE_SOURCES) $(addprefix $(PROJECT_DIR)/,$(RING_CAPTURE_RTL)))
+	status=0; $(foreach grade,$(TEST_GRADES),$(call ring_capture_judge,$(RING_CAPTURE_DIR),$(grade)) $(CHECK_PENDING) || status=1;) \
+	    exit $$status
+
+# The patch brings back release 1.5's acknowledge, refusal and READBACK
+# load. It keeps core_read_done_q, loaded but unread, because the bench
+# probes it. Each of the three changes must fail an item of its own at
+# both grades.
+ring-capture-fault:
+	$(call plant_fault,$(RING_CAPTURE_FAULT),$(RING_CAPTURE_PATCH))
+	grep -q '^  assign access  = request_seen & ~acknowledge_q;$$' $(RING_CAPTURE_FAULT)/rtl/bsd_ring_node.sv
+	grep -q '^      if (~transfer_write_q) begin$$' $(RING_CAPTURE_FAULT)/rtl/bsd_ring_node.sv
+	test $$(grep -c 'core_refused' $(RING_CAPTURE_FAULT)/rtl/bsd_ring_node.sv) -eq 0
+	test $$(diff -r rtl $(RING_CAPTURE_FAULT)/rtl | grep -c '^>') -eq 5
+	$(call graded_simulate,$(RING_CAPTURE_FAULT)/run,ring_capture_tb, \
+	    $(RING_CAPTURE_SOURCES) $(addprefix $(RING_CAPTURE_FAULT)/,$(RING_CAPTURE_RTL)))
+	$(foreach grade,$(TEST_GRADES),$(foreach key,$(RING_CAPTURE_KEYS),$(call CHECK,expect_miss.py) \
+	    --fault ring_node_r15_$(key)_$(grade) --key ring_capture_$(grade)_$(key) \
+	    --log $(RING_CAPTURE_FAULT)/judge_$(key)_$(grade).log \
+	    -- $(call ring_capture_judge,$(RING_CAPTURE_FAULT)/run,$(grade)) &&)) true
