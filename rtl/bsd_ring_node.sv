@@ -280,7 +280,8 @@ module bsd_ring_node #(
   // start-up sweep after a core reset has finished. An acknowledge that
   // the ring caught before the reset is captured, and its request
   // dropped, within three ring cycles, so the read data register, which
-  // loads only on an acknowledge, holds still until then.
+  // loads only in a cycle in which the core takes a request, holds still
+  // until then.
   logic [1:0] settle_q;
   logic       stale_q;
   logic       access;
