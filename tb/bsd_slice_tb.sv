@@ -605,10 +605,24 @@ module bsd_slice_tb;
         fail("STATUS.busy stayed high");
     endtask
 
+    // The ring refuses a core access while STATUS.busy is 1 or
+    // STATUS.core_ready is 0, so firmware waits for both first.
+    task automatic wait_access_allowed(output bit [15:0] status);
+      int polls;
+      polls = 0;
+      read_status(status);
+      while ((status[BUSY] || !status[CORE_READY]) && polls < 40) begin
+        read_status(status);
+        polls++;
+      end
+      if (status[BUSY] || !status[CORE_READY])
+        fail($sformatf("STATUS %h allows no core access after %0d reads", status, polls + 1));
+    endtask
+
     task automatic core_write(input bit [5:0] register, input bit [15:0] value);
       bit [15:0] status;
       bit [15:0] unused;
-      wait_not_busy(status);
+      wait_access_allowed(status);
       expect_access(OP_WRITE, register, value, ACCEPTED, unused);
       wait_not_busy(status);
     endtask
@@ -616,7 +630,7 @@ module bsd_slice_tb;
     task automatic core_read(input bit [5:0] register, output bit [15:0] value);
       bit [15:0] status;
       bit [15:0] unused;
-      wait_not_busy(status);
+      wait_access_allowed(status);
       expect_access(OP_READ, register, 16'(idle_random.next()), ACCEPTED, unused);
       wait_not_busy(status);
       if (!status[READBACK_VALID])
@@ -1597,6 +1611,7 @@ module bsd_slice_tb;
       bsd_chunk_builder builder;
       bit [15:0]        status;
       bit [15:0]        value;
+      bit [15:0]        held;
       int               waited;
 
       write_depth(9);
@@ -1672,16 +1687,21 @@ module bsd_slice_tb;
       core_reset_release();
       expect_core_register(REG_DEPTH, 16'(depth_max), "DEPTH written across a core reset");
 
+      // A read that the reset cancels leaves READBACK as it was, with
+      // readback_valid 0. DEPTH reads D_MAX after the reset, so READBACK
+      // first takes another value.
+      write_depth(23);
+      expect_core_register(REG_DEPTH, 16'd23, "DEPTH before a read across a core reset");
       core_reset_assert();
       expect_access(OP_READ, REG_DEPTH, 16'h0, ACCEPTED, value);
       wait_cycles(200);
       core_reset_release();
       wait_not_busy(status);
-      if (!status[READBACK_VALID])
-        fail("readback_valid low after a read across a core reset");
+      if (status[READBACK_VALID])
+        fail("readback_valid high after a read across a core reset");
       read_ring_register(REG_READBACK, value);
-      if (value !== 16'h0)
-        fail($sformatf("read across a core reset returned %h, expected 0", value));
+      if (value !== 16'd23)
+        fail($sformatf("read across a core reset left READBACK %h, expected 0017", value));
 
       // The stream restarts at once
       builder = new(data_random, model);
@@ -1690,19 +1710,95 @@ module bsd_slice_tb;
       wait_drained(20000, "after the pending requests");
       expect_idle("after the core resets");
 
-      // A TIMESTEPS read pending through a core reset returns 0, not the count
+      // A TIMESTEPS read pending through a core reset leaves READBACK as it
+      // was, and never gives the count
+      read_ring_register(REG_READBACK, held);
       core_reset_assert();
       expect_access(OP_READ, REG_TIMESTEPS, 16'h0, ACCEPTED, value);
       wait_cycles(200);
       core_reset_release();
       wait_not_busy(status);
       read_ring_register(REG_READBACK, value);
-      if (!status[READBACK_VALID] || value !== 16'h0)
-        fail($sformatf("TIMESTEPS read across a core reset: readback_valid %b, READBACK %h, expected 1 and 0",
-                       status[READBACK_VALID], value));
+      if (status[READBACK_VALID] || value !== held)
+        fail($sformatf("TIMESTEPS read across a core reset: readback_valid %b, READBACK %h, expected 0 and %h",
+                       status[READBACK_VALID], value, held));
       else
-        $display("TIMESTEPS read across a core reset returned 0 as expected");
+        $display("TIMESTEPS read across a core reset left READBACK at %h as expected", value);
       expect_timesteps("after a read across a core reset");
+
+      refused_while_not_ready();
+    endtask
+
+    // =====================================================================
+    // Core accesses while STATUS.core_ready is 0
+    // =====================================================================
+
+    // STATUS, the access and STATUS again go out in one sequence. Both
+    // STATUS reads show core_ready 0, so the access met it too. It must be
+    // refused and leave busy, readback_valid and READBACK as they were.
+    task automatic expect_refused_not_ready(input bit [1:0] op, input bit [5:0] register, input bit [15:0] data,
+                                            input bit [15:0] readback, input string what);
+      bit [7:0]  reply[$];
+      bit [15:0] first;
+      bit [15:0] second;
+      bit [15:0] value;
+
+      ring_sequence('{frame_byte(8'h00), frame_byte({OP_STATUS, REG_STATUS}), frame_byte(8'h00), frame_byte(8'h00),
+                      frame_byte(8'h00, 0, 0),
+                      frame_byte(8'h00), frame_byte({op, register}), frame_byte(data[7:0]), frame_byte(data[15:8]),
+                      frame_byte(8'h00, 0, 0),
+                      frame_byte(8'h00), frame_byte({OP_STATUS, REG_STATUS}), frame_byte(8'h00), frame_byte(8'h00)},
+                    reply);
+      first  = {reply[3], reply[2]};
+      second = {reply[11], reply[10]};
+      if (first[CORE_READY] !== 1'b0 || second[CORE_READY] !== 1'b0)
+        fail($sformatf("%s: STATUS %h and %h around op %b on register %h, expected core_ready 0 in both",
+                       what, first, second, op, register));
+      else if (reply[5] !== {REFUSED, register} || {reply[7], reply[6]} !== data)
+        fail($sformatf("%s: op %b on register %h with STATUS.core_ready 0 answered %h %h %h, expected %h %h %h",
+                       what, op, register, reply[5], reply[6], reply[7], {REFUSED, register}, data[7:0], data[15:8]));
+      if (second[BUSY] !== 1'b0 || second[READBACK_VALID] !== first[READBACK_VALID])
+        fail($sformatf("%s: STATUS %h before and %h after a refused op %b on register %h", what, first, second,
+                       op, register));
+      read_ring_register(REG_READBACK, value);
+      if (value !== readback)
+        fail($sformatf("%s: READBACK %h after a refused op %b on register %h, expected %h", what, value, op,
+                       register, readback));
+    endtask
+
+    // In a long core reset, then at the start of the sweep after it
+    task automatic refused_while_not_ready();
+      bit [15:0] readback;
+
+      write_depth(12);
+      core_read(REG_DEPTH, readback);
+      core_reset_assert();
+      wait_cycles(40);
+      expect_refused_not_ready(OP_WRITE, REG_EVENTS,    16'h0001, readback, "in a core reset");
+      expect_refused_not_ready(OP_WRITE, REG_DEPTH,     16'd5,    readback, "in a core reset");
+      expect_refused_not_ready(OP_WRITE, REG_TIMESTEPS, 16'h0000, readback, "in a core reset");
+      expect_refused_not_ready(OP_READ,  REG_DEPTH,     16'h1357, readback, "in a core reset");
+      expect_refused_not_ready(OP_READ,  REG_EVENTS,    16'h2468, readback, "in a core reset");
+      expect_refused_not_ready(OP_READ,  REG_TIMESTEPS, 16'h9BDF, readback, "in a core reset");
+      core_reset_release();
+      expect_refused_not_ready(OP_WRITE, REG_EVENTS, 16'h0001, readback, "in the start-up sweep");
+      expect_core_register(REG_EVENTS, 16'h1, "EVENTS after refused writes");
+      expect_core_register(REG_DEPTH, 16'(depth_max), "DEPTH after refused writes");
+
+      write_depth(17);
+      core_read(REG_DEPTH, readback);
+      core_reset(CORE_RESET_CYCLES);
+      expect_refused_not_ready(OP_WRITE, REG_DEPTH, 16'd5, readback, "in the start-up sweep");
+      expect_core_register(REG_DEPTH, 16'(depth_max), "DEPTH after a write refused in the sweep");
+
+      write_depth(19);
+      core_read(REG_DEPTH, readback);
+      core_reset(CORE_RESET_CYCLES);
+      expect_refused_not_ready(OP_READ, REG_DEPTH, 16'h0, readback, "in the start-up sweep");
+      send_single_chunks(1);
+      wait_drained(5000, "chunk after the refused accesses");
+      expect_timesteps("after refused accesses");
+      $display("core accesses with STATUS.core_ready 0 refused as expected");
     endtask
 
     // =====================================================================
@@ -2006,8 +2102,12 @@ module bsd_slice_tb;
     endtask
 
     task automatic test_reset_transfer();
+      bit [15:0] status;
       bit [15:0] value;
       int        old_depth;
+
+      // The first frame goes out only once the sweep after power-on is over
+      wait_access_allowed(status);
 
       // Core reset, each clk cycle from the first byte to past the end
       for (int offset = 0; offset < 80; offset++) begin
@@ -2038,6 +2138,237 @@ module bsd_slice_tb;
         wait_drained(20000, "after the transfer resets");
       end
       expect_idle("after the transfer resets");
+    endtask
+
+    // =====================================================================
+    // Test: reconfiguration across a core reset
+    // =====================================================================
+
+    int reconfigured_depth = 52;
+    int refused_checks = 0;
+    int cancelled_checks = 0;
+    int reset_checks = 0;
+
+    typedef struct {
+      bit [1:0]  response;
+      bit [15:0] data;
+      real       start;
+      real       fall;
+      real       acted;
+      real       access;
+    } reset_frame_t;
+
+    // Clear reset_seen, write DEPTH and read it back
+    task automatic reconfigure(output bit [15:0] readback);
+      core_write(REG_EVENTS, 16'h1);
+      write_depth(reconfigured_depth);
+      core_read(REG_DEPTH, readback);
+      if (readback !== 16'(reconfigured_depth))
+        fail($sformatf("DEPTH reads %0d after a write of %0d", readback, reconfigured_depth));
+    endtask
+
+    // Sends a frame, and pulls rst_n low fall_ns after its byte 0 is driven
+    // for reset_cycles. Byte 3 is taken at 35 ns, and the core raises its
+    // acknowledge at the third clk edge after that, if it is out of reset
+    // and ready. The core reset acts at the fourth clk edge after the fall.
+    task automatic frame_against_reset(input bit [1:0] op, input bit [5:0] register, input real fall_ns,
+                                       input int reset_cycles, output reset_frame_t result);
+      bit [7:0] reply[$];
+      int       starts;
+
+      starts = frame_starts;
+      fork
+        ring_sequence('{frame_byte(8'h00), frame_byte({op, register}), frame_byte(8'h00), frame_byte(8'h00)}, reply);
+        begin
+          #0.01;
+          while (frame_starts == starts) begin
+            @(negedge ring_clk);
+            #0.01;
+          end
+          result.start = frame_start_time;
+          fork
+            begin
+              #(result.start + 35.0 - $realtime);
+              repeat (3)
+                @(posedge clk);
+              result.access = $realtime;
+            end
+            begin
+              #(result.start + fall_ns - $realtime);
+              result.fall = $realtime;
+              core_reset_assert();
+              repeat (4)
+                @(posedge clk);
+              result.acted = $realtime;
+              repeat (reset_cycles - 4)
+                @(posedge clk);
+              @(negedge clk);
+              #0.1;
+              core_reset_release();
+            end
+          join
+        end
+      join
+      result.response = reply[1][7:6];
+      result.data     = {reply[3], reply[2]};
+      if (reply[1][5:0] !== register || result.data !== 16'h0)
+        fail($sformatf("frame against a core reset answered %p", reply));
+    endtask
+
+    // The check either shows reset_seen = 1 or visibly does not complete:
+    // refused, or readback_valid 0 once busy has fallen, with READBACK
+    // unchanged. Firmware then repeats it once STATUS.core_ready is 1.
+    task automatic judge_check(input bit [1:0] response, input bit [15:0] readback_before, input string what);
+      bit [15:0] status;
+      bit [15:0] readback;
+      bit [15:0] events;
+      bit [15:0] depth;
+      bit        completed;
+
+      wait_not_busy(status);
+      read_ring_register(REG_READBACK, readback);
+      completed = response === ACCEPTED && status[READBACK_VALID] === 1'b1;
+      if (response !== ACCEPTED && response !== REFUSED)
+        fail($sformatf("%s: the check answered %b", what, response));
+      else if (!completed && readback !== readback_before)
+        fail($sformatf("%s: the check answered %b and left readback_valid %b with READBACK %h, expected %h",
+                       what, response, status[READBACK_VALID], readback, readback_before));
+      if (response === REFUSED)
+        refused_checks++;
+      else if (!completed)
+        cancelled_checks++;
+      else if (readback === 16'h1)
+        reset_checks++;
+
+      core_read(REG_EVENTS, events);
+      core_read(REG_DEPTH, depth);
+      if (completed && readback[0] === 1'b0 && depth !== 16'(reconfigured_depth))
+        fail($sformatf("%s: the check completed with EVENTS %h while DEPTH reads %0d, not %0d, so it missed a core reset",
+                       what, readback, depth, reconfigured_depth));
+      else if (completed && readback !== 16'h1)
+        fail($sformatf("%s: the check completed with EVENTS %h, expected 0001", what, readback));
+      if (events !== 16'h1 || depth !== 16'(depth_max))
+        fail($sformatf("%s: the repeated check reads EVENTS %h and DEPTH %0d, expected 0001 and %0d", what, events,
+                       depth, depth_max));
+    endtask
+
+    // 20 cycles into a 70-cycle reset STATUS.core_ready is surely 0
+    task automatic check_in_reset();
+      bit [15:0] readback;
+      bit [15:0] unused;
+      bit [1:0]  response;
+
+      reconfigure(readback);
+      fork
+        begin
+          core_reset_assert();
+          repeat (70)
+            @(posedge clk);
+          @(negedge clk);
+          #0.1;
+          core_reset_release();
+        end
+        begin
+          repeat (20)
+            @(posedge clk);
+          ring_access(8'h00, OP_READ, REG_EVENTS, 16'h0, response, unused);
+        end
+      join
+      if (response !== REFUSED)
+        fail($sformatf("check 20 cycles into a core reset: response %b, expected 00", response));
+      judge_check(response, readback, "check 20 cycles into a core reset");
+    endtask
+
+    // rst_n falls after byte 0 and before byte 1 is taken at 15 ns. The
+    // ring still sees core_ready 1 and accepts the check.
+    task automatic check_in_window(input real fall_ns);
+      bit [15:0]    readback;
+      reset_frame_t result;
+      string        what;
+
+      what = $sformatf("check with rst_n falling %0.1f ns after byte 0", fall_ns);
+      reconfigure(readback);
+      frame_against_reset(OP_READ, REG_EVENTS, fall_ns, 70, result);
+      if (result.response !== ACCEPTED)
+        fail($sformatf("%s: response %b, expected 01 in the synchronizer window", what, result.response));
+      judge_check(result.response, readback, what);
+    endtask
+
+    // rst_n falls around byte 3. The sweep ends where the ring could catch
+    // the acknowledge of a read that the core performed before its reset
+    // acted, which would rightly show reset_seen 0.
+    task automatic check_around_request(input real fall_ns, ref int between, ref int before_access);
+      bit [15:0]    readback;
+      reset_frame_t result;
+      string        what;
+
+      what = $sformatf("check with rst_n falling %0.1f ns after byte 0", fall_ns);
+      reconfigure(readback);
+      frame_against_reset(OP_READ, REG_EVENTS, fall_ns, 70, result);
+      if (result.acted > result.start + 45.0)
+        fail($sformatf("%s: the core reset acted at %0.2f ns, after the ring's edge at 45 ns", what,
+                       result.acted - result.start));
+      if (result.fall > result.start + 35.0 && result.fall < result.access)
+        between++;
+      if (result.acted <= result.access)
+        before_access++;
+      judge_check(result.response, readback, what);
+    endtask
+
+    // A read that the core performed, and whose acknowledge the ring caught
+    // at 45 ns, completes with the value read, however short the reset
+    task automatic read_before_short_reset(input real fall_ns, input int reset_cycles, input int value);
+      bit [15:0]    status;
+      bit [15:0]    readback;
+      reset_frame_t result;
+      string        what;
+
+      what = $sformatf("DEPTH read with a %0d-cycle core reset %0.1f ns after byte 0", reset_cycles, fall_ns);
+      write_depth(value);
+      frame_against_reset(OP_READ, REG_DEPTH, fall_ns, reset_cycles, result);
+      if (result.response !== ACCEPTED || result.access > result.start + 45.0)
+        fail($sformatf("%s: response %b, acknowledge at %0.2f ns", what, result.response,
+                       result.access - result.start));
+      wait_not_busy(status);
+      read_ring_register(REG_READBACK, readback);
+      if (status[READBACK_VALID] !== 1'b1 || readback !== 16'(value))
+        fail($sformatf("%s: readback_valid %b, READBACK %h, expected 1 and %h", what, status[READBACK_VALID],
+                       readback, 16'(value)));
+      expect_core_register(REG_DEPTH, 16'(depth_max), $sformatf("DEPTH after the %s", what));
+    endtask
+
+    task automatic test_reconfigure();
+      int between;
+      int before_access;
+      int count;
+
+      if (reconfigured_depth >= depth_max)
+        reconfigured_depth = depth_max / 2;
+
+      check_in_reset();
+      check_in_window(5.6);
+      check_in_window(10.1);
+      check_in_window(14.6);
+
+      between       = 0;
+      before_access = 0;
+      for (int step = 0; step <= 18; step++)
+        check_around_request(30.0 + 0.5 * step, between, before_access);
+      if (between == 0 || before_access == 0)
+        fail($sformatf("rst_n fell between request and access %0d times, the reset acted before the access %0d times",
+                       between, before_access));
+      $display("reconfiguration checks: %0d refused, %0d cancelled, %0d showed reset_seen 1",
+               refused_checks, cancelled_checks, reset_checks);
+      $display("reconfiguration sweep: rst_n fell between request and access %0d times, %s %0d times",
+               between, "the core reset acted before the access", before_access);
+
+      count = 0;
+      for (int reset_cycles = 8; reset_cycles <= 13; reset_cycles++)
+        for (int step = 0; step < 4; step++) begin
+          read_before_short_reset(45.6 + 2.5 * step, reset_cycles, 10 + count);
+          count++;
+        end
+      $display("reads before a short core reset: %0d placements", count);
     endtask
 
     // =====================================================================
@@ -2222,7 +2553,11 @@ module bsd_slice_tb;
         "forced_stalls":  tests.test_forced(1);
         "queue_full":     tests.test_queue_full();
         "ring":           tests.test_ring();
-        "reset_core":     tests.test_reset_core();
+        "reset_core":     begin
+                            tests.test_reset_core();
+                            tests.test_reconfigure();
+                          end
+        "reconfigure":    tests.test_reconfigure();
         "reset_ring":     tests.test_reset_ring();
         "reset_both":     tests.test_reset_both();
         "reset_transfer": tests.test_reset_transfer();
