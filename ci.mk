@@ -18,19 +18,20 @@ ci-function:
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
 
-# The changed units against release 1.1's RTL by induction, the units
-# against release 1.2's register by register, the slice against release
-# 1.2's at W = 32 with the reset copies mapped, release 1.5's change
-# against release 1.4's RTL at W = 32 with its flag held, and the judges'
-# faults. The bounded runs from reset and the traceback's proof take
-# over an hour, and make equiv runs them.
+# The changed units against release 1.1's RTL by induction, the ring
+# node's wait for core_ready, the units against release 1.2's RTL
+# register by register, and the tree with its new behaviour held off
+# against release 1.2's RTL with the reset copies mapped and against
+# release 1.4's register by register, both at W = 32, each with its
+# judge's faults. The bounded runs from reset and the traceback's proof
+# take over an hour, and make equiv runs them.
 CI_EQUIV_UNITS := bsd_ingress bsd_sequencer bsd_expander bsd_merge_lane bsd_merge bsd_sorter bsd_ring_node_hold \
-                  bsd_reset_copies
+                  bsd_ring_node_mend bsd_reset_copies
 
 ci-equiv:
-	$(MAKE) --no-print-directory -j 3 equiv-faults equiv-r12-faults equiv-r12 $(addprefix equiv-,$(CI_EQUIV_UNITS)) \
-	  equiv-r12-slice equiv-r12-slice-fault equiv-r15-hold equiv-r15-hold-fault EQUIV_SLICE_WIDTHS=32 EQUIV_R15_WIDTHS=32 \
-	  EQUIV_OUT=$(CI_DIR)/equiv \
+	$(MAKE) --no-print-directory -j 3 equiv-faults equiv-mend-fault equiv-r12-faults equiv-r12 \
+	  $(addprefix equiv-,$(CI_EQUIV_UNITS)) equiv-r12-slice equiv-r12-slice-fault equiv-r14-hold equiv-r14-hold-fault \
+	  EQUIV_SLICE_WIDTHS=32 EQUIV_HOLD_WIDTHS=32 EQUIV_OUT=$(CI_DIR)/equiv \
 	  EQUIV_TASKS_bsd_ingress=prove EQUIV_TASKS_bsd_sequencer=prove EQUIV_TASKS_bsd_expander=prove \
 	  EQUIV_TASKS_bsd_merge_lane=prove EQUIV_TASKS_bsd_merge=prove EQUIV_TASKS_bsd_sorter=prove8
 

@@ -13,7 +13,7 @@ EQUIV_OUT     ?= $(EQUIV_DIR)
 
 # SBY tasks of each unit's job, from tests/equiv/UNIT.sby
 EQUIV_UNITS                := bsd_ingress bsd_sequencer bsd_expander bsd_merge_lane bsd_merge bsd_sorter \
-                              bsd_traceback bsd_ring_node bsd_ring_node_hold bsd_reset_copies
+                              bsd_traceback bsd_ring_node bsd_ring_node_hold bsd_ring_node_mend bsd_reset_copies
 EQUIV_TASKS_bsd_ingress    ?= bmc prove
 EQUIV_TASKS_bsd_sequencer  ?= bmc prove
 EQUIV_TASKS_bsd_expander   ?= bmc prove prove_w24 prove_w36 prove_w40
@@ -23,11 +23,12 @@ EQUIV_TASKS_bsd_sorter     ?= prove8 bmc8 bmc32
 EQUIV_TASKS_bsd_traceback  ?= bmc
 EQUIV_TASKS_bsd_ring_node  ?= bmc
 EQUIV_TASKS_bsd_ring_node_hold ?= prove
+EQUIV_TASKS_bsd_ring_node_mend ?= prove
 EQUIV_TASKS_bsd_reset_copies   ?= prove
 
-.PHONY: equiv equiv-faults $(addprefix equiv-,$(EQUIV_UNITS))
+.PHONY: equiv equiv-faults equiv-mend-fault $(addprefix equiv-,$(EQUIV_UNITS))
 
-equiv: $(addprefix equiv-,$(EQUIV_UNITS)) equiv-faults
+equiv: $(addprefix equiv-,$(EQUIV_UNITS)) equiv-faults equiv-mend-fault
 
 # =====================================================================
 # Release 1.1 copy
@@ -48,6 +49,41 @@ $(EQUIV_COPY): design.json equiv.mk
 	mv $@.new $@
 
 # =====================================================================
+# Copies with the new behaviour held off
+# =====================================================================
+
+# The tree adds EVENTS.queue_full_seen with STATUS bit 6, and the ring
+# node's wait for core_ready with its read-done register. In the copy
+# flag_held the flag is a constant 0 in place of its register. The copy
+# held also takes out the flag's synchronizer and ties off the wait:
+# core_ready leaves the acknowledge and the refusal, and every read
+# counts as done. The flag's hold and the tie-off change behaviour on
+# purpose. Only the synchronizer's hold claims to keep it, and
+# equiv-r14-hold-sync proves that on flag_held, where the wait is still
+# live. The holds are refused with any fuzz, so a change of the lines
+# that they replace needs new holds.
+EQUIV_HOLD_DIR := $(EQUIV_DIR)/r14_hold
+EQUIV_HELD     := $(EQUIV_HOLD_DIR)/held
+
+# $(1) folder, $(2) RTL folder. Each copy stands beside tests/equiv and
+# the release 1.1 copy, so that the unit jobs run on it as on the tree.
+define hold_copies
+	rm -rf $(1)/flag_held $(1)/held && mkdir -p $(1)/flag_held/tests $(1)/flag_held/build/equiv
+	cp -r $(2) $(1)/flag_held/rtl
+	cp -r tests/equiv $(1)/flag_held/tests/
+	cp $(EQUIV_COPY) $(1)/flag_held/build/equiv/
+	patch -s -d $(1)/flag_held -p1 --fuzz=0 --no-backup-if-mismatch < tests/equiv/queue_full_seen_flag_hold.patch
+	cp -r $(1)/flag_held $(1)/held
+	for hold in queue_full_seen_sync_hold ring_node_mend_hold; do \
+	    patch -s -d $(1)/held -p1 --fuzz=0 --no-backup-if-mismatch < tests/equiv/$$hold.patch || exit 1; \
+	done
+endef
+
+$(EQUIV_HOLD_DIR)/.copied: $(RTL) $(wildcard tests/equiv/*) $(EQUIV_COPY)
+	$(call hold_copies,$(EQUIV_HOLD_DIR),rtl)
+	touch $@
+
+# =====================================================================
 # Proofs
 # =====================================================================
 
@@ -64,16 +100,24 @@ define equiv_tasks
 	done
 endef
 
-$(addprefix equiv-,$(EQUIV_UNITS)): equiv-%: $(EQUIV_COPY)
+$(addprefix equiv-,$(filter-out bsd_ring_node,$(EQUIV_UNITS))): equiv-%: $(EQUIV_COPY)
 	$(call equiv_tasks,$*,$(EQUIV_TASKS_$*),$(EQUIV_ROOT),$(EQUIV_OUT))
 	$(call CHECK,check_equiv.py) $(CHECK_PENDING) $(foreach task,$(EQUIV_TASKS_$*),$(EQUIV_OUT)/$*_$(task))
+
+# The tree's ring node has registers that release 1.1's lacks, so its
+# miter takes the copy with the new behaviour held off.
+equiv-bsd_ring_node: $(EQUIV_HOLD_DIR)/.copied
+	$(call equiv_tasks,bsd_ring_node,$(EQUIV_TASKS_bsd_ring_node),$(EQUIV_HELD),$(EQUIV_OUT))
+	$(call CHECK,check_equiv.py) $(CHECK_PENDING) $(foreach task,$(EQUIV_TASKS_bsd_ring_node),$(EQUIV_OUT)/bsd_ring_node_$(task))
 
 # =====================================================================
 # Faults
 # =====================================================================
 
 # Each patch makes a wrong copy of one unit in a tree of its own, whose
-# proof must fail. Judged without the pending file.
+# proof must fail. Judged without the pending file. The judge counts a
+# job that stopped with an error as a failed proof, so a catch must also
+# name a failed assertion.
 EQUIV_FAULT_DIR := $(EQUIV_DIR)/faults
 
 # $(1) fault, $(2) unit, $(3) task
@@ -86,6 +130,7 @@ define equiv_fault
 	$(call equiv_tasks,$(2),$(3),$(EQUIV_FAULT_DIR)/$(1),$(EQUIV_FAULT_DIR)/$(1)/out)
 	$(call CHECK,expect_miss.py) --fault $(1) --key equiv_$(2)_$(3)_proof --log $(EQUIV_FAULT_DIR)/$(1).log \
 	    -- python3 $(PROJECT_DIR)/scripts/check_equiv.py $(EQUIV_FAULT_DIR)/$(1)/out/$(2)_$(3)
+	grep -q "first failed assertion" $(EQUIV_FAULT_DIR)/$(1).log || { echo "$(1): no failed assertion"; exit 1; }
 endef
 
 equiv-faults: $(EQUIV_COPY)
@@ -93,6 +138,28 @@ equiv-faults: $(EQUIV_COPY)
 	$(call equiv_fault,equiv_sequencer_chunk_first,bsd_sequencer,bmc)
 	$(call equiv_fault,equiv_expander_bank_enable,bsd_expander,bmc)
 	$(call equiv_fault,equiv_reset_copy_first_stage,bsd_reset_copies,prove)
+
+# Release 1.5's ring node, which acknowledges without core_ready, must
+# fail the proof of the wait, and the crossing property alone (task
+# capture) as well. A patch adds the read-done register, which the
+# proof names and which drives nothing there.
+EQUIV_R15_RTL    := 078b9e7
+EQUIV_MEND_FAULT := $(EQUIV_FAULT_DIR)/equiv_mend_release_1_5
+
+equiv-mend-fault:
+	rm -rf $(EQUIV_MEND_FAULT) && mkdir -p $(EQUIV_MEND_FAULT)/tests
+	cp -r rtl $(EQUIV_MEND_FAULT)/rtl
+	cp -r tests/equiv $(EQUIV_MEND_FAULT)/tests/equiv
+	git show $(EQUIV_R15_RTL):rtl/bsd_ring_node.sv > $(EQUIV_MEND_FAULT)/rtl/bsd_ring_node.sv
+	patch -s -d $(EQUIV_MEND_FAULT) -p1 --fuzz=0 < tests/cases/faults/equiv_mend_release_1_5.patch
+	$(call equiv_tasks,bsd_ring_node_mend,prove capture,$(EQUIV_MEND_FAULT),$(EQUIV_MEND_FAULT)/out)
+	for task in prove capture; do \
+	    $(call CHECK,expect_miss.py) --fault equiv_mend_release_1_5_$$task --key equiv_bsd_ring_node_mend_$${task}_proof \
+	        --log $(EQUIV_MEND_FAULT)_$$task.log \
+	        -- python3 $(PROJECT_DIR)/scripts/check_equiv.py $(EQUIV_MEND_FAULT)/out/bsd_ring_node_mend_$$task || exit 1; \
+	    grep -q "first failed assertion" $(EQUIV_MEND_FAULT)_$$task.log \
+	        || { echo "equiv_mend_release_1_5_$$task: no failed assertion"; exit 1; }; \
+	done
 
 # =====================================================================
 # Units against release 1.2's RTL, register by register
@@ -111,12 +178,20 @@ EQUIV_R12_SOURCE  := $(EQUIV_R12_DIR)/release_1_2
 EQUIV_R12_UNITS   := bsd_sorter bsd_merge_lane bsd_expander bsd_ingress
 EQUIV_R12_WIDTHS  ?= 24 32 36 40
 
-# the ingress has no BEAM_WIDTH, and the slice top has two clocks
-EQUIV_R12_WIDTHS_bsd_ingress := fixed
-EQUIV_R12_CLOCKS_bsd_slice   := clk ring_clk
+# the ingress has no BEAM_WIDTH, and the slice top and the ring node
+# have two clocks
+EQUIV_R12_WIDTHS_bsd_ingress    := fixed
+EQUIV_R12_CLOCKS_bsd_slice      := clk ring_clk
+EQUIV_R12_CLOCKS_bsd_ring_node  := clk ring_clk
+
+# The ring node is taken from the copy with the new behaviour held off,
+# whose registers are release 1.2's.
+EQUIV_R12_COPIED_bsd_ring_node := $(EQUIV_HOLD_DIR)/.copied
+EQUIV_R12_RTL_bsd_ring_node    := $(EQUIV_HELD)/rtl
 
 r12_widths = $(or $(EQUIV_R12_WIDTHS_$(1)),$(EQUIV_R12_WIDTHS))
 r12_clocks = $(or $(EQUIV_R12_CLOCKS_$(1)),clk)
+r12_rtl    = $(or $(EQUIV_R12_RTL_$(1)),$(PROJECT_DIR)/rtl)
 r12_judge  = $(call CHECK,check_paired.py) $(addprefix --allow ,$(UNIT_PROOF_LET_OFFS))
 
 .PHONY: equiv-r12 equiv-r12-faults
@@ -134,8 +209,8 @@ $(EQUIV_R12_SOURCE)/files: design.json equiv.mk
 # equiv-r12-UNIT-wWIDTH runs one width without the judge.
 define r12_width_rule
 .PHONY: equiv-r12-$(1)-w$(2)
-equiv-r12-$(1)-w$(2): $(EQUIV_R12_SOURCE)/files
-	$$(call unit_proof,$(EQUIV_R12_DIR)/$(1)_w$(2),$(1),$(2),$(PROJECT_DIR)/rtl,$(EQUIV_R12_SOURCE),$(call r12_clocks,$(1)))
+equiv-r12-$(1)-w$(2): $(EQUIV_R12_SOURCE)/files $(EQUIV_R12_COPIED_$(1))
+	$$(call unit_proof,$(EQUIV_R12_DIR)/$(1)_w$(2),$(1),$(2),$(call r12_rtl,$(1)),$(EQUIV_R12_SOURCE),$(call r12_clocks,$(1)))
 endef
 
 define r12_unit_rule
@@ -165,12 +240,12 @@ equiv-r12-faults: $(EQUIV_R12_SOURCE)/files
 # Slice against release 1.2's RTL, reset copies mapped
 # =====================================================================
 
-# The whole slice is synthesized at each width, and its netlist is
-# proved against the working tree's RTL with every register paired, and
-# against release 1.2's with the registers free, so that the checker
-# maps the seven copies of the core reset's third stage onto that stage.
-# The judge then holds the netlist to release 1.2's register names plus
-# the seven copies.
+# The whole slice of the copy with the new behaviour held off is
+# synthesized at each width, and its netlist is proved against that
+# copy's RTL with every register paired, and against release 1.2's with
+# the registers free, so that the checker maps the seven copies of the
+# core reset's third stage onto that stage. The judge then holds the
+# netlist to release 1.2's register names plus the seven copies.
 EQUIV_SLICE_WIDTHS ?= $(EQUIV_R12_WIDTHS)
 EQUIV_SLICE_FAULT  := $(EQUIV_R12_DIR)/faults/equiv_r12_slice_copy_first_stage
 slice_judge = $(r12_judge) --mapped-let-offs $(UNIT_PROOF_MAPPED_LET_OFFS) \
@@ -187,48 +262,50 @@ equiv-r12-slice: $(addprefix equiv-r12-slice-w,$(EQUIV_SLICE_WIDTHS))
 
 define slice_width_rule
 .PHONY: equiv-r12-slice-w$(1)
-equiv-r12-slice-w$(1): $(EQUIV_R12_SOURCE)/files
-	$$(call slice_proof,$(EQUIV_R12_DIR)/bsd_slice_w$(1),$(1),$(PROJECT_DIR)/rtl)
+equiv-r12-slice-w$(1): $(EQUIV_R12_SOURCE)/files $(EQUIV_HOLD_DIR)/.copied
+	$$(call slice_proof,$(EQUIV_R12_DIR)/bsd_slice_w$(1),$(1),$(EQUIV_HELD)/rtl)
 endef
 
 $(foreach width,$(EQUIV_SLICE_WIDTHS),$(eval $(call slice_width_rule,$(width))))
 
 # A wrong copy of the tree whose ring node's reset copy loads from the
-# first stage, so that the node leaves reset an edge early. Its proof
-# against release 1.2 must fail at W = 24.
-equiv-r12-slice-fault: $(EQUIV_R12_SOURCE)/files
+# first stage, so that the node leaves reset an edge early. The proof of
+# its copy with the new behaviour held off against release 1.2 must
+# fail at W = 24.
+equiv-r12-slice-fault: $(EQUIV_R12_SOURCE)/files $(EQUIV_COPY)
 	rm -rf $(EQUIV_SLICE_FAULT) && mkdir -p $(EQUIV_SLICE_FAULT)
 	cp -r rtl $(EQUIV_SLICE_FAULT)/rtl
 	patch -s -d $(EQUIV_SLICE_FAULT) -p1 < tests/cases/faults/equiv_r12_slice_copy_first_stage.patch
 	! diff -rq rtl $(EQUIV_SLICE_FAULT)/rtl > /dev/null
-	$(call slice_proof,$(EQUIV_SLICE_FAULT)/bsd_slice_w24,24,$(EQUIV_SLICE_FAULT)/rtl)
+	$(call hold_copies,$(EQUIV_SLICE_FAULT),$(EQUIV_SLICE_FAULT)/rtl)
+	$(call slice_proof,$(EQUIV_SLICE_FAULT)/bsd_slice_w24,24,$(EQUIV_SLICE_FAULT)/held/rtl)
 	$(call CHECK,expect_miss.py) --fault equiv_r12_slice_copy_first_stage --key equiv_r12_bsd_slice_w24_release_proof \
 	    --log $(EQUIV_SLICE_FAULT).log -- $(slice_judge) $(EQUIV_SLICE_FAULT)/bsd_slice_w24
 
 # =====================================================================
-# Release 1.5's change against release 1.4's RTL, flag held
+# Tree against release 1.4's RTL, new behaviour held off
 # =====================================================================
 
-# The change is applied to a copy of rtl/ and tb/. In a second copy its
-# flag is held at 0 in place of its register, and an induction shows
-# that the flag's synchronizer, STATUS bit 6 and EVENTS bit 1 then stay
-# at 0 from the first edge of ring_clk in a ring reset on. A third copy
-# also takes the synchronizer out, and its whole slice is proved against
-# release 1.4's RTL with every register paired, as the units of
-# equiv-r12 are.
-EQUIV_R15_PATCH   ?= eco/queue_full_seen.patch
-EQUIV_R15_DIR     ?= $(EQUIV_DIR)/r15
-EQUIV_R15_WIDTHS  ?= 32
+# An induction on the ring node of the copy flag_held shows that the
+# flag's synchronizer, STATUS bit 6 and EVENTS bit 1 stay at 0 from the
+# first edge of ring_clk in a ring reset on. The whole slice of the copy
+# held is proved against release 1.4's RTL with every register paired,
+# as the units of equiv-r12 are.
+#
+# Release 1.5's patch is folded into rtl/, so make equiv-r15-hold, which
+# proved the patched copy of release 1.4's RTL, stands at release 1.5's
+# commit a67f12a. These targets take its place on the tree.
 EQUIV_R14_RELEASE := 8d7ee67
 EQUIV_R14_SOURCE  := $(EQUIV_DIR)/release_1_4
-EQUIV_R15_FAULT   := $(EQUIV_DIR)/r15_faults
+EQUIV_HOLD_WIDTHS ?= 32
+EQUIV_HOLD_FAULT  := $(EQUIV_DIR)/r14_hold_faults
 
-r15_judge = $(call CHECK,check_paired.py) --name equiv_r15 $(addprefix --allow ,$(UNIT_PROOF_LET_OFFS))
+r14_judge = $(call CHECK,check_paired.py) --name equiv_r14 $(addprefix --allow ,$(UNIT_PROOF_LET_OFFS))
 
-.PHONY: equiv-r15-hold equiv-r15-hold-sync equiv-r15-hold-fault
+.PHONY: equiv-r14-hold equiv-r14-hold-sync equiv-r14-hold-fault
 
-equiv-r15-hold: equiv-r15-hold-sync $(addprefix equiv-r15-hold-w,$(EQUIV_R15_WIDTHS))
-	$(r15_judge) $(addprefix $(EQUIV_R15_DIR)/bsd_slice_w,$(EQUIV_R15_WIDTHS))
+equiv-r14-hold: equiv-r14-hold-sync $(addprefix equiv-r14-hold-w,$(EQUIV_HOLD_WIDTHS))
+	$(r14_judge) $(addprefix $(EQUIV_HOLD_DIR)/bsd_slice_w,$(EQUIV_HOLD_WIDTHS))
 
 # Release 1.4's RTL files under their own names. Written here, never
 # committed.
@@ -237,56 +314,38 @@ $(EQUIV_R14_SOURCE)/files: design.json equiv.mk
 	for file in $(RTL); do git show $(EQUIV_R14_RELEASE):$$file > $(dir $@)$$(basename $$file) || exit 1; done
 	echo "$(notdir $(RTL))" > $@
 
-# Patched copies
-$(EQUIV_R15_DIR)/source/.patched: $(EQUIV_R15_PATCH) $(RTL) $(wildcard tb/*.sv)
-	rm -rf $(dir $@) && mkdir -p $(dir $@)
-	cp -r rtl tb $(dir $@)
-	patch -s -d $(dir $@) -p1 --no-backup-if-mismatch < $(abspath $(EQUIV_R15_PATCH))
-	touch $@
-
-# The holds must apply exactly, so they are refused with any fuzz.
-$(EQUIV_R15_DIR)/flag_held/.patched: $(EQUIV_R15_DIR)/source/.patched $(wildcard tests/equiv/*)
-	rm -rf $(dir $@) && mkdir -p $(dir $@)tests
-	cp -r $(EQUIV_R15_DIR)/source/rtl $(dir $@)
-	cp -r tests/equiv $(dir $@)tests/
-	patch -s -d $(dir $@) -p1 --fuzz=0 --no-backup-if-mismatch < tests/equiv/queue_full_seen_flag_hold.patch
-	touch $@
-
-$(EQUIV_R15_DIR)/held/.patched: $(EQUIV_R15_DIR)/flag_held/.patched
-	rm -rf $(dir $@) && mkdir -p $(dir $@)
-	cp -r $(EQUIV_R15_DIR)/flag_held/rtl $(dir $@)
-	patch -s -d $(dir $@) -p1 --fuzz=0 --no-backup-if-mismatch < tests/equiv/queue_full_seen_sync_hold.patch
-	touch $@
-
 # Synchronizer and read bits
-equiv-r15-hold-sync: $(EQUIV_R15_DIR)/flag_held/.patched
-	$(call equiv_tasks,bsd_ring_node_flag_held,prove,$(EQUIV_R15_DIR)/flag_held,$(EQUIV_R15_DIR))
-	$(call CHECK,check_equiv.py) $(EQUIV_R15_DIR)/bsd_ring_node_flag_held_prove
+equiv-r14-hold-sync: $(EQUIV_HOLD_DIR)/.copied
+	$(call equiv_tasks,bsd_ring_node_flag_held,prove,$(EQUIV_HOLD_DIR)/flag_held,$(EQUIV_HOLD_DIR))
+	$(call CHECK,check_equiv.py) $(EQUIV_HOLD_DIR)/bsd_ring_node_flag_held_prove
 
-# make equiv-r15-hold-wWIDTH proves the slice at one width without the
+# make equiv-r14-hold-wWIDTH proves the slice at one width without the
 # judge.
-define r15_width_rule
-.PHONY: equiv-r15-hold-w$(1)
-equiv-r15-hold-w$(1): $(EQUIV_R15_DIR)/held/.patched $(EQUIV_R14_SOURCE)/files
-	$$(call unit_proof,$(EQUIV_R15_DIR)/bsd_slice_w$(1),bsd_slice,$(1),$(EQUIV_R15_DIR)/held/rtl,$(EQUIV_R14_SOURCE),$(call r12_clocks,bsd_slice))
+define hold_width_rule
+.PHONY: equiv-r14-hold-w$(1)
+equiv-r14-hold-w$(1): $(EQUIV_HOLD_DIR)/.copied $(EQUIV_R14_SOURCE)/files
+	$$(call unit_proof,$(EQUIV_HOLD_DIR)/bsd_slice_w$(1),bsd_slice,$(1),$(EQUIV_HELD)/rtl,$(EQUIV_R14_SOURCE),$(call r12_clocks,bsd_slice))
 endef
 
-$(foreach width,$(sort $(EQUIV_R15_WIDTHS) 32),$(eval $(call r15_width_rule,$(width))))
+$(foreach width,$(sort $(EQUIV_HOLD_WIDTHS) 32),$(eval $(call hold_width_rule,$(width))))
 
-# Two wrong copies. In the first the change reads the flag into EVENTS
+# Two wrong copies. In the first the tree reads the flag into EVENTS
 # bit 0 and reset_seen into bit 1, and the slice's proof against release
-# 1.4 must fail at W = 32. In the second the flag is not held, and the
-# induction must fail.
-equiv-r15-hold-fault: $(EQUIV_R14_SOURCE)/files $(EQUIV_R15_DIR)/source/.patched
-	$(MAKE) --no-print-directory equiv-r15-hold-w32 EQUIV_R15_DIR=$(EQUIV_R15_FAULT)/equiv_r15_events_swapped \
-	  EQUIV_R15_PATCH=tests/cases/faults/equiv_r15_events_swapped.patch
-	$(call CHECK,expect_miss.py) --fault equiv_r15_events_swapped --key equiv_r15_bsd_slice_w32_release_proof \
-	    --log $(EQUIV_R15_FAULT)/equiv_r15_events_swapped.log \
-	    -- $(r15_judge) $(EQUIV_R15_FAULT)/equiv_r15_events_swapped/bsd_slice_w32
-	rm -rf $(EQUIV_R15_FAULT)/equiv_r15_flag_live && mkdir -p $(EQUIV_R15_FAULT)/equiv_r15_flag_live/tests
-	cp -r $(EQUIV_R15_DIR)/source/rtl $(EQUIV_R15_FAULT)/equiv_r15_flag_live/
-	cp -r tests/equiv $(EQUIV_R15_FAULT)/equiv_r15_flag_live/tests/
-	$(call equiv_tasks,bsd_ring_node_flag_held,prove,$(EQUIV_R15_FAULT)/equiv_r15_flag_live,$(EQUIV_R15_FAULT)/equiv_r15_flag_live/out)
-	$(call CHECK,expect_miss.py) --fault equiv_r15_flag_live --key equiv_bsd_ring_node_flag_held_prove_proof \
-	    --log $(EQUIV_R15_FAULT)/equiv_r15_flag_live.log \
-	    -- python3 $(PROJECT_DIR)/scripts/check_equiv.py $(EQUIV_R15_FAULT)/equiv_r15_flag_live/out/bsd_ring_node_flag_held_prove
+# 1.4 must fail at W = 32. The second is the tree itself, whose flag is
+# live, and the induction must fail on it with a failed assertion.
+EQUIV_EVENTS_FAULT := $(EQUIV_HOLD_FAULT)/equiv_r14_events_swapped
+
+equiv-r14-hold-fault: $(EQUIV_R14_SOURCE)/files $(EQUIV_COPY)
+	rm -rf $(EQUIV_EVENTS_FAULT) && mkdir -p $(EQUIV_EVENTS_FAULT)
+	cp -r rtl $(EQUIV_EVENTS_FAULT)/rtl
+	patch -s -d $(EQUIV_EVENTS_FAULT) -p1 --fuzz=0 < tests/cases/faults/equiv_r14_events_swapped.patch
+	$(call hold_copies,$(EQUIV_EVENTS_FAULT),$(EQUIV_EVENTS_FAULT)/rtl)
+	$(call unit_proof,$(EQUIV_EVENTS_FAULT)/bsd_slice_w32,bsd_slice,32,$(EQUIV_EVENTS_FAULT)/held/rtl,$(EQUIV_R14_SOURCE),$(call r12_clocks,bsd_slice))
+	$(call CHECK,expect_miss.py) --fault equiv_r14_events_swapped --key equiv_r14_bsd_slice_w32_release_proof \
+	    --log $(EQUIV_EVENTS_FAULT).log -- $(r14_judge) $(EQUIV_EVENTS_FAULT)/bsd_slice_w32
+	$(call equiv_tasks,bsd_ring_node_flag_held,prove,$(PROJECT_DIR),$(EQUIV_HOLD_FAULT)/equiv_r14_flag_live)
+	$(call CHECK,expect_miss.py) --fault equiv_r14_flag_live --key equiv_bsd_ring_node_flag_held_prove_proof \
+	    --log $(EQUIV_HOLD_FAULT)/equiv_r14_flag_live.log \
+	    -- python3 $(PROJECT_DIR)/scripts/check_equiv.py $(EQUIV_HOLD_FAULT)/equiv_r14_flag_live/bsd_ring_node_flag_held_prove
+	grep -q "first failed assertion" $(EQUIV_HOLD_FAULT)/equiv_r14_flag_live.log \
+	    || { echo "equiv_r14_flag_live: no failed assertion"; exit 1; }

@@ -1,5 +1,5 @@
 // =====================================================================
-// bsd_ring_node_miter.sv : ring node of release 1.2 against release 1.1
+// bsd_ring_node_miter.sv : held-off ring node against release 1.1
 // =====================================================================
 
 module bsd_ring_node_miter (
