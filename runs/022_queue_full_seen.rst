@@ -186,8 +186,11 @@ crossings 9 of 9 with 219 crossings (215 in release 1.4), gatesim 24 of
 30 and 19 of 20 (the survivors of release 1.4, 5, 21 and 95, listed in
 the README). The slacks, slews, power and IR drop are those of release
 1.4 within 0.4 ps and 0.01 mW: setup +76.6 and +326.6 ps at SS, hold
-+9.8 ps at FF, cell power 16.649 mW of 17.69 and 13.37 mW of 14.156 (by
-class 3.641, 6.149 and 6.860 mW at 1 GHz), and IR 2.72% and 2.19%.
++9.8 ps at FF, cell power 16.649 mW of 17.69 (by class 3.641, 6.149 and
+6.860 mW at 1 GHz), and IR 2.72% and 2.19%. The 800 MHz runs above held
+no cell-power goal, so their 8 goals leave it out. A later run of the
+800 MHz grade, whose limits hold the goal, gave 13.370 mW of 14.156 on
+the same layout (release 1.5's record, section 2.1).
 
 The own checks passed on the changed layout at both grades, with the
 change's connection list and first stage: floorplan 33, targets 14,

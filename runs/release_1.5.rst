@@ -44,12 +44,13 @@ grade (``--release``)           levels and rebuilt not applicable, frozen 7 of 7
                                 added, removed, moved or resized
 release run of the 800 MHz      ``SIGNOFF PASS``, 31 checks passed, antenna,
 grade (``--release``)           levels and rebuilt not applicable, frozen 7 of 7,
-                                faults 23 of 23, record 19 of 19, goals 8 of 8
-                                with the cell power 13.37 mW of 14.156
+                                faults 23 of 23, record 19 of 19, goals 8 of 8,
+                                without the cell-power goal (section 2.1)
 run of the 800 MHz grade        ``SIGNOFF PASS``, 30 checks passed, antenna,
-(``--record``)                  levels, rebuilt and record not applicable, faults
-                                23 of 23, goals 8 of 8 with the cell power 13.37
-                                mW of 14.156
+with the cell-power goal        levels, rebuilt and record not applicable, faults
+(``--record``, clean clone of   23 of 23, goals 9 of 9 with the cell power 13.370
+9d784dc)                        mW of 14.156 and no cell added, removed, moved or
+                                resized
 own checks at 1 GHz, changed    floorplan 33, targets 14, scan 10 and scan bench
 layout                          2, four-state 6 x 8 on the patched RTL and its
                                 synthesis, spares 14 with 5 faults, clock gates
@@ -73,6 +74,23 @@ views over three builds         every view but the manifest the same in this
                                 made (section 5)
 =============================== ====================================================
 
+2.1 Cell power at 800 MHz
+-------------------------
+
+The release run of the 800 MHz grade judged no cell-power goal. Its
+configuration took the 800 MHz limits, the shared settings, the faults
+and release 1.5's own file, and none of them held the goal, which stood
+only in the mainline and trial configurations. The 800 MHz limits now
+hold it. A clean clone of commit 9d784dc, which holds those limits and
+release 1.5's change, built release 1.4's layout, held its views to
+release 1.4's record, laid the change and signed it off under
+``signoff/bsd_slice_r15.toml`` with ``--record`` on 2026-12-27. It gave
+``SIGNOFF PASS`` with goals 9 of 9, and cell power 13.370 mW against
+14.156 (clock 2.918, flops 4.935, combinational 5.517 mW). Every other
+figure of that run equals the release run's, and the own checks at 800
+MHz (targets 14, views 46) and the base views' comparison (16 of 16)
+passed again. The 800 MHz figure of the following table is that run's.
+
 3 Figures
 =========
 
@@ -89,7 +107,7 @@ setup WNS, func, SS / TT / FF       +76.6 / +193.8 / +233.7 ps      +326.6 / +44
 hold WNS, func, SS / TT / FF        +24.6 / +14.9 / +9.8 ps         +24.6 / +14.9 / +9.8 ps
 clock-pin slew, port skew (SS)      38.1 ps, 15.0 ps                the same
 static drop, worst rail             2.72% (estimate)                2.19% (estimate)
-cell power at the workload, TT      16.649 mW, goal 17.69 mW        13.37 mW, goal 14.156 mW
+cell power at the workload, TT      16.649 mW, goal 17.69 mW        13.370 mW, goal 14.156 mW (2.1)
 clock, flops, combinational         3.641, 6.149, 6.860 mW          2.918, 4.935, 5.517 mW
 leakage                             1.755 mW                        the same
 cells without fill, decap and tap   56,066 with 460 spares, 16 in   the same

@@ -110,6 +110,7 @@ bsd_slice_r15,bench_beam_width,32
 bsd_slice_r15,bench_cycles_per_timestep,51.88
 bsd_slice_r15,bench_forced_cycles_per_timestep,65.96
 bsd_slice_r15,cell_area_um2,7875.07
+bsd_slice_r15,cell_power_mw,13.3696
 bsd_slice_r15,core_area_um2,29360.5
 bsd_slice_r15,cycles_per_beam,1.62125
 bsd_slice_r15,die_area_um2,30814.9
