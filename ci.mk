@@ -9,9 +9,9 @@ SIGNOFF_CFG := $(SIGNOFF_TOML)
 
 ci: ci-function ci-benches ci-equiv ci-layout
 
-# The project's own benches of single units and of the ingress ready,
-# each with its planted fault.
-ci-benches: row-gate ingress-ready sorter-merge lane-saturation
+# The project's own benches of single units, of the ingress ready and of
+# the ring node's capture across core resets, each with its planted fault.
+ci-benches: row-gate ingress-ready sorter-merge lane-saturation ring-capture
 
 # Testbench, coverage and mutants on the RTL, with the lock.
 ci-function:
