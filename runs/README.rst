@@ -70,6 +70,7 @@ Run   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2) Ins
 021   metal ECO    +76.6     0         +9.8      0          0     7,875      56,079      b401c1a
 022   metal ECO    +76.6     0         +9.8      0          0     7,875      56,079      4aad802
 023   RC check     n/a       n/a       n/a       n/a        n/a   n/a        not counted dba0a1e
+024   sign-off     +79.2     0         +8.6      0          0     7,898      55,459      da24bb8
 ===== ============ ========= ========= ========= ========== ===== ========== =========== =======
 
 Runs 001 to 010 were built from the work tree that the commit named then
@@ -127,8 +128,7 @@ Run 019 is an analysis of release 1.3's layout (run 018) and of release
 release 1.3's sign-off, timed again by ``make hold-buffers``.
 
 Run 020 is the signed-off layout of release 1.4 at 1 GHz, with the spare
-islands, and ``signoff.csv`` holds its figures under ``bsd_slice_1g`` and
-``bsd_slice``. 020E is its first build, with release 1.3's macro clock
+islands, and its figures are in ``runs/release_1.4.rst``. 020E is its first build, with release 1.3's macro clock
 feed, signed off at 1 GHz by a whole run that failed only its faults and
 record (the stage margins and RC correlation before their refit). 020A to
 020D are layouts of the final flow at densities of 0.54, 0.55, 0.57 and
@@ -151,3 +151,10 @@ change adds no cell.
 Run 023 times release 1.4's 1,000 worst setup paths on extraction and on
 the global-route estimate and builds one trial layout to the final stage
 with a refitted table, which is not released and has no sign-off figures.
+
+Run 024 is the tree's own layout, release 1.5's sources with the ring
+node's change across a core reset, built from synthesis and signed off
+at both grades under ``signoff/bsd_slice_1g.toml`` and
+``signoff/bsd_slice.toml``. ``signoff.csv`` holds its figures under
+``bsd_slice_1g`` and ``bsd_slice``, where release 1.4's stood before. It
+is no release.

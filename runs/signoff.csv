@@ -2,21 +2,21 @@ name,figure,value
 bsd_slice,bench_beam_width,32
 bsd_slice,bench_cycles_per_timestep,51.88
 bsd_slice,bench_forced_cycles_per_timestep,65.96
-bsd_slice,cell_area_um2,7875.07
-bsd_slice,cell_power_mw,13.3695
+bsd_slice,cell_area_um2,7897.9
+bsd_slice,cell_power_mw,13.5116
 bsd_slice,core_area_um2,29360.5
 bsd_slice,cycles_per_beam,1.62125
 bsd_slice,die_area_um2,30814.9
-bsd_slice,excepted_endpoints,15998
+bsd_slice,excepted_endpoints,16016
 bsd_slice,exceptions,10
-bsd_slice,hold_slack_ns,0.009848
+bsd_slice,hold_slack_ns,0.008594
 bsd_slice,max_delays_ns,11.25
 bsd_slice,period_ns,1.25
-bsd_slice,power_mw,91.2857
-bsd_slice,setup_slack_ns,0.326599
-bsd_slice,synth_cells,44054
-bsd_slice,timed_endpoints,35822
-bsd_slice,wire_length_um,420813
+bsd_slice,power_mw,91.4339
+bsd_slice,setup_slack_ns,0.329164
+bsd_slice,synth_cells,44343
+bsd_slice,timed_endpoints,35838
+bsd_slice,wire_length_um,426849
 bsd_slice-timesteps,bench_beam_width,32
 bsd_slice-timesteps,bench_cycles_per_timestep,51.88
 bsd_slice-timesteps,bench_forced_cycles_per_timestep,65.96
@@ -55,21 +55,21 @@ bsd_slice-trial,wire_length_um,420867
 bsd_slice_1g,bench_beam_width,32
 bsd_slice_1g,bench_cycles_per_timestep,51.88
 bsd_slice_1g,bench_forced_cycles_per_timestep,65.96
-bsd_slice_1g,cell_area_um2,7811.23
-bsd_slice_1g,cell_power_mw,16.6491
+bsd_slice_1g,cell_area_um2,7897.9
+bsd_slice_1g,cell_power_mw,16.8274
 bsd_slice_1g,core_area_um2,29360.5
 bsd_slice_1g,cycles_per_beam,1.62125
 bsd_slice_1g,die_area_um2,30814.9
-bsd_slice_1g,excepted_endpoints,15998
+bsd_slice_1g,excepted_endpoints,16016
 bsd_slice_1g,exceptions,10
-bsd_slice_1g,hold_slack_ns,0.009848
+bsd_slice_1g,hold_slack_ns,0.008594
 bsd_slice_1g,max_delays_ns,11
 bsd_slice_1g,period_ns,1
-bsd_slice_1g,power_mw,113.625
-bsd_slice_1g,setup_slack_ns,0.076599
-bsd_slice_1g,synth_cells,44054
-bsd_slice_1g,timed_endpoints,35822
-bsd_slice_1g,wire_length_um,420813
+bsd_slice_1g,power_mw,113.811
+bsd_slice_1g,setup_slack_ns,0.079164
+bsd_slice_1g,synth_cells,44343
+bsd_slice_1g,timed_endpoints,35838
+bsd_slice_1g,wire_length_um,426849
 bsd_slice_1g-trial,bench_beam_width,32
 bsd_slice_1g-trial,bench_cycles_per_timestep,51.88
 bsd_slice_1g-trial,bench_forced_cycles_per_timestep,65.96
