@@ -145,13 +145,13 @@ document or unit that it names.
 ====== ======== ======================================== ======================================== ==============================
 Case   Severity Failing case                             Fix                                      Cover
 ====== ======== ======================================== ======================================== ==============================
-DR-14  medium   A core reset while the acknowledge of a  The core's read-data register loads only The timed bench of the ring
-                core read is high cleared the core       when the core takes a request and is     node (``make ring-capture``)
-                read-data register while the ring may be never cleared by reset. The core takes   and the testbench's
-                capturing it, so READBACK could take a   no request before ``core_ready``, at     reconfiguration runs
-                mix of the read value and zero.          least 128 cycles after the release, so   (``test=reconfigure``).
-                                                         the register holds still until the ring
-                                                         has captured an acknowledge caught       See run 024.
+DR-14  medium   A core reset while the acknowledge of a  The core's read-data register loads only The reconfiguration checks of
+                core read is high cleared the core       when the core takes a request and is     the ``reset_core`` run at both
+                read-data register while the ring may be never cleared by reset. The core takes   grades, ``make ring-capture``,
+                capturing it, so READBACK could take a   no request before ``core_ready``, at     ``make
+                mix of the read value and zero.          least 128 cycles after the release, so   equiv-bsd_ring_node_mend``
+                                                         the register holds still until the ring  (all pass, run 024; each fails
+                                                         has captured an acknowledge caught       on release 1.5's ring node).
                                                          before the reset, within three ring
                                                          cycles (interface specification,
                                                          section 3.4, and specification, section
@@ -445,23 +445,23 @@ cover it.
 ====== ======== ======================================== ======================================== ==============================
 Case   Severity Failing case                             Fix                                      Cover
 ====== ======== ======================================== ======================================== ==============================
-DR-36  medium   A core read that a core reset cancelled  The core's read data carries a flag that The testbench's
-                was acknowledged after the release with  tells whether the core performed the     reconfiguration runs
-                read data 0 and completed as a valid     access. A read that it did not perform   (``test=reconfigure``) at both
-                read of 0. A reset that fell while the   leaves READBACK unchanged and            grades, and the crossing entry
-                check's read of EVENTS was pending then  STATUS.readback_valid at 0, and          of sign-off for the flag.
-                read back reset_seen = 0, so the         software repeats the check's read until
-                reconfiguration check missed the reset   it completes (interface specification,   See run 024.
+DR-36  medium   A core read that a core reset cancelled  The core's read data carries a flag that The reconfiguration checks of
+                was acknowledged after the release with  tells whether the core performed the     the ``reset_core`` run at both
+                read data 0 and completed as a valid     access. A read that it did not perform   grades (pass, run 024; fail on
+                read of 0. A reset that fell while the   leaves READBACK unchanged and            release 1.5's ring node), and
+                check's read of EVENTS was pending then  STATUS.readback_valid at 0, and          the crossing entry of sign-off
+                read back reset_seen = 0, so the         software repeats the check's read until  for the flag (passes).
+                reconfiguration check missed the reset   it completes (interface specification,
                 and DEPTH was left at D_MAX.             sections 3.3, 3.4 and 4.2, and
                                                          integration notes, section 8).
 
-DR-37  medium   After a short core reset the core        The core takes no request before         The timed bench of the ring
-                acknowledged the pending request about   ``core_ready``, at least 128 cycles      node (``make ring-capture``),
-                three cycles after the release and       after the release, while the ring        the testbench's
-                reloaded its read-data register, while   captures an acknowledge caught before    reconfiguration runs at both
-                the ring could still be capturing the    the reset within three ring cycles. The  grades and the crossing entry
-                data of an acknowledge that it caught    ring node refuses core accesses while    of sign-off for the read data.
-                before the reset, so READBACK could take STATUS.core_ready is 0 (interface
-                a mix of the two values.                 specification, section 3.4, and          See run 024.
+DR-37  medium   After a short core reset the core        The core takes no request before         ``make ring-capture``, ``make
+                acknowledged the pending request about   ``core_ready``, at least 128 cycles      equiv-bsd_ring_node_mend``,
+                three cycles after the release and       after the release, while the ring        the caught reads of the
+                reloaded its read-data register, while   captures an acknowledge caught before    ``reset_core`` run at both
+                the ring could still be capturing the    the reset within three ring cycles. The  grades (all pass, run 024;
+                data of an acknowledge that it caught    ring node refuses core accesses while    each fails on release 1.5's
+                before the reset, so READBACK could take STATUS.core_ready is 0 (interface        node) and the crossing entry
+                a mix of the two values.                 specification, section 3.4, and          of sign-off (passes).
                                                          specification, section 8.2).
 ====== ======== ======================================== ======================================== ==============================
