@@ -6,7 +6,7 @@ include tools/verif_sim.mk
 
 VERIF_BUILD   := $(PROJECT_DIR)/build/verif
 WIDTHS        := 24 36 40
-WIDTH_TESTS   := workload forced
+WIDTH_TESTS   := workload forced reconfigure
 BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 WIDTH_LOGS    := $(foreach width,$(WIDTHS),$(foreach test,$(WIDTH_TESTS),$(VERIF_BUILD)/widths/$(width)/$(test).log))
 WIDTH_FAULTS  := $(VERIF_BUILD)/widths_faults
@@ -54,6 +54,26 @@ widths-faults: $(VERIF_BUILD)/widths/24/forced.log
 	    -- python3 $(WIDTH_JUDGE) $(WIDTH_FAULTS)/cut/24/forced.log
 	$(call CHECK,expect_miss.py) --fault widths_slow --key widths_24_forced_budget --log $(WIDTH_FAULTS)/slow.log \
 	    -- python3 $(WIDTH_JUDGE) $(WIDTH_FAULTS)/slow/24/forced.log
+
+# The reconfiguration run must fail at W = 40 on a copy of the RTL whose
+# ring node acknowledges before core_ready, accepts accesses in a core
+# reset and takes a cancelled read as valid, as release 1.5's did.
+RECONFIGURE_FAULT := $(VERIF_BUILD)/reconfigure_fault
+
+widths-faults: widths-reconfigure-fault
+
+.PHONY: widths-reconfigure-fault
+widths-reconfigure-fault: $(VERIF_BUILD)/widths/40/bsd_slice.sv
+	rm -rf $(RECONFIGURE_FAULT) && mkdir -p $(RECONFIGURE_FAULT)/40
+	cp -r rtl $(RECONFIGURE_FAULT)/rtl
+	patch -s -d $(RECONFIGURE_FAULT) -p1 < tests/cases/faults/ring_node_r15_stale_acknowledge.patch
+	! grep -q core_refused $(RECONFIGURE_FAULT)/rtl/bsd_ring_node.sv
+	printf '%s\n' $(CELL_MODELS) $(addprefix $(RECONFIGURE_FAULT)/,$(filter-out rtl/bsd_slice.sv,$(RTL))) \
+	    $(VERIF_BUILD)/widths/40/bsd_slice.sv $(BENCH_FILES) > $(RECONFIGURE_FAULT)/40/files.f
+	$(call simulate,$(RECONFIGURE_FAULT)/40/files.f,+test=reconfigure +period_ns=$(CLK_PERIOD_NS),$(RECONFIGURE_FAULT)/40/reconfigure.log)
+	$(call CHECK,expect_miss.py) --fault widths_reconfigure_ring_node --key widths_40_reconfigure_checks \
+	    --log $(RECONFIGURE_FAULT)/judge.log -- python3 $(WIDTH_JUDGE) $(RECONFIGURE_FAULT)/40/reconfigure.log
+	grep -q "^ERROR .*so it missed a core reset$$" $(RECONFIGURE_FAULT)/40/reconfigure.log
 
 # =====================================================================
 # TIMESTEPS wrap

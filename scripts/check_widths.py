@@ -9,7 +9,8 @@ import re
 
 from check_report import Report, run
 
-FIGURES = {"workload": "cycles_per_timestep", "forced": "forced_cycles_per_timestep"}
+# The reconfiguration run gives no figure and is judged by its checks.
+FIGURES = {"workload": "cycles_per_timestep", "forced": "forced_cycles_per_timestep", "reconfigure": None}
 
 # The testbench ends each budget complaint with these words. Every other
 # error line is a failed check of the run.
@@ -70,6 +71,8 @@ def judge(report, path):
                     f"{len(other)} error lines besides the budget" + (f", first: {other[0]}" if other else ""))
 
     # Budget: the figure against 2.5 W
+    if FIGURES[test] is None:
+        return
     figure = None
     for line in lines:
         match = re.match(rf"^FIGURE {FIGURES[test]} ([0-9.]+)$", line)
