@@ -197,9 +197,15 @@ clone of the same commit signed release 1.5 off at 800 MHz with
 The following were not run or stay open.
 
 * No release run (``--release``) was made, and the layout is no release.
-* The testbench's reconfiguration checks run at W = 32 only, inside the
-  ``reset_core`` run, since sign-off takes at most twelve bench runs.
-  Case 1 at W = 24 and 40 was not run.
+* The testbench's reconfiguration checks run in sign-off's bench at
+  W = 32 only, inside the ``reset_core`` run, since sign-off takes at
+  most twelve bench runs. ``make widths`` runs them alone
+  (``+test=reconfigure``) at W = 24, 36 and 40. They passed there at
+  1.0 ns, and by hand at 1.25 ns, and failed on release 1.5's ring node
+  at W = 24 and 40 at both periods with 21 errors each (the first: the
+  check 20 cycles into a reset accepted, then completed with EVENTS 0000
+  while DEPTH read D_MAX). ``make widths-reconfigure-fault`` holds the
+  catch at W = 40.
 * ``make ring-capture`` is an RTL bench with ideal clocks and a modelled
   ``core_ready``, and the ring node's proof assumes that ``core_ready``
   stays low for two ring edges after a core reset ends. Neither models
