@@ -141,6 +141,11 @@ coverage                            99.88% lines, 98.50% branches    the same
 mutants caught                      28 of 30, 19 of 20               the same
 =================================== ================================ ================================
 
+A clean clone of commit ce3c12c ran its own ``make signoff`` from
+synthesis, without ``--record``. Both grades gave ``SIGNOFF PASS`` with
+30 checks passed, record included against the rows of this run, and all
+99 figures of each report equal those of this tree's runs.
+
 The worst paths of both grades, from ``make layout-paths`` on the same
 parasitics, are these lines of ``build/flow/layout_paths/1g/excerpt.txt``::
 
@@ -216,3 +221,30 @@ The following were not run or stay open.
   layout outside 5% (``signoff/pending``).
 * ``make releases`` was not run whole. Of its targets only ``make
   release-1.5`` with ``RELEASE_SCOPE=views`` was run (section 6).
+
+8 Views
+=======
+
+The views were built in this tree and again in a clean clone of commit
+ce3c12c by its own ``make signoff``. Every view but the manifest was
+byte for byte the same in both. The LEF equals that of releases 1.2 to
+1.5. The SHA-256 of each view is given below.
+
+::
+
+    45bc21328df6ae90a00f0a4fbe97f8d91c16d42a23fd12c33da418a0de35cf75  bsd_slice.gds
+    b07ee3f64ed6a947607bd9ef2d8f41bf7ca1a52fe08a157b14b0815df564137d  bsd_slice.lef
+    21de6d2fc431937012be5d0417b42ea77ec4de560a1bd832c24e4b4f28de85c7  bsd_slice.v
+    b191fa670d4fc1d20d72ae64077b5562f2815ec93595c296254e6e0ff8d8b0b1  bsd_slice.def
+    9217b846ba6f91059ce963416127b7b739e03aa2bbc893861ae2779977c84b61  bsd_slice.odb
+    90b779595069fc7b40891670743a58eaddea127e3ba339ade283309b992cf009  bsd_slice_slow.lib
+    86b7348dfec5c2e8c167c40fba79e469a8ddfe875f9295f676645e6ee967121d  bsd_slice_fast.lib
+    4af396e71b17fbfac03d970d2a93237e27e1baa4edb8d51a25a4f67db6cb2183  bsd_slice_shift_slow.lib
+    b63837400e613c684648e73fdae46884a1ace6e75e84e5e73b657e692b9b1c9d  bsd_slice_shift_fast.lib
+    79a62b53307f8839f96095982df9f009700af5324346a934425b090cb42db397  bsd_slice_func.sdc
+    8daa977624b0fcc913e463a64abaafb9b381866e2245123c2293366ce93e1e25  bsd_slice_func_800.sdc
+    9f423576c8386884b3c1b21f5e0ae885f09f9f4dcd9e602d5bfbe47edd6ab65a  bsd_slice_shift.sdc
+    23a60219083eb718c40726a0a14922319c2215f578dde8646ec1bf86dc4c3275  bsd_slice_SS.spef
+    23a60219083eb718c40726a0a14922319c2215f578dde8646ec1bf86dc4c3275  bsd_slice_TT.spef
+    23a60219083eb718c40726a0a14922319c2215f578dde8646ec1bf86dc4c3275  bsd_slice_FF.spef
+    f49b59ad21fd4c931cbb4337a60c5b27d801cd833770e7dd5db1758cde4eee58  bsd_slice_scan.txt
