@@ -219,6 +219,9 @@ The following were not run or stay open.
   an inconclusive result of the equivalence checker.
 * RC correlation stays open, with four north-edge output paths of this
   layout outside 5% (``signoff/pending``).
+* ``.ci/run`` passed on clean clones of 661f1bd (27.5 minutes), ce3c12c
+  (25.0) and d079bdd (22.9, the machine otherwise idle), against an aim
+  of 20 minutes.
 * ``make releases`` was not run whole. Of its targets only ``make
   release-1.5`` with ``RELEASE_SCOPE=views`` was run (section 6).
 
