@@ -112,8 +112,8 @@ release-1.4: release-tree-1.4
 	$(call release_outcome,$(RELEASE_BUILD)/release_1.4.log)
 
 # Release 1.5 is release 1.4's layout with a metal-only change, built by
-# make signoff at the last commit that holds the change as a patch. That
-# tree's make signoff rebuilds release 1.4's layout, holds its views to
+# make signoff at the commit whose build applies the change. That tree's
+# make signoff rebuilds release 1.4's layout, holds its views to
 # release 1.4's record, lays the change and signs it off at both grades.
 RELEASE_1_5_COMMIT := 9d784dcbaab3b5d9ad6371c1e753af68e256437f
 RELEASE_1_5_TREE   := $(RELEASE_BUILD)/src_1.5

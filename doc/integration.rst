@@ -517,8 +517,8 @@ hang on ungated leaves of their own clock, and an idle spare flop is in
 no scan chain.
 
 A metal-only change reconnects spare pins with new wires on M2 to M7
-(``make metal-eco``, with the connections listed in a file under
-``eco/``). It keeps every cell with its master, place and orientation,
+(the metal-only stage of release 1.5's commit, with the connections
+listed in a file under ``eco/``). It keeps every cell with its master, place and orientation,
 the fill, the pins and their order, and the outline, so the LEF and the
 chip's floorplan stay. The netlist, DEF, GDS and timing views of the
 block change with it, and a spare flop that becomes a register joins the
@@ -612,7 +612,7 @@ and is written for release 1.4's layout too.
 ----------------------------
 
 Release 1.5 leaves 444 spare cells, given by island in the log of the
-spare check (``make metal-eco-checks``). Every grid island but g01 keeps
+spare check of release 1.5's commit (``make metal-eco-checks``). Every grid island but g01 keeps
 its full set of one flop and one gate of each kind. The three islands
 beside the ring node keep what the following table gives, so a later
 change of the ring node's logic must take its gates from islands g02,

@@ -29,8 +29,9 @@ the ring node in three ways (interface specification, sections 3.4 and
 4.2, specification, section 8.2).
 
 * The ring refuses a core register access (response 00) while STATUS.busy
-  is 1 or its synchronized copy of ``core_ready`` is 0, so no transfer is
-  accepted while the core is in reset or runs its start-up sweep.
+  is 1 or its synchronized copy of ``core_ready`` is 0, so a core access
+  is refused once the ring node sees ``core_ready`` low (interface
+  specification, section 4.2).
 * The core acknowledges no request before ``core_ready``, which rises
   129 edges after a core reset is released. An acknowledge that the
   ring caught before the reset is captured within three ring cycles, so
@@ -184,8 +185,7 @@ of netlist, and this build took 770 fewer hold buffers.
 6 Release 1.5
 =============
 
-Release 1.5 is now built from commit 9d784dc by ``make release-1.5``,
-because the tree no longer holds its change as a patch.
+Release 1.5 is now built from commit 9d784dc by ``make release-1.5``.
 ``RELEASE_SCOPE=views make release-1.5`` laid that commit's tree under
 ``build/releases``, rebuilt release 1.4's layout, held its views to
 release 1.4's record, laid the change and wrote its views, and
